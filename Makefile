@@ -166,3 +166,65 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 
 stitch: $(BUILD)/stitch/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
+
+# Routing, fill and streaming
+.PHONY: groute droute final gds
+
+$(BUILD)/groute/inputs.sha: flow/groute.tcl flow/timing.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,$(OPENROAD) -version)
+
+$(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
+	$(OPENROAD_RUN) -log $(BUILD)/groute/groute.log flow/groute.tcl
+
+$(BUILD)/droute/inputs.sha: flow/droute.tcl $(SETTINGS) $(BUILD)/groute/$(DESIGN).odb FORCE
+	$(call stamp,$(OPENROAD) -version)
+
+$(BUILD)/droute/$(DESIGN).odb: $(BUILD)/droute/inputs.sha
+	$(OPENROAD_RUN) -log $(BUILD)/droute/droute.log flow/droute.tcl
+
+$(BUILD)/final/inputs.sha: flow/final.tcl $(SETTINGS) $(BUILD)/droute/$(DESIGN).odb FORCE
+	$(call stamp,$(OPENROAD) -version)
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	$(OPENROAD_RUN) -log $(BUILD)/final/final.log flow/final.tcl
+
+$(BUILD)/final/gds.sha: scripts/write_gds.py $(BUILD)/final/$(DESIGN).odb FORCE
+	$(call stamp,$(PYTHON_EXE) -c "import klayout.db; print(klayout.db.__version__)")
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha
+	$(PYTHON_EXE) scripts/write_gds.py $(BUILD)/final/$(DESIGN).def $@ > $(BUILD)/final/gds.log 2>&1 || (cat $(BUILD)/final/gds.log; false)
+	@tail -2 $(BUILD)/final/gds.log
+
+groute: $(BUILD)/groute/$(DESIGN).odb
+droute: $(BUILD)/droute/$(DESIGN).odb
+final: $(BUILD)/final/$(DESIGN).odb
+gds: $(BUILD)/final/$(DESIGN).gds
+
+# Sign-off
+# The sign-off command judges the routed design in both modes, and the project's own checks
+# then run on the final layout with its parasitics. Each check prints one PASS or FAIL line.
+.PHONY: signoff signoff-run checks
+FINAL := $(BUILD)/final
+
+signoff: gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run signoff/$(DESIGN).toml
+
+checks:
+	@passed=0; failed=0; \
+	for check in \
+		"tclsh scripts/scan_shift_sim.tcl $(FINAL)/$(DESIGN).v $(BUILD)/stitch/chains.txt" \
+		"tclsh scripts/xprop_sim.tcl $(FINAL)/$(DESIGN).v" \
+		"tclsh scripts/clock_report.tcl" \
+		"$(OPENROAD) -exit -no_init scripts/area_report.tcl" \
+		"tclsh scripts/power_ratio.tcl"; do \
+		echo "== $$check"; \
+		if $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
