@@ -119,7 +119,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-place: place
 
@@ -134,10 +134,10 @@ flow-faults: $(BUILD)/place/$(DESIGN).odb
 	@mkdir -p $(BUILD)/faults
 	BAD_OUT=$(BUILD)/faults/sdc $(OPENROAD) -exit -no_init tests/faults/flow_checks.tcl
 
-# Layout picture for the README, from the latest placed database
+# Layout picture for the README, from the final database without fill and taps
 PYTHON_EXE ?= python3
 
-picture: $(BUILD)/place/$(DESIGN).odb
+picture: $(BUILD)/final/$(DESIGN).odb
 	BOXES_DB=$< BOXES_OUT=$(BUILD)/picture/boxes.txt $(OPENROAD) -exit -no_init scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/boxes.txt runs/layout.png
 
@@ -168,7 +168,7 @@ stitch: $(BUILD)/stitch/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 # Routing, fill and streaming
-.PHONY: groute droute final gds
+.PHONY: groute droute eco final gds
 
 $(BUILD)/groute/inputs.sha: flow/groute.tcl flow/timing.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$(OPENROAD) -version)
@@ -182,7 +182,14 @@ $(BUILD)/droute/inputs.sha: flow/droute.tcl $(SETTINGS) $(BUILD)/groute/$(DESIGN
 $(BUILD)/droute/$(DESIGN).odb: $(BUILD)/droute/inputs.sha
 	$(OPENROAD_RUN) -log $(BUILD)/droute/droute.log flow/droute.tcl
 
-$(BUILD)/final/inputs.sha: flow/final.tcl $(SETTINGS) $(BUILD)/droute/$(DESIGN).odb FORCE
+$(BUILD)/eco/inputs.sha: flow/extract.tcl flow/eco.tcl flow/timing.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/droute/$(DESIGN).odb FORCE
+	$(call stamp,$(OPENROAD) -version)
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	$(OPENROAD_RUN) -log $(BUILD)/eco/extract.log flow/extract.tcl
+	$(OPENROAD_RUN) -log $(BUILD)/eco/eco.log flow/eco.tcl
+
+$(BUILD)/final/inputs.sha: flow/final.tcl $(SETTINGS) $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call stamp,$(OPENROAD) -version)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
@@ -197,6 +204,7 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha
 
 groute: $(BUILD)/groute/$(DESIGN).odb
 droute: $(BUILD)/droute/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 

@@ -8,8 +8,8 @@ read_db $build_dir/groute/$design.odb
 
 # Detailed route on the global route's guides, M2 to M7 for signals
 # The seed is fixed so that a run at the same thread count repeats.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
 detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log \
-    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
     -or_seed 1 -verbose 1 -drc_report_iter_step 10
 
 # The technology's antenna rules: the kit states none, so this is expected to find nothing.

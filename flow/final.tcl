@@ -4,16 +4,33 @@ set_thread_count $threads
 set out_dir $build_dir/final
 file mkdir $out_dir
 
-read_db $build_dir/droute/$design.odb
+read_db $build_dir/eco/$design.odb
 set block [ord::get_db_block]
 
 # Fill
-# Every free site of every row gets a filler cell, RVT like the bulk of the logic. Decap cells
-# are left out, since their metal could break spacing to the routed wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Every free site of every row gets a filler cell of its neighbours' threshold voltage, which
+# the placer requires. Decap cells are left out, since their metal could break spacing to the
+# routed wires.
+filler_placement [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose
 check_supplies {VDD VSS}
+
+# Net names
+# A net may share its name with an instance (the scan enable tree names both after its
+# buffer), which Verilog readers refuse. Such nets get a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set new_name ${name}_net
+        if {[$block findNet $new_name] ne "NULL" || ![$net rename $new_name]} {
+            error "cannot rename net $name"
+        }
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
 
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $out_dir/$design.odb

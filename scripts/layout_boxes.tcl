@@ -22,6 +22,7 @@ set units {
     {*u_apb_bridge* control}
 }
 foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|TAPCELL)} [[$inst getMaster] getName]]} continue
     set name [$inst getName]
     set unit other
     foreach entry $units {

@@ -1,0 +1,98 @@
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/timing.tcl
+set_thread_count $threads
+set out_dir $build_dir/eco
+file mkdir $out_dir
+file delete $out_dir/timing.rpt
+
+read_db $build_dir/droute/$design.odb
+set block [ord::get_db_block]
+load_timing
+
+# Timing on the routed wires
+# The extracted parasitics are read for each corner, since an extraction in the session
+# annotates only one of the two. Extraction drops the router's patches from the database in
+# memory, so the routed design is extracted in a session of its own, and the repaired one only
+# after it has been written.
+set rc_rules $platform_dir/rcx_patterns.rules
+proc read_parasitics {file} {
+    foreach corner {SS FF} {
+        read_spef -corner $corner $file
+    }
+}
+read_parasitics $out_dir/routed.spef
+timing_summary routed $out_dir/timing.rpt
+
+proc violations {} {
+    set count 0
+    foreach corner {SS FF} {
+        incr count [llength [find_timing_paths -path_delay max -corner $corner -slack_max 0 -group_path_count 100000]]
+        incr count [llength [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 100000]]
+    }
+    return $count
+}
+
+# Repair round
+# Only cells that repair adds or resizes may move: every other cell is locked around
+# legalisation. The nets whose pins changed are routed again from the incremental global route.
+set hold_margin 3
+set router_violations 0
+if {[violations]} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    adopt_buffers
+    detailed_placement -max_displacement $max_displacement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+                lappend nets $net
+            }
+        }
+    }
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion.rpt
+    puts "ECO: [llength $changed] cells added or resized, [llength $nets] nets routed again"
+    set_routing_layers -signal $min_signal_layer-$max_signal_layer
+    detailed_route -output_drc $out_dir/drc.rpt -or_seed 1 -verbose 1
+    set router_violations [detailed_route_num_drvs]
+    global_connect
+    check_placement -verbose
+    write_db $out_dir/$design.odb
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $out_dir/repaired.spef
+    read_parasitics $out_dir/repaired.spef
+    timing_summary repaired $out_dir/timing.rpt
+} else {
+    file copy -force $build_dir/droute/$design.odb $out_dir/$design.odb
+}
+timing_reports $out_dir
+if {$router_violations} {
+    error "ECO left $router_violations router violations"
+}
