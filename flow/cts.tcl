@@ -27,10 +27,12 @@ puts "root gates made LVT: [llength $root_gates]"
 # The root gates get a trunk buffer of their own, and the ungated sinks another, so that the
 # tree builder never sees a root gate as a sink and the gated branches start at the pin.
 set clock_net [$clock_pin getNet]
-set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set trunk_buffers {}
-foreach {buffer_name net_name} {core_clk_gate_buffer core_clk_gates core_clk_free_buffer core_clk_free} {
-    set buffer [odb::dbInst_create $block $trunk_master $buffer_name]
+foreach {buffer_name net_name master} {
+    core_clk_gate_buffer core_clk_gates BUFx16f_ASAP7_75t_L
+    core_clk_free_buffer core_clk_free BUFx12f_ASAP7_75t_L
+} {
+    set buffer [odb::dbInst_create $block [$db findMaster $master] $buffer_name]
     set net [odb::dbNet_create $block $net_name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $clock_net
@@ -54,7 +56,7 @@ set pin_box [$clock_pin getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set cluster_cells [concat $trunk_buffers $root_gates]
 set cell_width [tcl::mathfunc::max {*}[lmap inst $cluster_cells {[$inst getMaster] getWidth}]]
-set cell_height [$trunk_master getHeight]
+set cell_height [[[lindex $trunk_buffers 0] getMaster] getHeight]
 set per_row 8
 set left [expr {$pin_x - $per_row * $cell_width / 2}]
 set site_dbu [expr {round($site_width * [$block getDefUnits])}]
@@ -76,6 +78,18 @@ foreach inst $cluster_cells {
     puts [format "cluster %-44s %8.3f %8.3f" [string map {\\ {}} [$inst getName]] \
         [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
+
+# Fine clock gates
+# Every gate below the root gates is taken at twice the drive of the mapped ICGx1. In core_clk
+# they are also LVT, which takes about 20 ps off the latest branches. The receive clusters keep
+# RVT.
+set fine_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $root_gates $inst] >= 0} continue
+    $inst swapMaster [$db findMaster [expr {[$inst getGroup] eq "NULL" ? "ICGx2_ASAP7_75t_L" : "ICGx2_ASAP7_75t_R"}]]
+    incr fine_gates
+}
+puts "fine clock gates resized: $fine_gates"
 
 # Libraries of both corners
 source $platform_dir/liberty_suppressions.tcl
@@ -120,11 +134,15 @@ set leaf_flops 16
 clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers -sink_clustering_enable \
     -sink_clustering_size $leaf_flops -apply_ndr none -dont_use_dummy_load \
     -clk_nets [join [lmap net $tree_nets {$net getName}]]
-repair_clock_nets
+# Each root gate drives up to 150 um of wire to its branch. Clock wires over 100 um get
+# repeaters here. A 50 um spacing added 50 ps of insertion delay, so the nets that are still
+# slow are mended one at a time once the tree is timed.
+repair_clock_nets -max_wire_length 100
 
 # rx_fclk trees in their clusters
 # Every rx_fclk register lies in its group's fence, which keeps out cells of no group. The
-# tree's buffers are put in that group and made RVT like the rest of the front end.
+# tree's buffers, those behind the FIFO clock gates included, are put in that group and made
+# RVT like the rest of the front end.
 proc tree_cells {net} {
     set cells {}
     set pending [list $net]
@@ -133,7 +151,12 @@ proc tree_cells {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+                continue
+            }
+            if {![regexp {^(BUF|INV|HB)} $master]} continue
             lappend cells $inst
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -175,6 +198,197 @@ foreach bterm [$block getBTerms] {
 }
 
 detailed_placement -max_displacement $max_displacement
+
+# Timing of the built tree
+set_propagated_clock [all_clocks]
+
+proc pin_of {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_clock_through {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    expr {[regexp {^(BUF|INV|HB)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")}
+}
+
+proc nets_below {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_clock_through $iterm]} {
+            lappend nets {*}[nets_below [[[$iterm getInst] getFirstOutput] getNet]]
+        }
+    }
+    return $nets
+}
+
+# Clock slew
+# Sign-off holds clock pins to 60 ps at TT, which is about 70 ps at SS. A net over that gets a
+# stronger driver if it has several loads. Otherwise it gets a repeater, halfway along or, for
+# an SRAM clock pin with its large load, at the pin.
+estimate_parasitics -placement
+set slow_slew 65
+set repeaters 0
+set resized 0
+set core_nets [concat [nets_below [$block findNet core_clk_gates]] [nets_below [$block findNet core_clk_free]]]
+foreach net $core_nets {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set slew [tcl::mathfunc::max 0 {*}[lmap iterm $loads {get_property [pin_of $iterm] slew_max_rise}]]
+    if {$slew <= $slow_slew} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {[llength $loads] > 1} {
+        if {[regexp {^BUFx(4|8)_} [[$driver getMaster] getName]]} {
+            $driver swapMaster [$db findMaster BUFx12f_ASAP7_75t_L]
+            incr resized
+        }
+        continue
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+    if {![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+        set load_x [expr {($driver_x + $load_x) / 2}]
+        set load_y [expr {($driver_y + $load_y) / 2}]
+    }
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [pin_of [lindex $loads 0]] \
+        -location [list [expr {$load_x / 1000.0}] [expr {$load_y / 1000.0}]] \
+        -buffer_name clkrep_$repeaters -net_name clkrep_net_$repeaters
+    incr repeaters
+}
+puts "clock slew: $repeaters repeaters, $resized drivers resized"
+
+# core_clk latency target
+# The builder balances each listed net on its own, so branches behind the root gates and the
+# fine gates differ by up to 180 ps. We time the built tree at SS with placement parasitics,
+# make the branches above the target SLVT, and pad every earlier branch after its root gate to
+# the target, from the top down, one level a round. The target lies just under the latest
+# branch once it is SLVT (about 320 ps), which leaves 30 ps of the insertion limit for routing.
+set clock_target 310
+set pad_threshold 10
+
+# Earliest and latest sink arrival behind every load pin of the tree
+proc sink_ranges {net} {
+    set low ""
+    set high ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[is_clock_through $iterm]} {
+            set output [[$iterm getInst] getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set range [sink_ranges [$output getNet]]
+        } elseif {[[$iterm getMTerm] getName] in {CLK clk}} {
+            set arrival [get_property [pin_of $iterm] arrival_max_rise]
+            set range [list $arrival $arrival]
+        } else {
+            continue
+        }
+        if {$range eq ""} continue
+        set ::sink_range($iterm) $range
+        lassign $range first last
+        set low [expr {$low eq "" ? $first : min($low, $first)}]
+        set high [expr {$high eq "" ? $last : max($high, $last)}]
+    }
+    expr {$low eq "" ? "" : [list $low $high]}
+}
+
+proc clock_ranges {} {
+    array unset ::sink_range
+    estimate_parasitics -placement
+    set block [ord::get_db_block]
+    lassign [sink_ranges [$block findNet core_clk_gates]] low high
+    lassign [sink_ranges [$block findNet core_clk_free]] free_low free_high
+    list [expr {min($low, $free_low)}] [expr {max($high, $free_high)}]
+}
+
+puts [format "core_clk sinks from %.1f to %.1f ps as built" {*}[clock_ranges]]
+
+# Late branches to SLVT
+# Root gates and trunk stay LVT. Below them, every buffer and fine gate whose latest sink is
+# over the target is swapped to its SLVT twin.
+set speeded 0
+foreach {iterm range} [array get sink_range] {
+    set inst [$iterm getInst]
+    if {[lindex $range 1] <= $clock_target || ![is_clock_through $iterm]} continue
+    if {[lsearch -exact [concat $root_gates $trunk_buffers] $inst] >= 0} continue
+    if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} {
+        $inst swapMaster [$db findMaster ${stem}SL]
+        incr speeded
+    }
+}
+puts [format "cells made SLVT: %d, core_clk sinks from %.1f to %.1f ps" $speeded {*}[clock_ranges]]
+
+# Padding after the root gates
+# A chain of delay cells goes in front of each load pin whose latest sink is short of the
+# target by more than the threshold, and pins of one net that need the same chain share it. The
+# next round pads the earlier branches below, with arrivals timed again. Chains are rounded
+# down, since a pad that overshoots cannot be taken back.
+set pad_cells {HB4xp67_ASAP7_75t_L 75 BUFx2_ASAP7_75t_L 22}
+set pad_count 0
+
+proc pad_chain {need} {
+    lassign $::pad_cells coarse coarse_delay fine fine_delay
+    set coarse_count [expr {int($need / $coarse_delay)}]
+    set fine_count [expr {int(($need - $coarse_count * $coarse_delay) / $fine_delay)}]
+    concat [lrepeat $coarse_count $coarse] [lrepeat $fine_count $fine]
+}
+
+proc pad_below {net} {
+    set chains {}
+    foreach iterm [$net getITerms] {
+        if {![info exists ::sink_range($iterm)]} continue
+        set inst [$iterm getInst]
+        set need [expr {$::clock_target - [lindex $::sink_range($iterm) 1]}]
+        if {$need >= $::pad_threshold && [lsearch -exact $::root_gates $inst] < 0} {
+            set chain [pad_chain $need]
+            if {[llength $chain]} {
+                dict lappend chains $chain $iterm
+                continue
+            }
+        }
+        if {[is_clock_through $iterm]} {
+            pad_below [[$inst getFirstOutput] getNet]
+        }
+    }
+    dict for {chain iterms} $chains {
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+        }
+        set x [expr {$x / [llength $iterms]}]
+        set y [expr {$y / [llength $iterms]}]
+        set pins [lmap iterm $iterms {pin_of $iterm}]
+        # A delay cell is too weak for an SRAM clock pin or for several loads, so such a chain
+        # ends in a buffer. A chain to a cell far from its driver is placed at the driver and
+        # ends in a buffer too, which then drives the long wire in place of the gate.
+        set block_load [[[[lindex $iterms 0] getInst] getMaster] isBlock]
+        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+        if {!$block_load && abs($x - $driver_x) + abs($y - $driver_y) > 40000} {
+            set x $driver_x
+            set y $driver_y
+            set chain [lreplace $chain end end BUFx12f_ASAP7_75t_L]
+        } elseif {[llength $pins] > 1 || $block_load} {
+            set chain [lreplace $chain end end BUFx12f_ASAP7_75t_L]
+        }
+        set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        foreach master $chain {
+            insert_buffer -buffer_cell $master -load_pins $pins -location $location \
+                -buffer_name clkpad_$::pad_count -net_name clkpad_net_$::pad_count
+            incr ::pad_count
+        }
+    }
+}
+
+for {set round 1} {$round <= 6} {incr round} {
+    set before $pad_count
+    pad_below [$block findNet core_clk_gates]
+    pad_below [$block findNet core_clk_free]
+    puts [format "padding round %d: %d cells, core_clk sinks from %.1f to %.1f ps" $round \
+        [expr {$pad_count - $before}] {*}[clock_ranges]]
+    if {$pad_count == $before} break
+}
+detailed_placement -max_displacement $max_displacement
+puts [format "padding: %d cells, core_clk sinks from %.1f to %.1f ps after legalisation" $pad_count {*}[clock_ranges]]
 
 # Tree for the repair session
 write_db $out_dir/tree.odb

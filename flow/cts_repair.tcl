@@ -61,8 +61,61 @@ proc worst_slack_of {paths} {
 file delete $out_dir/timing.rpt
 timing_summary tree
 
-# Repair at both corners
+proc pin_of {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Lane input hold chains
+# The capture flops of rx_data see their clock about 250 ps after the edge at SS, later than the
+# 200 ps minimum data delay, so every bit needs hold delay. Repair would size a chain for each
+# bit on its own and spread a lane past its 40 ps limit. Instead, every bit of a lane gets the
+# same chain of delay cells at its flop, sized by the lane's worst bit.
 set hold_margin 10
+set lane_hold_cell HB4xp67_ASAP7_75t_R
+set lane_hold_delay 75
+set lane_hold_cells 0
+set lane_count [expr {[llength [get_ports rx_data*]] / 16}]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set captures {}
+    set worst ""
+    for {set bit [expr {16 * $lane}]} {$bit < 16 * ($lane + 1)} {incr bit} {
+        # Placement may have buffered the port, so the capture flop is found through buffers.
+        set net [[$block findBTerm "rx_data\[$bit\]"] getNet]
+        set capture ""
+        while {$capture eq ""} {
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] != 1} {
+                error "rx_data\[$bit\] reaches [llength $loads] pins, not one register"
+            }
+            set inst [[lindex $loads 0] getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                set net [[$inst getFirstOutput] getNet]
+            } else {
+                set capture [lindex $loads 0]
+            }
+        }
+        lappend captures $capture
+        set slack [get_property [find_timing_paths -path_delay min -to [pin_of $capture]] slack]
+        set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+    }
+    set need [expr {$hold_margin + 5 - $worst}]
+    if {$need <= 0} continue
+    set chain [expr {int(ceil($need / $lane_hold_delay))}]
+    foreach capture $captures {
+        lassign [[$capture getInst] getLocation] x y
+        for {set index 0} {$index < $chain} {incr index} {
+            insert_buffer -buffer_cell $lane_hold_cell -load_pins [pin_of $capture] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name lane_hold_$lane_hold_cells -net_name lane_hold_net_$lane_hold_cells
+            incr lane_hold_cells
+        }
+    }
+    puts [format "lane %d: worst hold slack %.1f ps, %d delay cells a bit" $lane $worst $chain]
+}
+puts "lane hold cells: $lane_hold_cells"
+estimate_parasitics -placement
+
+# Repair at both corners
 set before [llength [$block getInsts]]
 repair_timing -setup -repair_tns 100
 set after_setup [llength [$block getInsts]]
@@ -87,10 +140,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 # Root gate latency
 # Late arrival at the SS corner with its 5% derate, at the gate's clock pin and over the
 # registers and SRAM clock pins that the gate reaches through buffers and finer gates.
-proc pin_of {iterm} {
-    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 proc arrival_of {iterm} {
     get_property [pin_of $iterm] arrival_max_rise
 }
