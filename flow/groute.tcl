@@ -21,9 +21,9 @@ timing_summary routed $out_dir/timing.rpt
 # Repair with global-route parasitics
 # Repair design for slew and capacitance first, then setup and hold at both corners; each is
 # legalised and its moved nets routed again.
-set hold_margin 5
+set hold_margin 12
 set before [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 adopt_buffers
 detailed_placement -max_displacement $max_displacement

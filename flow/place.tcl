@@ -121,6 +121,48 @@ dict for {group pins} $by_group {
 }
 puts "scan enable tree: [llength $sinks] pins, $tree_count buffers, [llength $buffers] earlier buffers removed"
 
+# Port buffers
+# Every data port meets a buffer at its pin, so that the outside driver and load see one
+# known cell. The buffer is added on the database, like the scan enable tree, before the
+# timer first reads the netlist. Clock ports are left to the tree builder and scan ports to
+# the stitch step. A buffer whose loads all lie in one receive cluster joins that cluster.
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set clock_ports {core_clk pclk rx_fclk scan_in scan_out}
+set dbu [$block getDbUnitsPerMicron]
+set added 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[regsub {\[\d+\]$} $name {}] in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    set safe [regsub -all {\W+} $name _]
+    set buffer [odb::dbInst_create $block $port_buffer port_buffer_$safe]
+    set groups [lsort -unique [lmap iterm $iterms {[$iterm getInst] getGroup}]]
+    if {[llength $groups] == 1 && $groups ne "NULL"} {
+        $groups addInst $buffer
+    }
+    set inner [odb::dbNet_create $block port_net_$safe]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr added
+}
+puts "port buffers added: $added"
+
 # Constraints at the slow corner
 source $platform_dir/liberty_suppressions.tcl
 foreach lib [corner_libs SS] {
@@ -136,9 +178,12 @@ set_dont_use $dont_use
 # Repair and legalisation
 # Legalisation pushes buffers out of the cluster fences and stretches the nets that they
 # drive, so the nets are repaired once more on the legal placement.
+# The routed design showed slews 30% over the limit on 90-pin select nets in the lane FIFOs
+# that placement estimates had passed, so repair keeps a 20% slew margin. A fanout limit was
+# tried too, and strung weak buffers in chains on the bank control nets.
 foreach round {1 2} {
     estimate_parasitics -placement
-    repair_design
+    repair_design -slew_margin 20 -cap_margin 10
     adopt_buffers
     detailed_placement -max_displacement $max_displacement
 }
