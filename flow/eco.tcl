@@ -24,11 +24,11 @@ proc read_parasitics {file} {
 read_parasitics $out_dir/routed.spef
 timing_summary routed $out_dir/timing.rpt
 
-proc violations {} {
+proc violations {hold_margin} {
     set count 0
     foreach corner {SS FF} {
         incr count [llength [find_timing_paths -path_delay max -corner $corner -slack_max 0 -group_path_count 100000]]
-        incr count [llength [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 100000]]
+        incr count [llength [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 100000]]
     }
     return $count
 }
@@ -36,9 +36,11 @@ proc violations {} {
 # Repair round
 # Only cells that repair adds or resizes may move: every other cell is locked around
 # legalisation. The nets whose pins changed are routed again from the incremental global route.
-set hold_margin 3
+# Sign-off's extraction gave hold up to 11 ps worse than this stage's on a scan input path,
+# so hold is repaired to a 10 ps margin here and 12 ps at global route.
+set hold_margin 10
 set router_violations 0
-if {[violations]} {
+if {[violations $hold_margin]} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
