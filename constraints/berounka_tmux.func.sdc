@@ -89,14 +89,15 @@ set_output_delay {*}$arrival(pclk) -max 4500 $apb_outputs
 
 # South: scan data
 # The chain ends carry data only in shift. Here each is timed against its chain clock with
-# no outside budget, so that the first and last flop of every chain stay constrained.
+# a token 10 ps window, so that the first and last flop of every chain stay constrained. A
+# window of zero cannot be met, because the reference register arrives a little off the mean.
 set chain_clocks [concat [lrepeat [expr {7 - [llength $groups]}] core_clk] [lmap group $groups {string cat rx_fclk $group}] pclk]
 for {set chain 0} {$chain < 8} {incr chain} {
     set chain_arrival $arrival([lindex $chain_clocks $chain])
     set_input_delay {*}$chain_arrival -min 0 [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$chain_arrival -max 0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_arrival -max 10 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$chain_arrival -min 0 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$chain_arrival -max 0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_arrival -max 10 [get_ports "scan_out\[$chain\]"]
 }
 
 # Asynchronous reset pins

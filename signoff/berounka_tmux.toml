@@ -33,6 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow replaces every flop by a scan flop, moves the test enable of every clock gate to scan_en and stitches the chains after synthesis. The RTL declares the scan ports with scan_out tied low."
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "Every register is a whole 32-bit word, so the APB byte offset paddr[1:0] is not decoded, as the interface document states under the register map."
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -104,10 +110,11 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 # Scan ports in functional mode
-# The chain ends are timed against their chain clock with no outside budget, so that the
-# first and last flop of every chain stay constrained.
+# The chain ends are timed against their chain clock with a token 10 ps window, so that the
+# first and last flop of every chain stay constrained. The reference register of the mean
+# clock arrival lies a little off the mean, so the budget allows 5 ps either way.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.005, 0.005]
+output_ns = [0.005, 0.005]
