@@ -220,8 +220,11 @@ signoff: gds
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
 checks:
 	@passed=0; failed=0; \

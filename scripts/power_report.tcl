@@ -63,8 +63,10 @@ foreach inst [get_cells -filter "ref_name == fakeram_256x64" *] {
     set sram_total [expr {$sram_total + $part_total}]
     incr srams
 }
-if {$srams != 8} {
-    error "$srams SRAMs found"
+# One SRAM serves two lanes, and each lane has 16 rx_data pins.
+set expected_srams [expr {[llength [get_ports rx_data*]] / 32}]
+if {$srams != $expected_srams || !$srams} {
+    error "$srams SRAMs found, $expected_srams expected"
 }
 # Standard cells internal, switching, leakage and total, SRAMs total, in W
 puts [format "POWER standard %.6e %.6e %.6e %.6e sram %.6e annotated %.2f" [expr {$internal - $sram_internal}] \
