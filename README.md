@@ -48,13 +48,13 @@ an estimate.
 
 ## RTL freeze
 
-The RTL, the testbench and the reference model are frozen at commit `d919696` ("Turn the
-Murphi counterexamples into bench tests"), the last commit that changed `rtl/`, `tb/` or
-`model/`. The first full pass (run r10) called for no RTL change. Its misses lie in the
-clock tree, the flow and the constraints, and the idle power ratio cannot be reached with the
-gating that the specification plans (see Status). Coverage stands at 100% of lines and
-branches and runs in CI from the freeze on. A later RTL change needs a reason from a report,
-a review finding or a failing test, named in its commit message.
+The RTL is frozen at commit `d919696` ("Turn the Murphi counterexamples into bench tests"),
+the last commit that changed `rtl/` or `design.json`. The first full pass (run r10) called
+for no RTL change. Its misses lie in the clock tree, the flow and the constraints, and the
+idle power ratio cannot be reached with the gating that the specification plans (see
+Status). Coverage stands at 100% of lines and branches and runs in CI from the freeze on. A
+later RTL change needs a reason from a report, a review finding or a failing test, named in
+its commit message. The testbench may still grow.
 
 ## Documents
 
