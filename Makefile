@@ -211,7 +211,7 @@ gds: $(BUILD)/final/$(DESIGN).gds
 # Sign-off
 # The sign-off command judges the routed design in both modes, and the project's own checks
 # then run on the final layout with its parasitics. Each check prints one PASS or FAIL line.
-.PHONY: signoff signoff-run checks
+.PHONY: signoff signoff-run checks power-units
 FINAL := $(BUILD)/final
 
 signoff: gds
@@ -239,3 +239,7 @@ checks:
 	done; \
 	echo "checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Idle and full-load power by unit, from the activity that the power ratio check leaves
+power-units:
+	$(OPENROAD) -exit -no_init scripts/power_units.tcl
