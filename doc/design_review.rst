@@ -6,9 +6,9 @@ concrete cases through it and recomputing its budgets. Every fault of the
 reviews came with a failing case and was fixed in the plan before the RTL was
 started. The first thirteen rows are from the review of the plan. Rows S1 to
 S4 are from a second review of the completed plan, which changed the
-architecture in the places they name. Rows D1 to D3 are faults found after
-the reviews, during the design work, and fixed in the RTL and the
-specification.
+architecture in the places they name. Rows D1 to D4 are faults found after
+the reviews, during the design work. D1 to D3 were fixed in the RTL and the
+specification, and D4 in the interface document.
 
 Bench runs are ``+test=NAME`` of ``tb/berounka_tmux_tb.sv``. The two Murphi
 models under ``make model`` check the page-ownership protocol and the bank
@@ -227,3 +227,14 @@ fixes depends on the lane count.
        read side stays empty until the acknowledge falls.
      - ``+test=core_reset``, ``+test=rx_stop`` and ``+test=resets`` (traffic
        checked after every core reset)
+   * - D4
+     - A strobe held high with a number that is never accepted keeps every
+       bank writer waiting, so the lane FIFOs fill and drop entries, while
+       the interface document said that a strobe held high does not make
+       the writer wait.
+     - minor
+     - The interface document (Where requests meet) now states the wait and
+       the dropped entries. The RTL is frozen and unchanged, since the
+       timing distribution block never holds the strobe that long.
+     - ``+test=strobes`` (a hold of 87 cycles, with the incomplete-frame
+       counts of every lane at the hold's frame phase checked)

@@ -540,8 +540,13 @@ Where requests meet
      - Never happens. The writer waits while a strobe at least 28 cycles
        after the previous accepted one is in the pin register, and in the
        read-issue cycles, and refuses a write to the page being read. Such a
-       frame counts as late. An early strobe, or one held high, does not make
-       the writer wait.
+       frame counts as late. An early strobe does not make the writer wait.
+       A strobe held high from then on, for example one whose number is not
+       below the orbit length and so is never accepted, keeps every writer
+       waiting for as long as it stays high. Five entries can wait in a lane
+       (the entry register and the four-entry FIFO), so a hold of more than
+       about two frames drops entries, and the frames that lose their last
+       entry count as incomplete.
    * - A frame end in the strobe cycle
      - The commit waits until after the snapshot and clear. The frame then
        commits if its crossing is still in the window. If it is the crossing
@@ -584,7 +589,7 @@ Where requests meet
        not below the orbit length: ignored and counted.
    * - A push into a full FIFO
      - The entry is dropped and not counted. At the design's rates a lane FIFO
-       never fills.
+       fills only while a strobe held high keeps the writers waiting.
    * - A lane disable or enable in mid-frame
      - Disable drops the lane's entries and clears its tracking, counting
        nothing. After an enable the rest of a frame is tracked as a new frame

@@ -630,11 +630,17 @@ the capture, CRC and alignment flops.
 Every sink of core_clk targets one latency, 292 ps at SS without derate,
 because the tree builder does not balance gated branches against each other.
 Short branches are padded after their gate with placed delay cells. The root
-gates and the trunk and branch buffers are LVT. An RVT trunk
+gates and the trunk and branch buffers are LVT. As built (``flow/cts.tcl``), the
+tree is timed at SS with the 5% derate after the builder has run, buffers and
+fine gates on branches later than 310 ps are made SLVT, and every earlier
+branch is padded to 310 ps. An RVT trunk
 (``BUFx12f_ASAP7_75t_R`` at 41 ps per 65 um stage instead of 35) would put the
 farthest sink at about 330 ps before derate and 346 ps after it, which leaves
-no room for the tree as built to come out longer than planned. The SRAM clock
-pins are hung on the register tree after it is built.
+no room for the tree as built to come out longer than planned. The plan hung
+the SRAM clock pins on the register tree after it is built. The flow instead
+keeps each SRAM clock pin on its own ``u_gate_sram`` root gate and pads it to
+the common target, so the SRAMs are not clocked ahead of their registers and
+their inputs take hold buffers instead.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -699,10 +705,11 @@ At 16 lanes the farthest sink was 245 um away and the margin 23 ps.
    * - Skew limit
      - 80
 
-The SRAM clock pins are placed 25 ps ahead of the bank registers on purpose.
+The plan places the SRAM clock pins 25 ps ahead of the bank registers on purpose.
 The fakeram needs 50 ps of hold by its Liberty, 55 ps with the 10% derate, at
 every corner, and the early clock covers most of it, so each SRAM input needs
-about one hold buffer at FF instead of about five.
+about one hold buffer at FF instead of about five. The built tree does not do
+this yet (see Clock tree above).
 
 Root gate latency targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~

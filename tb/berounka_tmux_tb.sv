@@ -492,21 +492,26 @@ module berounka_tmux_tb;
     end
   endfunction
 
-  // Core side of every edge
+  // Core side of every edge. A start from random or all-ones values gives
+  // core_clk a falling edge at time zero, before the bench state is set, so
+  // edges before the first rising one are skipped.
   always @(negedge core_clk) begin
-    if (cycle == next_tick) begin
-      bx = tick_number;
-      plan_tick();
+    if ($realtime > FIRST_EDGE_NS) begin
+      if (cycle == next_tick) begin
+        bx = tick_number;
+        plan_tick();
+      end
+      if (strobe_edge == cycle) handle_strobe(cycle, strobe_value);
+      check_outputs(cycle);
+      drive_strobe(cycle + 1);
     end
-    if (strobe_edge == cycle) handle_strobe(cycle, strobe_value);
-    check_outputs(cycle);
-    drive_strobe(cycle + 1);
   end
 
   // Links
   int lane_mode [LANES];
   int one_shot [LANES];
   int crc_errors [LANES];
+  int crc_burst [LANES];
   bit [7:0] crc_pattern [LANES];
   int sector_sent [LANES];
   int sector_once [LANES];
@@ -568,12 +573,13 @@ module berounka_tmux_tb;
       sector_once[lane] = -1;
     end
     encode_frame(label, sector, candidates, words[lane]);
-    if (crc_errors[lane] > 0 || crc_pattern[lane][0]) begin
+    if (crc_errors[lane] > 0 || crc_pattern[lane][0] || crc_burst[lane] % 4 != 0) begin
       int word = $urandom_range(FRAME_WORDS - 1);
       int bit_index = $urandom_range(15);
       words[lane][word][bit_index] = ~words[lane][word][bit_index];
       if (crc_errors[lane] > 0) crc_errors[lane]--;
     end
+    if (crc_burst[lane] > 0) crc_burst[lane]--;
 
     // A bad CRC word that leaves the header and candidates as sent
     if (bad_crc_word_once[lane]) begin
@@ -1367,6 +1373,7 @@ module berounka_tmux_tb;
     end
     for (int l = 0; l < LANES; l++) check_lane_counters(l);
     check_sequencer_field(ADDR_STROBE_COUNTS, "STROBE_COUNTS after held strobes", 6);
+    hold_writers();
 
     // A shorter orbit applied while the numbers are above it: strobes above
     // the pending orbit are ignored until the numbers wrap
@@ -1376,6 +1383,64 @@ module berounka_tmux_tb;
     wait_crossings(2);
     link_orbit = ORBIT_MIN;
     wait_crossings(8);
+  endtask
+
+  // A strobe held high with a number outside the orbit makes every writer
+  // wait, so the lane FIFOs fill and drop entries. With three candidates a
+  // frame, a hold that starts before rank 0 of a frame reaches its writer
+  // leaves five waiting entries that end inside the next frame, and drops that
+  // frame's last entry. The hold ends before rank 1 of the third frame after
+  // that is pushed, so the lane's next entry is for another crossing and the
+  // open frame counts as incomplete, as does the new frame if its rank 0 was
+  // lost. The model does not drop entries, so the counters are cleared before
+  // the strobes return, and their resync clears the page tables.
+  localparam real HOLD_START_NS = 9.5;
+  localparam real HOLD_END_NS = 86.0;
+  localparam real HOLD_SPREAD_NS = 2.0;
+
+  function automatic longint edge_at(real at_ns);
+    return longint'((at_ns - FIRST_EDGE_NS) / period_ns) + 1;
+  endfunction
+
+  task automatic hold_writers();
+    real frame_ns = real'(FRAME_WORDS) * rx_period_ns;
+    real anchor;
+    longint first;
+    longint last;
+    bit [LANES-1:0] checked;
+    strobes_on = 1'b0;
+    repeat (2) wait_tick();
+    foreach (forced_mask[l]) begin
+      forced_mask[l] = 3'b111;
+      forced_mask_frames[l] = 14;
+    end
+    write_register(ADDR_COUNTER_CLEAR, LANE_BITS);
+
+    anchor = frame_start_after(LANES / 2, 2);
+    first = edge_at(anchor + HOLD_START_NS);
+    last = edge_at(anchor + HOLD_END_NS);
+    for (longint e = first; e <= last; e++) plan[e] = 4095;
+
+    // Lanes at the frame phase of the middle lane
+    for (int l = 0; l < LANES; l++) begin
+      real offset = anchor - frame_start_after(l, 0);
+      offset -= frame_ns * real'(int'(offset / frame_ns));
+      checked[l] = offset <= HOLD_SPREAD_NS && offset >= -HOLD_SPREAD_NS;
+    end
+    $display("writers held for %0d cycles, lanes checked %b", last - first + 1, checked);
+    while (cycle <= last) @(posedge core_clk);
+    wait_crossings(3);
+
+    for (int l = 0; l < LANES; l++)
+      if (checked[l]) begin
+        bit [31:0] data;
+        read_register(ADDR_LANE_ERRORS + 12'(8 * l + 4), data);
+        if (data[7:0] != 8'd1 && data[7:0] != 8'd2)
+          fail($sformatf("lane %0d incomplete frames %0d after the held strobe, expected 1 or 2", l, data[7:0]));
+      end
+    write_register(ADDR_COUNTER_CLEAR, LANE_BITS);
+    strobes_on = 1'b1;
+    wait_crossings(4);
   endtask
 
   // Core reset released at every rx cycle of a frame
@@ -1727,9 +1792,15 @@ module berounka_tmux_tb;
   endtask
 
   // Saturating counters and their clear
+  localparam int CRC_BURST_FRAMES = 348;
+
   task automatic run_registers();
     stagger_lanes();
     bring_up(DEPTH_RESET, ORBIT_RESET, 1'b0);
+
+    // Three bad frames in every four keep each lane in sync and take its
+    // CRC error counter past 255
+    foreach (crc_burst[l]) crc_burst[l] = CRC_BURST_FRAMES;
     wait_crossings(2);
     strobe_number_step = 1;
     extra_strobe_after = 5;
@@ -1739,7 +1810,16 @@ module berounka_tmux_tb;
     strobe_number_offset = 0;
     extra_strobe_after = 0;
     extra_strobe_always = 1'b0;
+    foreach (crc_burst[l])
+      while (crc_burst[l] > 0) @(posedge core_clk);
     wait_crossings(12);
+    for (int l = 0; l < LANES; l++) begin
+      bit [31:0] data;
+      read_register(ADDR_LANE_ERRORS + 12'(8 * l), data);
+      if (data[7:0] !== 8'(COUNTER_MAX))
+        fail($sformatf("lane %0d CRC errors %0d after %0d bad frames, expected %0d", l, data[7:0],
+                       3 * CRC_BURST_FRAMES / 4, COUNTER_MAX));
+    end
     check_sequencer_field(ADDR_STROBE_COUNTS, "STROBE_COUNTS saturated", 6);
     for (int l = 0; l < 4; l++) check_lane_counters(l);
     for (int l = 4; l < 8; l++) check_lane_counters(l);
@@ -1806,6 +1886,7 @@ module berounka_tmux_tb;
       one_shot[l] = 0;
       crc_errors[l] = 0;
       crc_pattern[l] = '0;
+      crc_burst[l] = 0;
       repeat_label[l] = 0;
       bad_crc_word_once[l] = 1'b0;
       forced_mask_frames[l] = 0;
