@@ -137,9 +137,10 @@ flow-faults: $(BUILD)/place/$(DESIGN).odb
 # Layout picture for the README, from the final database without fill and taps
 PYTHON_EXE ?= python3
 
-picture: $(BUILD)/final/$(DESIGN).odb
+picture: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 	BOXES_DB=$< BOXES_OUT=$(BUILD)/picture/boxes.txt $(OPENROAD) -exit -no_init scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/boxes.txt runs/layout.png
+	$(PYTHON_EXE) scripts/route_picture.py $(BUILD)/final/$(DESIGN).gds runs/route.png
 
 # Protocol models
 model:

@@ -93,6 +93,15 @@ the figure was not reached.
      - --
      - --
 
+   * - r10 (12 lanes)
+     - routed, filled and streamed; sign-off run
+     - +2.7 (routed, SS)
+     - 0
+     - -8.8 at FF (one scan input)
+     - 0
+     - 0 (router and DRC)
+     - 9,055 (54,514 cells)
+
 Records
 -------
 
@@ -105,3 +114,4 @@ Records
 - ``r07_twelve_lanes.rst`` is the first run at 12 lanes.
 - ``r08_clock_tree.rst`` covers scan stitching and the first clock tree.
 - ``r09_root_gates.rst`` covers the root gates moved to the core_clk pin with a fixed trunk.
+- ``r10_first_full_pass.rst`` is the first routed design and its sign-off run.
