@@ -40,7 +40,11 @@ proc violations {hold_margin} {
 # so hold is repaired to a 10 ps margin here and 12 ps at global route.
 set hold_margin 10
 set router_violations 0
-if {[violations $hold_margin]} {
+# Repair is off for now. In r11 the repair round's detailed route stopped three times on pins
+# with no access point (DRT-1231) next to the new hold buffers and then ended with 52 router
+# violations, so the routed design goes on unrepaired and sign-off judges its hold misses.
+set eco_repair 0
+if {$eco_repair && [violations $hold_margin]} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
