@@ -12,9 +12,8 @@ specification, and D4 in the interface document.
 
 Bench runs are ``+test=NAME`` of ``tb/berounka_tmux_tb.sv``. The two Murphi
 models under ``make model`` check the page-ownership protocol and the bank
-pipeline. Runs rNN are the records in ``runs/``. Rows whose covering run needs
-the routed block (10, 11 and S2) are not covered yet, because the flow stops
-at detailed placement. The failing cases keep the figures of the 16-lane plan
+pipeline. Runs rNN are the records in ``runs/``. Rows 10, 11 and S2 are
+covered by the routed design of r11. The failing cases keep the figures of the 16-lane plan
 in which they were found. The block is now built at 12 lanes, and none of the
 fixes depends on the lane count.
 
@@ -123,7 +122,8 @@ fixes depends on the lane count.
      - Fine gating as in row 2, an idle budget in the specification, and RVT
        only in the always-clocked lane front ends.
      - Idle-to-full power ratio of ``+test=idle`` against
-       ``+test=sustained`` on the routed netlist, not run yet
+       ``+test=sustained`` on the routed netlist (``scripts/power_ratio.tcl``):
+       57.9% in r11, a listed miss
    * - 11
      - Root-gated subtrees ranged from 176 ps (register file) to 308 ps
        (slot 3 staging) at SS against an 80 ps skew target, and the tree
@@ -133,7 +133,8 @@ fixes depends on the lane count.
        short subtrees, LVT root gates and trunk. The specification lists each
        gate's target.
      - core_clk latency and skew at SS, FF and TT on the routed design
-       (``scripts/clock_report.tcl``), not run yet
+       (``scripts/clock_report.tcl``): 57.2 ps skew and 325.3 ps insertion
+       at SS in r11
    * - 12
      - The die was sized from the Liberty area of the SRAMs and too few
        cells. At 7,200 um2 of cells only 0.09 um2 was left per logic cell,
@@ -175,8 +176,9 @@ fixes depends on the lane count.
        at 12 lanes. The limit is still not reached, because the receive side
        alone takes 17%. The RTL lacks the last two measures (about 40%). The
        measured ratio decides.
-     - Idle-to-full power ratio of ``+test=idle`` against
-       ``+test=sustained`` on the routed netlist, not run yet
+     - Idle-to-full power ratio on the routed netlist: 57.9% in r11, a
+       listed miss. The clock tree above the gates takes 21% of full-load
+       power in idle (``scripts/power_units.tcl``, r10)
    * - S3
      - One corrupt frame cost a lane about 18 crossings, because the
        alignment slipped off a correct position after any failed frame.

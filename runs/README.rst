@@ -101,6 +101,14 @@ the figure was not reached.
      - 0
      - 0 (router and DRC)
      - 9,055 (54,514 cells)
+   * - r11 (12 lanes)
+     - make signoff from a clean checkout
+     - +18.5 (sign-off, SS)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 0 (router and DRC)
+     - 9,195 (55,628 cells)
 
 Records
 -------
@@ -115,3 +123,4 @@ Records
 - ``r08_clock_tree.rst`` covers scan stitching and the first clock tree.
 - ``r09_root_gates.rst`` covers the root gates moved to the core_clk pin with a fixed trunk.
 - ``r10_first_full_pass.rst`` is the first routed design and its sign-off run.
+- ``r11_clean_signoff.rst`` is ``make signoff`` from a clean checkout.

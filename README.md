@@ -9,7 +9,7 @@ at 1.122 GHz (core_clk 891 ps) as the level `berounka_tmux`.
 
 ![layout](runs/layout.png)
 
-The placed design of run r07, drawn by `make picture` (`scripts/layout_boxes.tcl` and
+The final design of run r11, drawn by `make picture` (`scripts/layout_boxes.tcl` and
 `scripts/layout_picture.py`): lane front ends and FIFOs in blue at the west pins, the six SRAMs
 in dark grey, bank logic in orange in the channel, the sequencer and register file in green in
 the south, slot staging in red at the east pins, and other cells in grey.
@@ -21,30 +21,38 @@ format does not depend on it: every crossing leaves as 24 beats of 128 bits.
 
 ## Targets and results
 
-No routed layout exists yet, so most targets are still open. Each figure names the run that
-made it (`runs/`), and figures from placement are with ideal clocks and placement parasitics at
-SS, 0.63 V, 100 C, 5% OCV. SRAM timing rests on its typical-only view with a 10% derate and is
-an estimate.
+Run r11 is `make signoff` from a clean checkout (`runs/r11_clean_signoff.rst`). Timing is at
+SS, 0.63 V, 100 C and FF with 5% OCV on the extracted layout, as the sign-off command reads
+it. SRAM timing rests on its typical-only view with a 10% derate and is an estimate.
 
-| target | limit | measured | run |
+| target | limit | measured (r11) | by |
 |---|---|---|---|
-| throughput | one crossing per 28 core cycles | 28 cycles (`bench_crossing_cycles`) | bench, `+test=sustained` |
-| core_clk setup at placement | WNS within 5% (-45 ps) | +81 ps, TNS 0 | r07 |
-| rx_fclk, pclk setup at placement | met | +366 ps (rx_fclk1), +679 ps (pclk) | r07 |
-| placed instances | about 48,000 (ceiling 96,000) | 47,982 | r07 |
-| utilisation | 54% | 49.1% placed, 53.9% with the 15% growth allowance | r07 |
-| outline | 3:4, taller than wide | 139.32 x 185.76 um die | r07 |
-| SLVT share | at most 28% of cells | 3.8% | r07 |
-| global route overflow | none | 0, M6 4.8% used | r07 |
-| setup and hold after the tree, both modes, SS and FF | met, uncertainty 27/53/300 ps setup, 8 ps hold | func, placement parasitics, after repair: core_clk setup +1.2 ps and hold +19.5 ps at SS, +267.0 ps and +8.7 ps at FF; shift not run | r09 |
-| core_clk skew, insertion | 80 ps, 350 ps | 181 ps and 371 ps at SS, 113 ps and 221 ps at FF, with placement parasitics, after repair | r09 |
-| per-lane capture spread, rx_fclk insertion | 40 ps, 150 ps | 11.6 ps and 322 ps at SS (r08), 322 ps at SS in r09 | r08, r09 |
-| idle-to-full power, standard cells | at most 15% | not measured; about 36% by the specification's energy budget (derived) | |
-| static IR drop | 2.5% per rail, 2.0 mW per SRAM | not run | |
-| signals on M1 to M7, power on M8 and M9 | as stated | grid built to M9, signals not routed yet | r07 |
-| DRC, LVS, antennas | clean | not run | |
-| coverage | 90% of lines and branches | 100% and 100% | bench, 12 lanes |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | bench, 12 lanes |
+| throughput | one crossing per 28 core cycles | 28 cycles | sign-off, `bench_crossing_cycles` |
+| setup, both modes, SS, TT, FF | met | +18.5 ps (core_clk, func, SS) | sign-off, slack |
+| hold, both modes, SS, TT, FF | met | +1.4 ps (FF) | sign-off, slack |
+| core_clk skew, insertion, every corner | 80 ps, 350 ps | 57.2 ps and 325.3 ps at SS, 48.8 and 203.4 at FF, 47.6 and 243.9 at TT | `scripts/clock_report.tcl` |
+| per-lane capture spread | 40 ps | at most 12.9 ps | `scripts/clock_report.tcl` |
+| rx_fclk insertion | 150 ps | 261 to 274 ps at SS, 181 to 189 at TT, 136 to 142 at FF (**miss**) | `scripts/clock_report.tcl` |
+| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 59.5 ps, 16.4 ps | sign-off, clocks |
+| signal slew | 320 ps | 26 pins over at SS, worst 324.4 ps (**miss**) | sign-off, electrical |
+| placed instances | about 48,000 (ceiling 96,000) | 55,628 | sign-off, placement |
+| utilisation | 54% within one point | 55.2% (**miss**) | `scripts/area_report.tcl` |
+| outline | 3:4, taller than wide | 139.32 x 185.76 um die | `scripts/area_report.tcl` |
+| SLVT share | at most 28% of cells | 4.3% | `scripts/area_report.tcl` |
+| idle-to-full power, standard cells | at most 15% | 57.9% (**miss**) | `scripts/power_ratio.tcl` |
+| static IR drop | 2.5% per rail, 2.0 mW per SRAM | 1.88% (power 30.0 mW) | sign-off, ir |
+| signals on M1 to M7, power on M8 and M9 | as stated | met, no router violation | sign-off, routing |
+| DRC, LVS | clean | clean | sign-off, drc and lvs |
+| scan shift through every chain | every bit out after its chain length | 8 chains, 12,679 flops | `scripts/scan_shift_sim.tcl` |
+| no control output unknown after reset | none | none in 33,834 checks | `scripts/xprop_sim.tcl` |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off, coverage |
+| mutants | 85% of 30 and 70% of 20 | 96.7% and 100% | sign-off, mutants |
+
+Every miss stands in `signoff/pending` with its figure.
+
+![routed metal](runs/route.png)
+
+M2 to M7 of the r11 GDS, drawn by `make picture` (`scripts/route_picture.py`).
 
 ## RTL freeze
 
@@ -77,7 +85,9 @@ stage, driven by make. Stages are redone when the content of their inputs change
 | `make synth` | Yosys synthesis to `build/flow/synth/berounka_tmux.v` |
 | `make floorplan`, `make scan`, `make pdn`, `make global`, `make place` | floorplan, scan flop replacement, power grid, global placement, detailed placement with repair |
 | `make ci` | the test command: see below |
-| `make picture` | redraws `runs/layout.png` from the placed database |
+| `make groute`, `make droute`, `make eco`, `make final`, `make gds` | global route with repair, detailed route, routed timing (ECO), fill and the final database, netlist and GDS |
+| `make signoff` | every stage, then `signoff run signoff/berounka_tmux.toml` and the project's own checks (`make checks`) on the final layout |
+| `make picture` | redraws `runs/layout.png` and `runs/route.png` from the final design |
 | `make model` | the Murphi protocol models (not in CI) |
 
 `build/` holds every output and is never committed.
@@ -108,13 +118,18 @@ to the wrong edge.
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the testbench are complete at
-12 lanes, and the design is placed on its floorplan with every clock meeting setup at SS. The clock
-tree with the root gates moved to the core_clk pin (r09) still misses its insertion and skew
-targets (371 ps and 181 ps at SS), because the branches below the gates are not balanced, and
-the rx_fclk trees are twice their 150 ps budget. Routing, GDS and the full `make signoff` run have
-not been done yet, so every layout, power and timing-after-the-tree target above is open. By the energy budget in the
-specification, the 15% idle power limit is out of reach with the planned gating (about 36%),
-and `signoff/pending` lists it. The Murphi models of the page protocol and the bank pipeline
-pass (`make model`), and every counterexample they give with a rule turned off is repeated by a
-bench run. The lane-disable one is caught only through the lane's counters.
+The design is not signed off. `make signoff` ran end to end from a clean checkout (r11). The
+sign-off command passed 27 checks and failed one, electrical (26 signal pins up to 1.4% over
+the slew limit at SS), which `signoff/pending` lists. Of the project's own checks, scan shift
+and the four-state simulation pass, and three miss: rx_fclk insertion (261 to 274 ps at SS
+against 150), utilisation (55.2% against 54% within a point) and the idle power ratio (57.9%
+against 15%). The power figure is out of reach with the gating the specification plans,
+because the clock tree above the gates alone takes 21% of full-load power in idle.
+
+The ECO stage reports the routed timing but repairs nothing yet. In r11 its repair round
+stopped on pins with no access point beside the new hold buffers and ended with router
+violations, so it is switched off in `flow/eco.tcl` until that is solved. One mutant
+survives (bit 2 of `track_written_q` in the bank writer). By the bank's structure rank 2 is
+written only by a frame's last entry, which also writes it itself, so we take it to be
+equivalent, but this is an argument and not a proof. Every bench run uses seed 1. The SRAM
+timing rests on a typical-only view.
