@@ -158,7 +158,7 @@ $(BUILD)/stitch/inputs.sha: flow/stitch.tcl scripts/stitch_scan.tcl $(SETTINGS) 
 $(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/stitch/inputs.sha
 	$(OPENROAD_RUN) -log $(BUILD)/stitch/stitch.log flow/stitch.tcl
 
-$(BUILD)/cts/inputs.sha: flow/cts.tcl flow/cts_repair.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/stitch/$(DESIGN).odb FORCE
+$(BUILD)/cts/inputs.sha: flow/cts.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/stitch/$(DESIGN).odb FORCE
 	$(call stamp,$(OPENROAD) -version)
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
@@ -230,7 +230,7 @@ signoff-run:
 checks:
 	@passed=0; failed=0; \
 	for check in \
-		"tclsh scripts/scan_shift_sim.tcl $(FINAL)/$(DESIGN).v $(BUILD)/stitch/chains.txt" \
+		"tclsh scripts/scan_shift_sim.tcl $(FINAL)/$(DESIGN).v $(BUILD)/cts/chains.txt" \
 		"tclsh scripts/xprop_sim.tcl $(FINAL)/$(DESIGN).v" \
 		"tclsh scripts/clock_report.tcl" \
 		"$(OPENROAD) -exit -no_init scripts/area_report.tcl" \

@@ -90,9 +90,23 @@ proc check_supplies {nets} {
     }
 }
 
+# A clock gate, or a cell that drives a clock net
+proc is_clock_cell {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Buffers that repair adds join no cluster. One whose pins all meet a single cluster is put in
 # it, so that legalisation keeps it beside the cells that it serves. Every cell in a cluster,
-# new or resized by repair, is then made RVT like the rest of the front end.
+# new or resized by repair, is then made RVT like the rest of the front end, except the clock
+# gates and tree cells, which stay LVT to keep rx_fclk insertion down.
 proc adopt_buffers {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -101,6 +115,7 @@ proc adopt_buffers {} {
     set swapped 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL"} {
+            if {[is_clock_cell $inst]} continue
             if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} [[$inst getMaster] getName] -> stem]} {
                 $inst swapMaster [$db findMaster ${stem}R]
                 incr swapped

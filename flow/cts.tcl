@@ -80,13 +80,13 @@ foreach inst $cluster_cells {
 }
 
 # Fine clock gates
-# Every gate below the root gates is taken at twice the drive of the mapped ICGx1. In core_clk
-# they are also LVT, which takes about 20 ps off the latest branches. The receive clusters keep
-# RVT.
+# Every gate below the root gates is taken at twice the drive of the mapped ICGx1, and LVT like
+# the trees, which takes about 20 ps off the latest core_clk branches. The receive clusters'
+# gates are LVT too (in r11 they were RVT, and rx_fclk insertion was 261 to 274 ps at SS).
 set fine_gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $root_gates $inst] >= 0} continue
-    $inst swapMaster [$db findMaster [expr {[$inst getGroup] eq "NULL" ? "ICGx2_ASAP7_75t_L" : "ICGx2_ASAP7_75t_R"}]]
+    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_L]
     incr fine_gates
 }
 puts "fine clock gates resized: $fine_gates"
@@ -141,8 +141,9 @@ repair_clock_nets -max_wire_length 100
 
 # rx_fclk trees in their clusters
 # Every rx_fclk register lies in its group's fence, which keeps out cells of no group. The
-# tree's buffers, those behind the FIFO clock gates included, are put in that group and made
-# RVT like the rest of the front end.
+# tree's buffers, those behind the FIFO clock gates included, are put in that group. They stay
+# LVT, as built: in r11 they were made RVT like the rest of the front end, and rx_fclk insertion
+# was 261 to 274 ps at SS against 150. The group's 280 clock cells add little leakage.
 proc tree_cells {net} {
     set cells {}
     set pending [list $net]
@@ -189,9 +190,6 @@ foreach bterm [$block getBTerms] {
     foreach cell $cells {
         if {[$cell getGroup] eq "NULL"} {
             $group addInst $cell
-        }
-        if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} [[$cell getMaster] getName] -> stem]} {
-            $cell swapMaster [$db findMaster ${stem}R]
         }
     }
     puts "[$bterm getName]: [llength $cells] tree cells in [$group getName], loads by group {$groups}"

@@ -65,6 +65,13 @@ proc pin_of {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Scan chains in leaf order
+set reorder_in $build_dir/stitch/chains.txt
+set reorder_out $out_dir/chains.txt
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+timing_summary reordered
+
 # Lane input hold chains
 # The capture flops of rx_data see their clock about 250 ps after the edge at SS, later than the
 # 200 ps minimum data delay, so every bit needs hold delay. Repair would size a chain for each

@@ -24,7 +24,7 @@ proc read_parasitics {file} {
 read_parasitics $out_dir/routed.spef
 timing_summary routed $out_dir/timing.rpt
 
-proc violations {hold_margin} {
+proc timing_violations {hold_margin} {
     set count 0
     foreach corner {SS FF} {
         incr count [llength [find_timing_paths -path_delay max -corner $corner -slack_max 0 -group_path_count 100000]]
@@ -36,22 +36,31 @@ proc violations {hold_margin} {
 # Repair round
 # Only cells that repair adds or resizes may move: every other cell is locked around
 # legalisation. The nets whose pins changed are routed again from the incremental global route.
-# Sign-off's extraction gave hold up to 11 ps worse than this stage's on a scan input path,
-# so hold is repaired to a 10 ps margin here and 12 ps at global route.
-set hold_margin 10
+# Hold is repaired to a 3 ps margin here: since extraction runs in a session of its own, this
+# stage's hold slack came within 0.4 ps of sign-off's (r11: +1.8 ps here, +1.4 ps at sign-off).
+# Global route keeps a 12 ps margin, so few endpoints reach this round.
+# In r11 one select net of 101 pins in a lane FIFO read 218 ps of slew on global-route
+# parasitics and 324 ps (SS) to 334 ps (FF) once extracted, against the 320 ps limit, so slew
+# is repaired here on the extracted wires, with a 5% margin for sign-off's own extraction.
+set hold_margin 3
+set slew_margin 5
 set router_violations 0
-# Repair is off for now. In r11 the repair round's detailed route stopped three times on pins
-# with no access point (DRT-1231) next to the new hold buffers and then ended with 52 router
-# violations, so the routed design goes on unrepaired and sign-off judges its hold misses.
-set eco_repair 0
-if {$eco_repair && [violations $hold_margin]} {
+set slew_ratio [sta::max_slew_check_slack_limit]
+set timing_count [timing_violations $hold_margin]
+puts [format "routed: worst slew slack %.1f%% of the limit, %d setup and hold endpoints to repair" \
+    [expr {100.0 * $slew_ratio}] $timing_count]
+set eco_repair [expr {$slew_ratio < $slew_margin / 100.0 || $timing_count > 0}]
+if {$eco_repair} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
-    repair_timing -setup -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin
+    repair_design -slew_margin $slew_margin -cap_margin 5
+    if {$timing_count} {
+        repair_timing -setup -repair_tns 100
+        repair_timing -hold -hold_margin $hold_margin
+    }
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] cell_models.tcl]
 
 # Netlist and chain list, by default the final layout's
 set netlist [lindex [concat $argv build/flow/final/berounka_tmux.v] 0]
-set chain_list [lindex [concat [lrange $argv 1 end] build/flow/place/chains.txt] 0]
+set chain_list [lindex [concat [lrange $argv 1 end] build/flow/cts/chains.txt] 0]
 set work build/checks/scan_shift
 set compile_seconds 3600
 set run_seconds 600
