@@ -183,14 +183,14 @@ $(BUILD)/droute/inputs.sha: flow/droute.tcl $(SETTINGS) $(BUILD)/groute/$(DESIGN
 $(BUILD)/droute/$(DESIGN).odb: $(BUILD)/droute/inputs.sha
 	$(OPENROAD_RUN) -log $(BUILD)/droute/droute.log flow/droute.tcl
 
-$(BUILD)/eco/inputs.sha: flow/extract.tcl flow/eco.tcl flow/timing.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/droute/$(DESIGN).odb FORCE
+$(BUILD)/eco/inputs.sha: flow/extract.tcl flow/eco.tcl flow/names.tcl flow/timing.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/droute/$(DESIGN).odb FORCE
 	$(call stamp,$(OPENROAD) -version)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(OPENROAD_RUN) -log $(BUILD)/eco/extract.log flow/extract.tcl
 	$(OPENROAD_RUN) -log $(BUILD)/eco/eco.log flow/eco.tcl
 
-$(BUILD)/final/inputs.sha: flow/final.tcl $(SETTINGS) $(BUILD)/eco/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha: flow/final.tcl flow/names.tcl $(SETTINGS) $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call stamp,$(OPENROAD) -version)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha

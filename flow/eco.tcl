@@ -6,7 +6,7 @@ set out_dir $build_dir/eco
 file mkdir $out_dir
 file delete $out_dir/timing.rpt
 
-read_db $build_dir/droute/$design.odb
+read_db $out_dir/named.odb
 set block [ord::get_db_block]
 load_timing
 
@@ -127,7 +127,7 @@ if {$eco_repair} {
     read_parasitics $out_dir/repaired.spef
     timing_summary repaired $out_dir/timing.rpt
 } else {
-    file copy -force $build_dir/droute/$design.odb $out_dir/$design.odb
+    file copy -force $out_dir/named.odb $out_dir/$design.odb
 }
 timing_reports $out_dir
 if {$router_violations} {
