@@ -86,38 +86,21 @@ if {$eco_repair} {
             }
         }
     }
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
     global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion.rpt
-    puts "ECO: [llength $changed] cells added or resized, [llength $nets] nets routed again"
-    set_routing_layers -signal $min_signal_layer-$max_signal_layer
-    # The router can stop on a pin with no access point on a net that was not touched
-    # (DRT-1231). Every net of that pin's cell then loses its wires, and the route runs again.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::redirectStringBegin
-        set failed [catch {detailed_route -output_drc $out_dir/drc.rpt -or_seed 1 -verbose 1} message]
-        set text [utl::redirectStringEnd]
-        puts -nonewline $text
-        if {!$failed} break
-        if {$attempt == 5 || ![regexp {Pin (\S+)/\S+ does not have access point} $text -> inst_name]} {
-            error "ECO detailed route: $message"
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "ECO detailed route: no instance $inst_name"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "ECO detailed route: pin of $inst_name had no access point, its nets are routed again"
+    puts "ECO: [llength $changed] cells added or resized, [llength $nets] nets with new guides"
+    # Every signal wire is taken up and the whole design routed again on the guides. Routing
+    # only the touched nets stopped in r11 and in a trial of the reordered design on pins with
+    # no access point (DRT-1231), on scan-enable pins of untouched flops, and after destroying
+    # those cells' nets and routing again it ended with 52 and 11 shorts.
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
+    puts "ECO: wires of $destroyed nets taken up"
+    set_routing_layers -signal $min_signal_layer-$max_signal_layer
+    detailed_route -output_drc $out_dir/drc.rpt -or_seed 1 -verbose 1
     set router_violations [detailed_route_num_drvs]
     global_connect
     check_placement -verbose
