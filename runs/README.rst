@@ -109,6 +109,14 @@ the figure was not reached.
      - 0
      - 0 (router and DRC)
      - 9,195 (55,628 cells)
+   * - r12 (12 lanes)
+     - make signoff from a clean checkout
+     - +21.2 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0 (router and DRC)
+     - 8,878 (51,262 cells)
 
 Records
 -------
@@ -124,3 +132,5 @@ Records
 - ``r09_root_gates.rst`` covers the root gates moved to the core_clk pin with a fixed trunk.
 - ``r10_first_full_pass.rst`` is the first routed design and its sign-off run.
 - ``r11_clean_signoff.rst`` is ``make signoff`` from a clean checkout.
+- ``r12_reordered_scan.rst`` covers scan reordering on the tree, LVT receive trees and the full
+  ECO route, in ``make signoff`` from a clean checkout.

@@ -9,7 +9,7 @@ at 1.122 GHz (core_clk 891 ps) as the level `berounka_tmux`.
 
 ![layout](runs/layout.png)
 
-The final design of run r11, drawn by `make picture` (`scripts/layout_boxes.tcl` and
+The final design of run r12, drawn by `make picture` (`scripts/layout_boxes.tcl` and
 `scripts/layout_picture.py`): lane front ends and FIFOs in blue at the west pins, the six SRAMs
 in dark grey, bank logic in orange in the channel, the sequencer and register file in green in
 the south, slot staging in red at the east pins, and other cells in grey.
@@ -21,25 +21,26 @@ format does not depend on it: every crossing leaves as 24 beats of 128 bits.
 
 ## Targets and results
 
-Run r11 is `make signoff` from a clean checkout (`runs/r11_clean_signoff.rst`). Timing is at
+Run r12 is `make signoff` from a clean checkout of commit `21c8a53`, run once from start
+to end (`runs/r12_reordered_scan.rst`). Timing is at
 SS, 0.63 V, 100 C and FF with 5% OCV on the extracted layout, as the sign-off command reads
 it. SRAM timing rests on its typical-only view with a 10% derate and is an estimate.
 
-| target | limit | measured (r11) | by |
+| target | limit | measured (r12) | by |
 |---|---|---|---|
 | throughput | one crossing per 28 core cycles | 28 cycles | sign-off, `bench_crossing_cycles` |
-| setup, both modes, SS, TT, FF | met | +18.5 ps (core_clk, func, SS) | sign-off, slack |
-| hold, both modes, SS, TT, FF | met | +1.4 ps (FF) | sign-off, slack |
-| core_clk skew, insertion, every corner | 80 ps, 350 ps | 57.2 ps and 325.3 ps at SS, 48.8 and 203.4 at FF, 47.6 and 243.9 at TT | `scripts/clock_report.tcl` |
-| per-lane capture spread | 40 ps | at most 12.9 ps | `scripts/clock_report.tcl` |
-| rx_fclk insertion | 150 ps | 261 to 274 ps at SS, 181 to 189 at TT, 136 to 142 at FF (**miss**) | `scripts/clock_report.tcl` |
-| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 59.5 ps, 16.4 ps | sign-off, clocks |
-| signal slew | 320 ps | 26 pins over at SS, worst 324.4 ps (**miss**) | sign-off, electrical |
-| placed instances | about 48,000 (ceiling 96,000) | 55,628 | sign-off, placement |
-| utilisation | 54% within one point | 55.2% (**miss**) | `scripts/area_report.tcl` |
+| setup, both modes, SS, TT, FF | met | +21.2 ps (core_clk, func, SS) | sign-off, slack |
+| hold, both modes, SS, TT, FF | met | +3.1 ps (FF) | sign-off, slack |
+| core_clk skew, insertion, every corner | 80 ps, 350 ps | 49.7 ps and 318.8 ps at SS, 46.3 and 199.3 at FF, 44.1 and 238.7 at TT | `scripts/clock_report.tcl` |
+| per-lane capture spread | 40 ps | at most 9.7 ps | `scripts/clock_report.tcl` |
+| rx_fclk insertion | 150 ps | 208 to 215 ps at SS, 150 to 156 at TT, 118 to 123 at FF (**miss** at SS and TT) | `scripts/clock_report.tcl` |
+| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 67.3 ps on 8 pins of one leaf net (**miss**), 20.6 ps | sign-off, clocks |
+| signal slew | 320 ps | none over | sign-off, electrical |
+| placed instances | about 48,000 (ceiling 96,000) | 51,262 | sign-off, placement |
+| utilisation | 54% within one point | 54.0% | `scripts/area_report.tcl` |
 | outline | 3:4, taller than wide | 139.32 x 185.76 um die | `scripts/area_report.tcl` |
-| SLVT share | at most 28% of cells | 4.3% | `scripts/area_report.tcl` |
-| idle-to-full power, standard cells | at most 15% | 57.9% (**miss**) | `scripts/power_ratio.tcl` |
+| SLVT share | at most 28% of cells | 4.7% | `scripts/area_report.tcl` |
+| idle-to-full power, standard cells | at most 15% | 58.6% (**miss**) | `scripts/power_ratio.tcl` |
 | static IR drop | 2.5% per rail, 2.0 mW per SRAM | 1.88% (power 30.0 mW) | sign-off, ir |
 | signals on M1 to M7, power on M8 and M9 | as stated | met, no router violation | sign-off, routing |
 | DRC, LVS | clean | clean | sign-off, drc and lvs |
@@ -52,7 +53,7 @@ Every miss stands in `signoff/pending` with its figure.
 
 ![routed metal](runs/route.png)
 
-M2 to M7 of the r11 GDS, drawn by `make picture` (`scripts/route_picture.py`).
+M2 to M7 of the r12 GDS, drawn by `make picture` (`scripts/route_picture.py`).
 
 ## RTL freeze
 
@@ -118,18 +119,33 @@ to the wrong edge.
 
 ## Status
 
-The design is not signed off. `make signoff` ran end to end from a clean checkout (r11). The
-sign-off command passed 27 checks and failed one, electrical (26 signal pins up to 1.4% over
-the slew limit at SS), which `signoff/pending` lists. Of the project's own checks, scan shift
-and the four-state simulation pass, and three miss: rx_fclk insertion (261 to 274 ps at SS
-against 150), utilisation (55.2% against 54% within a point) and the idle power ratio (57.9%
-against 15%). The power figure is out of reach with the gating the specification plans,
-because the clock tree above the gates alone takes 21% of full-load power in idle.
+The design is not signed off. `make signoff` ran end to end from a clean checkout (r12, commit
+`21c8a53`) and the sign-off command said `SIGNOFF FAIL`: 26 checks passed and two failed.
 
-The ECO stage reports the routed timing but repairs nothing yet. In r11 its repair round
-stopped on pins with no access point beside the new hold buffers and ended with router
-violations, so it is switched off in `flow/eco.tcl` until that is solved. One mutant
-survives (bit 2 of `track_written_q` in the bank writer). By the bank's structure rank 2 is
-written only by a frame's last entry, which also writes it itself, so we take it to be
-equivalent, but this is an argument and not a proof. Every bench run uses seed 1. The SRAM
-timing rests on a typical-only view.
+- Electrical failed only because its pending row, for the slew pins of r11, matched nothing:
+  no pin is over the slew limit. The row is removed.
+- Clocks failed on 8 core_clk pins at 67.3 ps of clock slew at TT against 60, all on one
+  16-pin leaf net in lane 8's FIFO, driven from outside the receive fence. It is in
+  `signoff/pending`. The tree stage mends a clock net only if placement parasitics give it
+  over 65 ps at SS, which this one did not reach.
+- After the run, `signoff run --only electrical,clocks` on the r12 layout with the new pending
+  list gave electrical PASS and clocks OPEN (the two slew items, under their pending row).
+  The full sign-off was not run again.
+
+Of the project's own checks, scan shift, the four-state simulation and the area report pass,
+and two miss: rx_fclk insertion (208 to 215 ps at SS and 150 to 156 at TT, against 150) and
+the idle power ratio (58.6% against 15%). The power figure is out of reach with the gating
+the specification plans, because the clock tree above the gates alone takes 21% of
+full-load power in idle (r10).
+
+Scan chains are stitched by location and reordered leaf by leaf once the tree is built
+(`flow/scan_reorder.tcl`), which took the hold buffers from 7,334 in r11 to 2,960 and
+utilisation from 55.2% to 54.0%. The ECO stage repairs slew, setup and hold on the extracted
+wires and routes the whole design again on the global route's guides, since routing only the
+touched nets stopped on pins with no access point (DRT-1231). In r12 it resized or added 5
+cells and routed with no violation.
+
+One mutant survives (bit 2 of `track_written_q` in the bank writer). By the bank's structure
+rank 2 is written only by a frame's last entry, which also writes it itself, so we take it to
+be equivalent, but this is an argument and not a proof. Every bench run uses seed 1. The SRAM timing rests on a
+typical-only view.
