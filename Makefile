@@ -158,7 +158,7 @@ $(BUILD)/stitch/inputs.sha: flow/stitch.tcl scripts/stitch_scan.tcl $(SETTINGS) 
 $(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/stitch/inputs.sha
 	$(OPENROAD_RUN) -log $(BUILD)/stitch/stitch.log flow/stitch.tcl
 
-$(BUILD)/cts/inputs.sha: flow/cts.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/stitch/$(DESIGN).odb FORCE
+$(BUILD)/cts/inputs.sha: flow/cts.tcl flow/clock_slew.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/stitch/$(DESIGN).odb FORCE
 	$(call stamp,$(OPENROAD) -version)
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
@@ -183,7 +183,7 @@ $(BUILD)/droute/inputs.sha: flow/droute.tcl $(SETTINGS) $(BUILD)/groute/$(DESIGN
 $(BUILD)/droute/$(DESIGN).odb: $(BUILD)/droute/inputs.sha
 	$(OPENROAD_RUN) -log $(BUILD)/droute/droute.log flow/droute.tcl
 
-$(BUILD)/eco/inputs.sha: flow/extract.tcl flow/eco.tcl flow/names.tcl flow/timing.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/droute/$(DESIGN).odb FORCE
+$(BUILD)/eco/inputs.sha: flow/extract.tcl flow/eco.tcl flow/clock_slew.tcl flow/names.tcl flow/timing.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/droute/$(DESIGN).odb FORCE
 	$(call stamp,$(OPENROAD) -version)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha

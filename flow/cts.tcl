@@ -200,58 +200,16 @@ detailed_placement -max_displacement $max_displacement
 # Timing of the built tree
 set_propagated_clock [all_clocks]
 
-proc pin_of {iterm} {
-    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc is_clock_through {iterm} {
-    set master [[[$iterm getInst] getMaster] getName]
-    expr {[regexp {^(BUF|INV|HB)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")}
-}
-
-proc nets_below {net} {
-    set nets [list $net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_clock_through $iterm]} {
-            lappend nets {*}[nets_below [[[$iterm getInst] getFirstOutput] getNet]]
-        }
-    }
-    return $nets
-}
+source flow/clock_slew.tcl
 
 # Clock slew
-# Sign-off holds clock pins to 60 ps at TT, which is about 70 ps at SS. A net over that gets a
-# stronger driver if it has several loads. Otherwise it gets a repeater, halfway along or, for
-# an SRAM clock pin with its large load, at the pin.
+# The tree stage mends core_clk nets on placement parasitics. Those read from 0.7 to 1.6 times
+# the extracted slew in r12, so the threshold here is 55 ps at SS, and the ECO stage mends
+# again on the extracted wires.
 estimate_parasitics -placement
-set slow_slew 65
-set repeaters 0
-set resized 0
 set core_nets [concat [nets_below [$block findNet core_clk_gates]] [nets_below [$block findNet core_clk_free]]]
-foreach net $core_nets {
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set slew [tcl::mathfunc::max 0 {*}[lmap iterm $loads {get_property [pin_of $iterm] slew_max_rise}]]
-    if {$slew <= $slow_slew} continue
-    set driver [[$net getFirstOutput] getInst]
-    if {[llength $loads] > 1} {
-        if {[regexp {^BUFx(4|8)_} [[$driver getMaster] getName]]} {
-            $driver swapMaster [$db findMaster BUFx12f_ASAP7_75t_L]
-            incr resized
-        }
-        continue
-    }
-    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-    lassign [[lindex $loads 0] getAvgXY] found load_x load_y
-    if {![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
-        set load_x [expr {($driver_x + $load_x) / 2}]
-        set load_y [expr {($driver_y + $load_y) / 2}]
-    }
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [pin_of [lindex $loads 0]] \
-        -location [list [expr {$load_x / 1000.0}] [expr {$load_y / 1000.0}]] \
-        -buffer_name clkrep_$repeaters -net_name clkrep_net_$repeaters
-    incr repeaters
-}
-puts "clock slew: $repeaters repeaters, $resized drivers resized"
+lassign [mend_clock_slew $core_nets 55 clkrep -placement] repeaters resized
+puts "clock slew: $repeaters repeaters, $resized drivers resized, $::clock_slew_fixed fixed drivers left as placed"
 
 # core_clk latency target
 # The builder balances each listed net on its own, so branches behind the root gates and the

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/timing.tcl
+source flow/clock_slew.tcl
 set_thread_count $threads
 set out_dir $build_dir/eco
 file mkdir $out_dir
@@ -49,13 +50,28 @@ set slew_ratio [sta::max_slew_check_slack_limit]
 set timing_count [timing_violations $hold_margin]
 puts [format "routed: worst slew slack %.1f%% of the limit, %d setup and hold endpoints to repair" \
     [expr {100.0 * $slew_ratio}] $timing_count]
-set eco_repair [expr {$slew_ratio < $slew_margin / 100.0 || $timing_count > 0}]
+# Clock pins are held to 60 ps at TT by sign-off. In r12 one leaf net that the tree stage had
+# read at 74 ps on placement parasitics read 69.7 ps at SS and 67.3 ps at TT once extracted, so
+# clock nets over 57 ps at SS on the extracted wires are mended here (flow/clock_slew.tcl).
+set clock_threshold 57
+set clock_nets [all_clock_nets]
+lassign [clock_slew_summary $clock_nets] clock_slew clock_pins clock_where
+set line [format "routed: worst clock slew %.1f ps at SS over %d clock-tree pins, at %s" $clock_slew $clock_pins $clock_where]
+puts $line
+set report [open $out_dir/timing.rpt a]
+puts $report $line
+close $report
+set eco_repair [expr {$slew_ratio < $slew_margin / 100.0 || $timing_count > 0 || $clock_slew > $clock_threshold}]
 if {$eco_repair} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
+    if {$clock_slew > $clock_threshold} {
+        lassign [mend_clock_slew $clock_nets $clock_threshold clkslew] repeaters resized
+        puts "ECO clock slew: $repeaters repeaters, $resized drivers resized, $::clock_slew_fixed fixed drivers left as placed"
+    }
     repair_design -slew_margin $slew_margin -cap_margin 5
     if {$timing_count} {
         repair_timing -setup -repair_tns 100
@@ -109,6 +125,12 @@ if {$eco_repair} {
     write_spef $out_dir/repaired.spef
     read_parasitics $out_dir/repaired.spef
     timing_summary repaired $out_dir/timing.rpt
+    lassign [clock_slew_summary [all_clock_nets]] clock_slew clock_pins clock_where
+    set line [format "repaired: worst clock slew %.1f ps at SS over %d clock-tree pins, at %s" $clock_slew $clock_pins $clock_where]
+    puts $line
+    set report [open $out_dir/timing.rpt a]
+    puts $report $line
+    close $report
 } else {
     file copy -force $out_dir/named.odb $out_dir/$design.odb
 }
