@@ -59,6 +59,8 @@ proc clock_slew_summary {nets} {
 # is within a few per cent of the typical one there and serves as the measure. A net with a
 # load over the threshold is mended so:
 # - a single slow load gets a BUFx12f repeater halfway to it, or at the pin of an SRAM;
+#   slow loads in a receive cluster get one repeater for each cluster, at their centre and in
+#   the cluster's group;
 # - where several loads are slow and the driver's own output slew is over 80% of the worst
 #   load's, the driver is bound by its load, and a buffer driver is taken one size up (to
 #   BUFx12f, BUFx16f, BUFx24);
@@ -120,32 +122,48 @@ proc mend_clock_slew {nets threshold prefix {estimate ""}} {
             incr resized
             continue
         }
-        lassign [$driver_iterm getAvgXY] found driver_x driver_y
-        if {[llength $slow] == 1} {
-            set load [lindex $slow 0]
-            lassign [$load getAvgXY] found x y
-            if {![[[$load getInst] getMaster] isBlock]} {
-                set x [expr {($driver_x + $x) / 2}]
-                set y [expr {($driver_y + $y) / 2}]
-            }
-        } else {
-            set x 0
-            set y 0
-            foreach load $slow {
-                lassign [$load getAvgXY] found load_x load_y
-                incr x $load_x
-                incr y $load_y
-            }
-            set x [expr {$x / [llength $slow]}]
-            set y [expr {$y / [llength $slow]}]
+        # Slow loads inside a receive cluster's fence get a repeater of their own, in that
+        # cluster, since the fence keeps out cells of no group: in r12 one leaf driver outside
+        # the fences served flops in two clusters, and a repeater for all of them was
+        # legalised back beside it.
+        set parts {}
+        foreach load $slow {
+            set group [[$load getInst] getGroup]
+            dict lappend parts [expr {$group eq "NULL" ? "none" : [$group getName]}] $load
         }
-        # insert_buffer appends a number to both names, so the new net is found from a load.
-        set name ${prefix}_$repeaters
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap load $slow {pin_of $load}] \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name $name -net_name ${name}_net
-        [[lindex $slow 0] getNet] setSigType CLOCK
-        incr repeaters
+        lassign [$driver_iterm getAvgXY] found driver_x driver_y
+        dict for {group_name part} $parts {
+            if {[llength $part] == 1 && $group_name eq "none"} {
+                set load [lindex $part 0]
+                lassign [$load getAvgXY] found x y
+                if {![[[$load getInst] getMaster] isBlock]} {
+                    set x [expr {($driver_x + $x) / 2}]
+                    set y [expr {($driver_y + $y) / 2}]
+                }
+            } else {
+                set x 0
+                set y 0
+                foreach load $part {
+                    lassign [$load getAvgXY] found load_x load_y
+                    incr x $load_x
+                    incr y $load_y
+                }
+                set x [expr {$x / [llength $part]}]
+                set y [expr {$y / [llength $part]}]
+            }
+            # insert_buffer appends a number to both names, so the new net and buffer are
+            # found from a load.
+            set name ${prefix}_$repeaters
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap load $part {pin_of $load}] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name $name -net_name ${name}_net
+            set new_net [[lindex $part 0] getNet]
+            $new_net setSigType CLOCK
+            if {$group_name ne "none"} {
+                [[ord::get_db_block] findGroup $group_name] addInst [[$new_net getFirstOutput] getInst]
+            }
+            incr repeaters
+        }
     }
     list $repeaters $resized
 }

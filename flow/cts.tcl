@@ -82,7 +82,8 @@ foreach inst $cluster_cells {
 # Fine clock gates
 # Every gate below the root gates is taken at twice the drive of the mapped ICGx1, and LVT like
 # the trees, which takes about 20 ps off the latest core_clk branches. The receive clusters'
-# gates are LVT too (in r11 they were RVT, and rx_fclk insertion was 261 to 274 ps at SS).
+# gates are LVT too (in r11 they were RVT, and rx_fclk insertion was 261 to 274 ps at SS), and
+# are taken to ICGx4 below.
 set fine_gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $root_gates $inst] >= 0} continue
@@ -121,12 +122,80 @@ foreach name {pclk rx_fclk[0] rx_fclk[1] rx_fclk[2] rx_fclk[3]} {
     }
 }
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
         lappend tree_nets $net
     }
 }
+
+# Receive-cluster gates
+# Each FIFO clock gate in a receive cluster clocks 16, 24 or 64 flops in a box of at most
+# 17 um by 28 um. The tree builder put a root buffer and eight leaf buffers under each, two
+# levels and about 55 ps at SS (r12). Here every gate is an ICGx4. One with up to 24 flops
+# drives them itself, and a larger one drives one BUFx12f for each 16 flops, cut by rows (an
+# ICGx2 took 54 ps, with 85 ps of slew, to drive four). Each gate sits at the centre of its
+# loads, and its subtree stays in the cluster. On placement parasitics this took rx_fclk
+# insertion at SS from 216-222 ps to 207-214 ps.
+proc centre_of {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+set direct_limit 24
+set leaf_size 16
+set rx_gates 0
+set rx_leaves 0
+set rx_direct 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getGroup] eq "NULL"} continue
+    set group [$inst getGroup]
+    set net [[$inst findITerm GCLK] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads]} continue
+    incr rx_gates
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
+    if {[llength $loads] <= $direct_limit} {
+        incr rx_direct
+        set taps $loads
+    } else {
+        set sorted [lsort -integer -index 1 [lmap iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            list $iterm [expr {$y * 1000 + $x / 1000}]
+        }]]
+        set parts [expr {([llength $loads] + $leaf_size - 1) / $leaf_size}]
+        set per_part [expr {([llength $loads] + $parts - 1) / $parts}]
+        set taps {}
+        for {set part 0} {$part < $parts} {incr part} {
+            set members [lmap pair [lrange $sorted [expr {$part * $per_part}] [expr {($part + 1) * $per_part - 1}]] {lindex $pair 0}]
+            set name "rx_leaf_${rx_leaves}"
+            set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
+            set leaf_net [odb::dbNet_create $block ${name}_net]
+            $leaf_net setSigType CLOCK
+            foreach member $members {
+                $member disconnect
+                $member connect $leaf_net
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $leaf_net
+            lassign [centre_of $members] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            $group addInst $buffer
+            lappend taps [$buffer findITerm A]
+            incr rx_leaves
+        }
+    }
+    lassign [centre_of $taps] x y
+    $inst setLocation $x $y
+}
+detailed_placement -max_displacement $max_displacement
+puts "receive-cluster gates: $rx_gates, $rx_direct of them driving their flops, $rx_leaves leaf buffers under the rest"
 puts "clock nets for the tree builder: [llength $tree_nets]"
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_root BUFx12f_ASAP7_75t_L
