@@ -169,7 +169,7 @@ stitch: $(BUILD)/stitch/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 # Routing, fill and streaming
-.PHONY: groute droute eco final gds
+.PHONY: groute droute eco final gds views
 
 $(BUILD)/groute/inputs.sha: flow/groute.tcl flow/timing.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$(OPENROAD) -version)
@@ -188,7 +188,8 @@ $(BUILD)/eco/inputs.sha: flow/extract.tcl flow/eco.tcl flow/clock_slew.tcl flow/
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(OPENROAD_RUN) -log $(BUILD)/eco/extract.log flow/extract.tcl
-	$(OPENROAD_RUN) -log $(BUILD)/eco/eco.log flow/eco.tcl
+	ECO_ROUND=1 $(OPENROAD_RUN) -log $(BUILD)/eco/eco.log flow/eco.tcl
+	ECO_ROUND=2 $(OPENROAD_RUN) -log $(BUILD)/eco/eco2.log flow/eco.tcl
 
 $(BUILD)/final/inputs.sha: flow/final.tcl flow/names.tcl $(SETTINGS) $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call stamp,$(OPENROAD) -version)
@@ -203,6 +204,26 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha
 	$(PYTHON_EXE) scripts/write_gds.py $(BUILD)/final/$(DESIGN).def $@ > $(BUILD)/final/gds.log 2>&1 || (cat $(BUILD)/final/gds.log; false)
 	@tail -2 $(BUILD)/final/gds.log
 
+# Hand-off views
+# The timing models are written one corner a session (flow/views.tcl); the abstract with the
+# typical one. The layout, netlist, parasitics and both modes' constraints are copied beside them.
+VIEWS := $(BUILD)/views
+SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+
+$(VIEWS)/inputs.sha: flow/views.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds FORCE
+	$(call stamp,$(OPENROAD) -version)
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
+	for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner $(OPENROAD_RUN) -log $(VIEWS)/$$corner.log flow/views.tcl > /dev/null || exit 1; \
+		grep -q "^timing model: " $(VIEWS)/$$corner.log || exit 1; \
+	done
+	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).spef $(VIEWS)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	@ls $(VIEWS)
+
+views: $(VIEWS)/$(DESIGN).lef
+
 groute: $(BUILD)/groute/$(DESIGN).odb
 droute: $(BUILD)/droute/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
@@ -215,7 +236,7 @@ gds: $(BUILD)/final/$(DESIGN).gds
 .PHONY: signoff signoff-run checks power-units
 FINAL := $(BUILD)/final
 
-signoff: gds
+signoff: gds views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

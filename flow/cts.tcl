@@ -132,11 +132,12 @@ foreach inst [$block getInsts] {
 # Receive-cluster gates
 # Each FIFO clock gate in a receive cluster clocks 16, 24 or 64 flops in a box of at most
 # 17 um by 28 um. The tree builder put a root buffer and eight leaf buffers under each, two
-# levels and about 55 ps at SS (r12). Here every gate is an ICGx4. One with up to 24 flops
+# levels and about 55 ps at SS (r12). Here every gate is an ICGx4. One with up to 16 flops
 # drives them itself, and a larger one drives one BUFx12f for each 16 flops, cut by rows (an
 # ICGx2 took 54 ps, with 85 ps of slew, to drive four). Each gate sits at the centre of its
 # loads, and its subtree stays in the cluster. On placement parasitics this took rx_fclk
-# insertion at SS from 216-222 ps to 207-214 ps.
+# insertion at SS from 216-222 ps to 207-214 ps. An ICGx4 driving 24 flops read 61 to 67 ps
+# of clock slew at SS once extracted (r13), so those gates take two leaf buffers.
 proc centre_of {iterms} {
     set x 0
     set y 0
@@ -147,7 +148,7 @@ proc centre_of {iterms} {
     }
     list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
-set direct_limit 24
+set direct_limit 16
 set leaf_size 16
 set rx_gates 0
 set rx_leaves 0

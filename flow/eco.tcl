@@ -5,9 +5,30 @@ source flow/clock_slew.tcl
 set_thread_count $threads
 set out_dir $build_dir/eco
 file mkdir $out_dir
-file delete $out_dir/timing.rpt
 
-read_db $out_dir/named.odb
+# Rounds
+# A clock repeater added here has no extracted wire until the design is routed and extracted
+# again, so repair in its round times those clocks without wires. On the r12 layout one round
+# with 9 clock repeaters ended at -8.4 ps of setup and 32 hold misses down to -8.0 ps. The
+# stage therefore runs twice (ECO_ROUND 1 and 2, each in a session of its own), and the second
+# round repairs timing only.
+set round $::env(ECO_ROUND)
+if {$round == 1} {
+    file delete $out_dir/timing.rpt
+    set input_db $out_dir/named.odb
+    set input_spef $out_dir/routed.spef
+    set output_db $out_dir/round1.odb
+    set output_spef $out_dir/round1.spef
+    set label routed
+} else {
+    set input_db $out_dir/round1.odb
+    set input_spef $out_dir/round1.spef
+    set output_db $out_dir/$design.odb
+    set output_spef $out_dir/repaired.spef
+    set label round1
+}
+
+read_db $input_db
 set block [ord::get_db_block]
 load_timing
 
@@ -22,8 +43,8 @@ proc read_parasitics {file} {
         read_spef -corner $corner $file
     }
 }
-read_parasitics $out_dir/routed.spef
-timing_summary routed $out_dir/timing.rpt
+read_parasitics $input_spef
+timing_summary $label $out_dir/timing.rpt
 
 proc timing_violations {hold_margin} {
     set count 0
@@ -48,27 +69,28 @@ set slew_margin 5
 set router_violations 0
 set slew_ratio [sta::max_slew_check_slack_limit]
 set timing_count [timing_violations $hold_margin]
-puts [format "routed: worst slew slack %.1f%% of the limit, %d setup and hold endpoints to repair" \
-    [expr {100.0 * $slew_ratio}] $timing_count]
+puts [format "%s: worst slew slack %.1f%% of the limit, %d setup and hold endpoints to repair" \
+    $label [expr {100.0 * $slew_ratio}] $timing_count]
 # Clock pins are held to 60 ps at TT by sign-off. In r12 one leaf net that the tree stage had
 # read at 74 ps on placement parasitics read 69.7 ps at SS and 67.3 ps at TT once extracted, so
 # clock nets over 57 ps at SS on the extracted wires are mended here (flow/clock_slew.tcl).
 set clock_threshold 57
 set clock_nets [all_clock_nets]
 lassign [clock_slew_summary $clock_nets] clock_slew clock_pins clock_where
-set line [format "routed: worst clock slew %.1f ps at SS over %d clock-tree pins, at %s" $clock_slew $clock_pins $clock_where]
+set line [format "%s: worst clock slew %.1f ps at SS over %d clock-tree pins, at %s" $label $clock_slew $clock_pins $clock_where]
 puts $line
 set report [open $out_dir/timing.rpt a]
 puts $report $line
 close $report
-set eco_repair [expr {$slew_ratio < $slew_margin / 100.0 || $timing_count > 0 || $clock_slew > $clock_threshold}]
+set mend_clocks [expr {$round == 1 && $clock_slew > $clock_threshold}]
+set eco_repair [expr {$slew_ratio < $slew_margin / 100.0 || $timing_count > 0 || $mend_clocks}]
 if {$eco_repair} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
-    if {$clock_slew > $clock_threshold} {
+    if {$mend_clocks} {
         lassign [mend_clock_slew $clock_nets $clock_threshold clkslew] repeaters resized
         puts "ECO clock slew: $repeaters repeaters, $resized drivers resized, $::clock_slew_fixed fixed drivers left as placed"
     }
@@ -120,19 +142,20 @@ if {$eco_repair} {
     set router_violations [detailed_route_num_drvs]
     global_connect
     check_placement -verbose
-    write_db $out_dir/$design.odb
+    write_db $output_db
     extract_parasitics -ext_model_file $rc_rules
-    write_spef $out_dir/repaired.spef
-    read_parasitics $out_dir/repaired.spef
-    timing_summary repaired $out_dir/timing.rpt
+    write_spef $output_spef
+    read_parasitics $output_spef
+    timing_summary "repaired $round" $out_dir/timing.rpt
     lassign [clock_slew_summary [all_clock_nets]] clock_slew clock_pins clock_where
-    set line [format "repaired: worst clock slew %.1f ps at SS over %d clock-tree pins, at %s" $clock_slew $clock_pins $clock_where]
+    set line [format "repaired $round: worst clock slew %.1f ps at SS over %d clock-tree pins, at %s" $clock_slew $clock_pins $clock_where]
     puts $line
     set report [open $out_dir/timing.rpt a]
     puts $report $line
     close $report
 } else {
-    file copy -force $out_dir/named.odb $out_dir/$design.odb
+    file copy -force $input_db $output_db
+    file copy -force $input_spef $output_spef
 }
 timing_reports $out_dir
 if {$router_violations} {

@@ -1,0 +1,39 @@
+# Hand-off views from the final layout: an abstract LEF, and a Liberty timing model of one
+# corner a session (VIEW_CORNER = SS, TT or FF). With several corners loaded in one session the
+# fast model takes the slow corner's clock-to-output, which hides hold misses at the chip level,
+# so make runs this script once for each corner.
+
+source flow/settings.tcl
+set_thread_count $threads
+set corner $::env(VIEW_CORNER)
+set out_dir $build_dir/views
+file mkdir $out_dir
+
+read_db $build_dir/final/$design.odb
+source $platform_dir/liberty_suppressions.tcl
+foreach lib [corner_libs $corner] {
+    read_liberty $lib
+}
+
+# The model is written in mission mode, with the tree built and propagated. The SDC's driving
+# cell on the inputs is replaced by an ideal drive: write_timing_model would count the driving
+# cell's delay into every arc from an input, and the chip level adds its own driver.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_drive 0 [all_inputs]
+
+# The extracted wires of the final layout; the kit has one set of extraction rules for every
+# corner.
+read_spef $build_dir/final/$design.spef
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+puts "timing model: $out_dir/${design}_$corner.lib"
+
+if {$corner eq "TT"} {
+    # The abstract carries the pins, the routing obstruction of every used layer, and the
+    # supply pins; it does not depend on the corner, so it is written once.
+    write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+    puts "abstract: $out_dir/$design.lef"
+}

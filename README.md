@@ -87,7 +87,8 @@ stage, driven by make. Stages are redone when the content of their inputs change
 | `make floorplan`, `make scan`, `make pdn`, `make global`, `make place` | floorplan, scan flop replacement, power grid, global placement, detailed placement with repair |
 | `make ci` | the test command: see below |
 | `make groute`, `make droute`, `make eco`, `make final`, `make gds` | global route with repair, detailed route, routed timing (ECO), fill and the final database, netlist and GDS |
-| `make signoff` | every stage, then `signoff run signoff/berounka_tmux.toml` and the project's own checks (`make checks`) on the final layout |
+| `make views` | the hand-off views in `build/flow/views`: abstract LEF, Liberty timing models at SS, TT and FF (one session a corner, inputs with an ideal drive), and copies of the GDS, DEF, netlist, extracted SPEF and both modes' SDC |
+| `make signoff` | every stage and the views, then `signoff run signoff/berounka_tmux.toml` and the project's own checks (`make checks`) on the final layout |
 | `make picture` | redraws `runs/layout.png` and `runs/route.png` from the final design |
 | `make model` | the Murphi protocol models (not in CI) |
 
