@@ -99,21 +99,28 @@ if {$eco_repair} {
         repair_timing -setup -repair_tns 100
         repair_timing -hold -hold_margin $hold_margin
     }
+    # No stage before this one locks a cell, so every locked cell is one of ours. A locked cell
+    # counts as fixed in the database, and in a trial the cells of the first round were still
+    # locked in the second, where a resized buffer could not move off a flop.
     set changed {}
+    set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
+        set status [$inst getPlacementStatus]
         if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
             lappend changed $inst
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            if {$status eq "LOCKED"} {
+                $inst setPlacementStatus PLACED
+            }
+        } elseif {$status in {PLACED LOCKED}} {
             $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
     adopt_buffers
     detailed_placement -max_displacement $max_displacement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
-            $inst setPlacementStatus PLACED
-        }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
     set nets {}
     foreach inst $changed {
