@@ -491,7 +491,7 @@ its minimum may leave the domains that it clears disagreeing.
        lane front ends stay in sync. After release, lane entries are dropped
        until the first accepted strobe, which resyncs.
    * - ``rx_rst_n[g]``
-     - 40 ns, rx_fclk[g] running
+     - 40 ns, rx_fclk[g] and core_clk running
      - rx_fclk[g], core_clk
      - Puts lanes 4g to 4g+3 into hunt and empties their FIFOs, whose read
        sides stay empty until the write side is released. The bank writers
@@ -516,7 +516,10 @@ ignores the toggle for 7 core cycles after its own reset, looks at it again. A
 shorter pulse can reach core_clk and miss pclk, which would repeat the last
 APB write. For ``rx_rst_n``, 40 ns is 22 rx cycles, well above the five that
 the synchroniser and the FIFO write-side reset need and the three core cycles
-that its copy in core_clk needs.
+that its copy in core_clk needs. core_clk must run during an ``rx_rst_n`` pulse
+too: if it stops for about five rx cycles while a one-cycle rx reset passes,
+the FIFO's read side misses the write side's acknowledge and keeps a stale
+write pointer.
 
 The bridge leaves reset two or three pclk edges after ``presetn`` rises. A
 transfer whose setup phase is sampled before that is taken from its access

@@ -146,7 +146,16 @@ wires and routes the whole design again on the global route's guides, since rout
 touched nets stopped on pins with no access point (DRT-1231). In r12 it resized or added 5
 cells and routed with no violation.
 
-One mutant survives (bit 2 of `track_written_q` in the bank writer). By the bank's structure
-rank 2 is written only by a frame's last entry, which also writes it itself, so we take it to
-be equivalent, but this is an argument and not a proof. Every bench run uses seed 1. The SRAM timing rests on a
-typical-only view.
+One mutant survives: bit 2 of `track_written_q` stuck at 1 where bank 0 reads it for lane 1.
+The lane front end makes every frame's last entry its rank-2 entry, with the candidate flag
+equal to bit 2 of the presence mask, and the writer commits or counts a frame only at that
+entry, inside the window and off the page being read, where the entry writes rank 2 itself.
+So the stuck bit cannot reach an output, and no test can catch it. Formal checks on the bank
+alone (with that entry rule assumed) and on one lane's front end and FIFO (that the rule
+holds) passed, but they were run once outside the repository and are not kept, and the step
+from those units to the whole design is argued, not proved. The front-end check holds only
+if core_clk runs while an rx reset passes: with core_clk stopped for about five rx_fclk
+cycles during a one-cycle rx reset, the core side misses the acknowledge and keeps a stale
+write pointer. In operation core_clk never stops and `rx_rst_n` lasts at least 40 ns, and the
+interface document now states the condition under Resets. Every bench run uses seed 1. The SRAM
+timing rests on a typical-only view.
