@@ -20,16 +20,19 @@ Hand-off
    * - View
      - Notes
    * - GDS, LEF
-     - Signals on M1 to M7, power on M8 and M9 from the top. The die is a
-       3:4 rectangle of about 139 x 186 um at 12 lanes, derived from the
-       first synthesis, until the first 12-lane placement fixes it.
+     - Signals on M1 to M7, power on M8 and M9 from the top. The die is
+       139.32 x 185.76 um. The LEF is an abstract with every used layer
+       blocked over the die.
    * - Liberty
-     - Timing model of the routed block at each corner, written one corner
-       per session
+     - Timing model of the routed block at SS, TT and FF, written one corner
+       per session, with an ideal drive on the inputs so that no driving cell
+       is counted twice
    * - Netlist, SPEF
      - Flat, with the scan chains stitched
    * - SDC
      - One set per mode, ``func`` and ``shift``
+
+``make views`` writes all of them into ``build/flow/views``.
 
 Pins
 ----
@@ -82,7 +85,8 @@ mode every clock pin runs at 100 MHz.
 
 The block's core_clk insertion delay is held under 350 ps (292 ps planned at
 SS), so that the chip tree can balance the two copies and the merger against
-each other. The rx_fclk insertion is under 150 ps. Input and output delays on
+each other. The rx_fclk insertion is specified at 150 ps or less, but the
+built trees miss it at SS (see the README for the figures of the last run). Input and output delays on
 core_clk and pclk are counted from the clock at the block's registers, so the
 chip timing of the strobe and slot paths must include the block's insertion
 delay. The Liberty model carries it.

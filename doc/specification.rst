@@ -642,6 +642,22 @@ keeps each SRAM clock pin on its own ``u_gate_sram`` root gate and pads it to
 the common target, so the SRAMs are not clocked ahead of their registers and
 their inputs take hold buffers instead.
 
+Clock slew
+~~~~~~~~~~
+
+Every clock pin must stay under 60 ps of slew at TT. Placement parasitics read
+0.7 to 1.6 times the extracted slew on the r12 tree, so the slew is mended
+twice (``flow/clock_slew.tcl``): on placement parasitics in the tree stage, at
+55 ps at SS, and on the extracted wires in the ECO stage, at 57 ps at SS. A
+driver whose own output is slow with several slow loads is taken one size up.
+Otherwise the slow loads get a ``BUFx12f`` repeater, halfway to a single load
+or at the centre of several, and loads inside a receive cluster get one in that
+cluster's fence. The trunk buffer of the root gates is left alone, since a
+larger one slowed every gated branch through the port's driving cell, and its
+loads are clock gates rather than registers. A repeater that the ECO stage adds
+has no extracted wire until the design is routed again, so that stage runs a
+second round, which repairs timing only.
+
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
@@ -839,6 +855,17 @@ the leaf level, with the drive of an ``ICGx4``, or the gated sinks miss the
 The 16 capture flops of a lane share one leaf buffer placed at their pins, and
 no hold buffer goes on one bit of a lane alone, to keep the lane within its
 40 ps spread of data-minus-clock arrival.
+
+As built (``flow/cts.tcl``), every FIFO gate in a cluster is an LVT ``ICGx4``
+placed at the centre of its flops. A gate with 16 flops drives them directly.
+One with 24 or 64 drives a ``BUFx12f`` leaf for each 16 flops or fewer, cut by
+rows, because an ``ICGx4`` driving 24 flops had 61 to 67 ps of clock slew at
+SS once extracted. The tree builder reaches the gates and the ungated flops
+through three buffer levels, and the port net with its ``BUFx2`` driving cell,
+those levels and the gate take about 175 ps at SS before a leaf. This is why
+the measured insertion misses the 150 ps limit at SS (see the README for the
+figures of the last run). Meeting it would need the gates within two buffer
+levels of the pin, or a stronger driving cell assumed at the pin.
 
 pclk
 ~~~~
