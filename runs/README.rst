@@ -117,6 +117,22 @@ the figure was not reached.
      - 0
      - 0 (router and DRC)
      - 8,878 (51,262 cells)
+   * - r13 (12 lanes)
+     - ECO stage, stopped
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - r14 (12 lanes)
+     - make signoff from a clean clone
+     - +8.8 (sign-off, SS)
+     - 0
+     - +0.4 (sign-off, FF)
+     - 0
+     - 0 (router and DRC)
+     - 8,748 (50,587 cells)
 
 Records
 -------
@@ -134,3 +150,6 @@ Records
 - ``r11_clean_signoff.rst`` is ``make signoff`` from a clean checkout.
 - ``r12_reordered_scan.rst`` covers scan reordering on the tree, LVT receive trees and the full
   ECO route, in ``make signoff`` from a clean checkout.
+- ``r14_clock_slew.rst`` covers the clock slew mend in the tree and ECO stages, receive gates
+  that drive their flops, and the two ECO rounds, in ``make signoff`` from a clean clone. r13
+  was stopped in its ECO stage and has no record.

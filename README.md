@@ -9,7 +9,7 @@ at 1.122 GHz (core_clk 891 ps) as the level `berounka_tmux`.
 
 ![layout](runs/layout.png)
 
-The final design of run r12, drawn by `make picture` (`scripts/layout_boxes.tcl` and
+The final design of run r14, drawn by `make picture` (`scripts/layout_boxes.tcl` and
 `scripts/layout_picture.py`): lane front ends and FIFOs in blue at the west pins, the six SRAMs
 in dark grey, bank logic in orange in the channel, the sequencer and register file in green in
 the south, slot staging in red at the east pins, and other cells in grey.
@@ -21,27 +21,29 @@ format does not depend on it: every crossing leaves as 24 beats of 128 bits.
 
 ## Targets and results
 
-Run r12 is `make signoff` from a clean checkout of commit `21c8a53`, run once from start
-to end (`runs/r12_reordered_scan.rst`). Timing is at
-SS, 0.63 V, 100 C and FF with 5% OCV on the extracted layout, as the sign-off command reads
-it. SRAM timing rests on its typical-only view with a 10% derate and is an estimate.
+Run r14 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone, started at commit
+`0d34ab8` and taken to commit `f99449c` before its ECO stage began, so that every stage from
+the ECO on ran on `f99449c`; the two commits differ only in `flow/eco.tcl`, and the stages
+before it have the same inputs in both (`runs/r14_clock_slew.rst`). Timing is at SS, 0.63 V,
+100 C and FF with 5% OCV on the extracted layout, as the sign-off command reads it. SRAM timing
+rests on its typical-only view with a 10% derate and is an estimate.
 
-| target | limit | measured (r12) | by |
+| target | limit | measured (r14) | by |
 |---|---|---|---|
 | throughput | one crossing per 28 core cycles | 28 cycles | sign-off, `bench_crossing_cycles` |
-| setup, both modes, SS, TT, FF | met | +21.2 ps (core_clk, func, SS) | sign-off, slack |
-| hold, both modes, SS, TT, FF | met | +3.1 ps (FF) | sign-off, slack |
-| core_clk skew, insertion, every corner | 80 ps, 350 ps | 49.7 ps and 318.8 ps at SS, 46.3 and 199.3 at FF, 44.1 and 238.7 at TT | `scripts/clock_report.tcl` |
-| per-lane capture spread | 40 ps | at most 9.7 ps | `scripts/clock_report.tcl` |
-| rx_fclk insertion | 150 ps | 208 to 215 ps at SS, 150 to 156 at TT, 118 to 123 at FF (**miss** at SS and TT) | `scripts/clock_report.tcl` |
-| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 67.3 ps on 8 pins of one leaf net (**miss**), 20.6 ps | sign-off, clocks |
+| setup, both modes, SS, TT, FF | met | +8.8 ps (core_clk, func, SS) | sign-off, slack |
+| hold, both modes, SS, TT, FF | met | +0.4 ps (FF) | sign-off, slack |
+| core_clk skew, insertion, every corner | 80 ps, 350 ps | 57.6 ps and 327.0 ps at SS, 57.6 and 209.6 at FF, 54.0 and 247.5 at TT | `scripts/clock_report.tcl` |
+| per-lane capture spread | 40 ps | at most 8.5 ps | `scripts/clock_report.tcl` |
+| rx_fclk insertion | 150 ps | 199.9 to 206.5 ps at SS (**miss**), 143.4 to 147.3 at TT, 112.2 to 114.4 at FF | `scripts/clock_report.tcl` |
+| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 54.1 ps, 17.7 ps | sign-off, clocks |
 | signal slew | 320 ps | none over | sign-off, electrical |
-| placed instances | about 48,000 (ceiling 96,000) | 51,262 | sign-off, placement |
-| utilisation | 54% within one point | 54.0% | `scripts/area_report.tcl` |
+| placed instances | about 48,000 (ceiling 96,000) | 50,587 | sign-off, placement |
+| utilisation | 54% within one point | 53.4% | `scripts/area_report.tcl` |
 | outline | 3:4, taller than wide | 139.32 x 185.76 um die | `scripts/area_report.tcl` |
-| SLVT share | at most 28% of cells | 4.7% | `scripts/area_report.tcl` |
-| idle-to-full power, standard cells | at most 15% | 58.6% (**miss**) | `scripts/power_ratio.tcl` |
-| static IR drop | 2.5% per rail, 2.0 mW per SRAM | 1.88% (power 30.0 mW) | sign-off, ir |
+| SLVT share | at most 28% of cells | 5.7% | `scripts/area_report.tcl` |
+| idle-to-full power, standard cells | at most 15% | 59.7% (**miss**) | `scripts/power_ratio.tcl` |
+| static IR drop | 2.5% per rail, 2.0 mW per SRAM | 1.88% (power 30.1 mW) | sign-off, ir |
 | signals on M1 to M7, power on M8 and M9 | as stated | met, no router violation | sign-off, routing |
 | DRC, LVS | clean | clean | sign-off, drc and lvs |
 | scan shift through every chain | every bit out after its chain length | 8 chains, 12,679 flops | `scripts/scan_shift_sim.tcl` |
@@ -53,7 +55,7 @@ Every miss stands in `signoff/pending` with its figure.
 
 ![routed metal](runs/route.png)
 
-M2 to M7 of the r12 GDS, drawn by `make picture` (`scripts/route_picture.py`).
+M2 to M7 of the r14 GDS, drawn by `make picture` (`scripts/route_picture.py`).
 
 ## RTL freeze
 
@@ -112,39 +114,35 @@ It runs `signoff run signoff/berounka_tmux.toml --only lock,design,bench,mutants
 placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed database, and
 `scripts/check_floorplan.tcl`, which holds the placed design and the flow settings to the
-floorplan and scan targets. It ends with a line `N passed, M failed`. A clean clone ran it in 9 minutes
-on this machine with 4 passed, 0 failed. `make flow-faults` shows the stage checks failing on bad
+floorplan and scan targets. It ends with a line `N passed, M failed`. A clean clone of commit `5f6e0a6` ran it in 14 minutes, with an empty
+HOME and a sign-off run beside it, with 4 passed, 0 failed. `make flow-faults` shows the stage checks failing on bad
 inputs (an unconstrained endpoint, an SDC name that matches nothing, a macro off the grid, an open
 supply pin), and the floorplan check was shown to fail on a wrong aspect ratio and on a pin moved
 to the wrong edge.
 
 ## Status
 
-The design is not signed off. `make signoff` ran end to end from a clean checkout (r12, commit
-`21c8a53`) and the sign-off command said `SIGNOFF FAIL`: 26 checks passed and two failed.
-
-- Electrical failed only because its pending row, for the slew pins of r11, matched nothing:
-  no pin is over the slew limit. The row is removed.
-- Clocks failed on 8 core_clk pins at 67.3 ps of clock slew at TT against 60, all on one
-  16-pin leaf net in lane 8's FIFO, driven from outside the receive fence. It is in
-  `signoff/pending`. The tree stage mends a clock net only if placement parasitics give it
-  over 65 ps at SS, which this one did not reach.
-- After the run, `signoff run --only electrical,clocks` on the r12 layout with the new pending
-  list gave electrical PASS and clocks OPEN (the two slew items, under their pending row).
-  The full sign-off was not run again.
+`make signoff` ran end to end from a clean clone (r14, `runs/r14_clock_slew.rst`). In that
+run the sign-off command said `SIGNOFF FAIL` with 27 checks passed, and only because the clock
+slew pending row for r12 now matched nothing: no clock pin is over 60 ps at TT (54.1 ps). With
+that row removed, the whole sign-off was run again on the same layout
+(`signoff run signoff/berounka_tmux.toml --out build/signoff_pass`), and said
+VERDICT_LINE
 
 Of the project's own checks, scan shift, the four-state simulation and the area report pass,
-and two miss: rx_fclk insertion (208 to 215 ps at SS and 150 to 156 at TT, against 150) and
-the idle power ratio (58.6% against 15%). The power figure is out of reach with the gating
-the specification plans, because the clock tree above the gates alone takes 21% of
-full-load power in idle (r10).
+and two miss: rx_fclk insertion at SS (199.9 to 206.5 ps against 150; TT and FF pass) and the
+idle power ratio (59.7% against 15%). Both stand in `signoff/pending`. The power figure is
+out of reach with the gating that the specification plans, because the clock tree above the
+gates alone takes 21% of full-load power in idle (r10). The rx_fclk port net with its `BUFx2`
+driving cell and three buffer levels take about 130 ps at SS before a FIFO gate, so the limit
+needs the gates within two levels of the pin. Hold at FF is +0.4 ps: each ECO round routes
+the whole design again on the guides, and that moves hold by a few ps after its 3 ps repair.
 
-Scan chains are stitched by location and reordered leaf by leaf once the tree is built
-(`flow/scan_reorder.tcl`), which took the hold buffers from 7,334 in r11 to 2,960 and
-utilisation from 55.2% to 54.0%. The ECO stage repairs slew, setup and hold on the extracted
-wires and routes the whole design again on the global route's guides, since routing only the
-touched nets stopped on pins with no access point (DRT-1231). In r12 it resized or added 5
-cells and routed with no violation.
+Clock slew is mended twice (`flow/clock_slew.tcl`), in the tree stage on placement parasitics
+and in the ECO stage on the extracted wires, and the ECO stage runs a second round that repairs
+the timing the new clock repeaters move. Scan chains are reordered leaf by leaf once the tree
+is built (`flow/scan_reorder.tcl`). The Liberty models and the abstract LEF come from
+`make views`. They were written in r14 and read back by no chip-level run.
 
 One mutant survives: bit 2 of `track_written_q` stuck at 1 where bank 0 reads it for lane 1.
 The lane front end makes every frame's last entry its rank-2 entry, with the candidate flag
