@@ -128,7 +128,8 @@ every corner, electrical, DRC (48,485 markers in 16 rules that stock blocks brea
 judged), LVS, routing, equivalence, the RTL check, gate simulation, crossings, mutants (96.7%
 and 100%) and coverage (100% and 100%). The row was then removed from ``signoff/pending`` and
 the whole sign-off run again on the same layout (``signoff run signoff/berounka_tmux.toml
---out build/signoff_pass``); its verdict is in the README. Of the own checks, scan shift,
+--out build/signoff_pass``). It said ``SIGNOFF PASS berounka_tmux: 29 passed`` in 26 minutes.
+The figures in ``runs/signoff.csv`` are from the recorded run on the same layout. Of the own checks, scan shift,
 the four-state simulation and area passed, and the clock report (rx_fclk insertion at SS)
 and the power ratio failed.
 

@@ -127,7 +127,8 @@ run the sign-off command said `SIGNOFF FAIL` with 27 checks passed, and only bec
 slew pending row for r12 now matched nothing: no clock pin is over 60 ps at TT (54.1 ps). With
 that row removed, the whole sign-off was run again on the same layout
 (`signoff run signoff/berounka_tmux.toml --out build/signoff_pass`), and said
-VERDICT_LINE
+`SIGNOFF PASS berounka_tmux: 29 passed` (not applicable: frozen, antenna, rebuilt, levels,
+faults). The targets that the sign-off command does not judge are not all met, as below.
 
 Of the project's own checks, scan shift, the four-state simulation and the area report pass,
 and two miss: rx_fclk insertion at SS (199.9 to 206.5 ps against 150; TT and FF pass) and the
