@@ -158,7 +158,7 @@ $(BUILD)/stitch/inputs.sha: flow/stitch.tcl scripts/stitch_scan.tcl $(SETTINGS) 
 $(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/stitch/inputs.sha
 	$(OPENROAD_RUN) -log $(BUILD)/stitch/stitch.log flow/stitch.tcl
 
-$(BUILD)/cts/inputs.sha: flow/cts.tcl flow/clock_slew.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/stitch/$(DESIGN).odb FORCE
+$(BUILD)/cts/inputs.sha: flow/cts.tcl flow/rx_tree.tcl flow/clock_slew.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/stitch/$(DESIGN).odb FORCE
 	$(call stamp,$(OPENROAD) -version)
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha

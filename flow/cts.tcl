@@ -113,14 +113,8 @@ set_dont_use $dont_use
 # Dummy loads are left out, since the builder finds no physical master for its INVx4 (CTS-0118).
 # Every clock net below the trunk is listed, because a net behind a clock gate that is not
 # listed gets no tree at all. The trunk net to the root gates is left out so that it stays as
-# placed.
-set tree_nets [list $free_net]
-foreach name {pclk rx_fclk[0] rx_fclk[1] rx_fclk[2] rx_fclk[3]} {
-    set bterm [$block findBTerm $name]
-    if {$bterm ne "NULL"} {
-        lappend tree_nets [$bterm getNet]
-    }
-}
+# placed, and the rx_fclk trees are built by flow/rx_tree.tcl.
+set tree_nets [list $free_net [[$block findBTerm pclk] getNet]]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
     set net [[$inst findITerm GCLK] getNet]
@@ -129,74 +123,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Receive-cluster gates
-# Each FIFO clock gate in a receive cluster clocks 16, 24 or 64 flops in a box of at most
-# 17 um by 28 um. The tree builder put a root buffer and eight leaf buffers under each, two
-# levels and about 55 ps at SS (r12). Here every gate is an ICGx4. One with up to 16 flops
-# drives them itself, and a larger one drives one BUFx12f for each 16 flops, cut by rows (an
-# ICGx2 took 54 ps, with 85 ps of slew, to drive four). Each gate sits at the centre of its
-# loads, and its subtree stays in the cluster. On placement parasitics this took rx_fclk
-# insertion at SS from 216-222 ps to 207-214 ps. An ICGx4 driving 24 flops read 61 to 67 ps
-# of clock slew at SS once extracted (r13), so those gates take two leaf buffers.
-proc centre_of {iterms} {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found load_x load_y
-        incr x $load_x
-        incr y $load_y
-    }
-    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-}
-set direct_limit 16
-set leaf_size 16
-set rx_gates 0
-set rx_leaves 0
-set rx_direct 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getGroup] eq "NULL"} continue
-    set group [$inst getGroup]
-    set net [[$inst findITerm GCLK] getNet]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {![llength $loads]} continue
-    incr rx_gates
-    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
-    if {[llength $loads] <= $direct_limit} {
-        incr rx_direct
-        set taps $loads
-    } else {
-        set sorted [lsort -integer -index 1 [lmap iterm $loads {
-            lassign [$iterm getAvgXY] found x y
-            list $iterm [expr {$y * 1000 + $x / 1000}]
-        }]]
-        set parts [expr {([llength $loads] + $leaf_size - 1) / $leaf_size}]
-        set per_part [expr {([llength $loads] + $parts - 1) / $parts}]
-        set taps {}
-        for {set part 0} {$part < $parts} {incr part} {
-            set members [lmap pair [lrange $sorted [expr {$part * $per_part}] [expr {($part + 1) * $per_part - 1}]] {lindex $pair 0}]
-            set name "rx_leaf_${rx_leaves}"
-            set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
-            set leaf_net [odb::dbNet_create $block ${name}_net]
-            $leaf_net setSigType CLOCK
-            foreach member $members {
-                $member disconnect
-                $member connect $leaf_net
-            }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $leaf_net
-            lassign [centre_of $members] x y
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            $group addInst $buffer
-            lappend taps [$buffer findITerm A]
-            incr rx_leaves
-        }
-    }
-    lassign [centre_of $taps] x y
-    $inst setLocation $x $y
-}
-detailed_placement -max_displacement $max_displacement
-puts "receive-cluster gates: $rx_gates, $rx_direct of them driving their flops, $rx_leaves leaf buffers under the rest"
+source flow/rx_tree.tcl
 puts "clock nets for the tree builder: [llength $tree_nets]"
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_root BUFx12f_ASAP7_75t_L
@@ -208,62 +135,6 @@ clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers -sink_clusteri
 # repeaters here. A 50 um spacing added 50 ps of insertion delay, so the nets that are still
 # slow are mended one at a time once the tree is timed.
 repair_clock_nets -max_wire_length 100
-
-# rx_fclk trees in their clusters
-# Every rx_fclk register lies in its group's fence, which keeps out cells of no group. The
-# tree's buffers, those behind the FIFO clock gates included, are put in that group. They stay
-# LVT, as built: in r11 they were made RVT like the rest of the front end, and rx_fclk insertion
-# was 261 to 274 ps at SS against 150. The group's 280 clock cells add little leakage.
-proc tree_cells {net} {
-    set cells {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend pending [[$inst findITerm GCLK] getNet]
-                continue
-            }
-            if {![regexp {^(BUF|INV|HB)} $master]} continue
-            lappend cells $inst
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
-        }
-    }
-    return $cells
-}
-
-foreach bterm [$block getBTerms] {
-    if {![string match {rx_fclk*} [$bterm getName]]} continue
-    set cells [tree_cells [$bterm getNet]]
-    set groups {}
-    foreach cell $cells {
-        foreach output [$cell getITerms] {
-            if {![$output isOutputSignal]} continue
-            foreach iterm [[$output getNet] getITerms] {
-                set group [[$iterm getInst] getGroup]
-                dict incr groups [expr {$group eq "NULL" ? "none" : [$group getName]}]
-            }
-        }
-    }
-    dict unset groups none
-    if {[dict size $groups] != 1} {
-        error "[$bterm getName] tree reaches groups {$groups}"
-    }
-    set group [$block findGroup [lindex [dict keys $groups] 0]]
-    foreach cell $cells {
-        if {[$cell getGroup] eq "NULL"} {
-            $group addInst $cell
-        }
-    }
-    puts "[$bterm getName]: [llength $cells] tree cells in [$group getName], loads by group {$groups}"
-}
 
 detailed_placement -max_displacement $max_displacement
 

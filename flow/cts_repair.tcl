@@ -73,10 +73,11 @@ estimate_parasitics -placement
 timing_summary reordered
 
 # Lane input hold chains
-# The capture flops of rx_data see their clock about 250 ps after the edge at SS, later than the
-# 200 ps minimum data delay, so every bit needs hold delay. Repair would size a chain for each
-# bit on its own and spread a lane past its 40 ps limit. Instead, every bit of a lane gets the
-# same chain of delay cells at its flop, sized by the lane's worst bit.
+# With the builder's rx trees the capture flops saw their clock about 250 ps after the edge at
+# SS, later than the 200 ps minimum data delay, so every bit needed hold delay. Repair would size
+# a chain for each bit on its own and spread a lane past its 40 ps limit. Instead, every bit of a
+# lane gets the same chain of delay cells at its flop, sized by the lane's worst bit, and a lane
+# with the margin gets none.
 set hold_margin 10
 set lane_hold_cell HB4xp67_ASAP7_75t_R
 set lane_hold_delay 75

@@ -159,20 +159,45 @@ if {[lindex $latest 0] > $core_insertion_limit} {
 }
 
 # rx_fclk insertion per group
-say [format "group     %6s %9s %9s %11s" sinks earliest latest insertion]
+# Insertion counts from the clock's arrival at its port to the latest sink. The port's arrival
+# is the delay of its driving cell, which stands for the link PHY, so it has a column of its
+# own. The timer gives no arrival property on a port, so it is read from a reported path.
+say [format "group     %6s %9s %9s %11s" sinks port earliest insertion]
 foreach group [lsort -integer [lmap clock [get_clocks rx_fclk*] {string range [get_name $clock] 7 end}]] {
-    set arrivals [lmap pin [all_registers -clock rx_fclk$group -clock_pins] {get_property $pin arrival_max_rise}]
-    if {![llength $arrivals]} {
+    set sinks [all_registers -clock rx_fclk$group -clock_pins]
+    if {![llength $sinks]} {
         miss "rx_fclk$group reaches no register"
         continue
     }
-    set latest [tcl::mathfunc::max {*}$arrivals]
+    set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
+    # The launch side of a path from a register holds the late clock path through the port.
+    set port_arrival ""
+    foreach data_pin [lrange [all_registers -clock rx_fclk$group -data_pins] 0 49] {
+        sta::redirect_string_begin
+        report_checks -to $data_pin -path_delay max -format full_clock_expanded -digits 3
+        set path_text [sta::redirect_string_end]
+        set launch [string range $path_text 0 [string first "data arrival time" $path_text]]
+        foreach line [split $launch \n] {
+            if {[string match "* ^ rx_fclk\\\[$group\\\] (in)" $line]} {
+                scan $line "%f %f" port_delay port_arrival
+                break
+            }
+        }
+        if {$port_arrival ne ""} break
+    }
+    if {$port_arrival eq ""} {
+        miss "rx_fclk$group: no register path shows the clock port's arrival"
+        continue
+    }
+    set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - $port_arrival}]
+    set latest [expr {[tcl::mathfunc::max {*}$arrivals] - $port_arrival}]
     say [format "group %-3d %6d %9.1f %9.1f %11.1f   rx_fclk%d, limit %d ps" $group [llength $arrivals] \
-        [tcl::mathfunc::min {*}$arrivals] $latest $latest $group $rx_insertion_limit]
+        $port_arrival $earliest $latest $group $rx_insertion_limit]
     if {$latest > $rx_insertion_limit} {
         miss [format "rx_fclk%d insertion %.1f ps over %d" $group $latest $rx_insertion_limit]
     }
 }
+say "group     port is the driving cell's delay, which the insertion leaves out"
 
 # Lanes
 # Each rx_data bit is followed through buffers to the one register that captures it. The spread

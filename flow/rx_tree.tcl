@@ -1,0 +1,145 @@
+# Receive-cluster clock trees
+# Each rx_fclk gets a tree of our own, built before the tree builder runs and hidden from it.
+# The builder placed its root at the middle of the sinks and took three buffer levels to reach
+# the FIFO gates, so the port net and those levels cost about 130 ps at SS (r14). Here a root
+# buffer sits at the pin, one branch level reaches every FIFO gate and every leaf of the free
+# flops, and each gate drives its flops itself or through one leaf for each 16 flops.
+# Every cell of these trees is SLVT. On placement parasitics an LVT tree of the same shape put
+# the latest sinks 20 to 28 ps later, and the group's 176 clock cells are far inside the SLVT
+# ceiling. A gate with more than 16 flops is an ICGx8DC, which took 15 ps off the gate and its
+# leaf against an ICGx4, and the branches hold at most six loads.
+set rx_root_cell BUFx24_ASAP7_75t_SL
+set rx_branch_cell BUFx12f_ASAP7_75t_SL
+set rx_buffer_cell BUFx12f_ASAP7_75t_SL
+set rx_gate_cell ICGx4_ASAP7_75t_SL
+set rx_wide_gate_cell ICGx8DC_ASAP7_75t_SL
+set rx_leaf_size 16
+set rx_branch_size 6
+
+proc centre_of {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+# Pins split into the fewest parts of at most size, by cuts across their wider spread
+proc split_pins {iterms size {count 0}} {
+    if {$count == 0} {
+        set count [expr {([llength $iterms] + $size - 1) / $size}]
+    }
+    if {$count <= 1} {
+        return [list $iterms]
+    }
+    set placed [lmap iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        list $iterm $x $y
+    }]
+    set xs [lmap entry $placed {lindex $entry 1}]
+    set ys [lmap entry $placed {lindex $entry 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap entry [lsort -integer -index $index $placed] {lindex $entry 0}]
+    set low_count [expr {$count / 2}]
+    set cut [expr {round([llength $sorted] * double($low_count) / $count)}]
+    concat [split_pins [lrange $sorted 0 [expr {$cut - 1}]] $size $low_count] \
+        [split_pins [lrange $sorted $cut end] $size [expr {$count - $low_count}]]
+}
+
+# A buffer at the centre of its loads, in the cluster's group. Returns its input pin.
+proc rx_buffer {master name loads group} {
+    global block db
+    set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    lassign [centre_of $loads] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $group addInst $buffer
+    return [$buffer findITerm A]
+}
+
+set rx_nets {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^rx_fclk\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set net [$bterm getNet]
+    lappend rx_nets $net
+    set group [$block findGroup rx_cluster_$index]
+    set gate_pins {}
+    set flop_pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst getGroup] ne $group} {
+            error "[$bterm getName] reaches [$inst getName] outside [$group getName]"
+        }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gate_pins $iterm
+        } else {
+            lappend flop_pins $iterm
+        }
+    }
+
+    # FIFO gates at the centre of their flops
+    set leaves 0
+    set direct 0
+    foreach gate_pin $gate_pins {
+        set gate [$gate_pin getInst]
+        $gate swapMaster [$db findMaster $rx_gate_cell]
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] <= $rx_leaf_size} {
+            set taps $loads
+            incr direct
+        } else {
+            $gate swapMaster [$db findMaster $rx_wide_gate_cell]
+            set taps {}
+            foreach part [split_pins $loads $rx_leaf_size] {
+                set tap [rx_buffer $rx_buffer_cell rx${index}_gate_leaf_$leaves $part $group]
+                $tap connect $gated_net
+                lappend taps $tap
+                incr leaves
+            }
+        }
+        lassign [centre_of $taps] x y
+        $gate setLocation $x $y
+    }
+
+    # Leaves of the free-running flops
+    set branch_loads $gate_pins
+    set free_leaves 0
+    foreach part [split_pins $flop_pins $rx_leaf_size] {
+        lappend branch_loads [rx_buffer $rx_buffer_cell rx${index}_leaf_$free_leaves $part $group]
+        incr free_leaves
+    }
+
+    # Branches
+    set root_loads {}
+    set branches 0
+    foreach part [split_pins $branch_loads $rx_branch_size] {
+        lappend root_loads [rx_buffer $rx_branch_cell rx${index}_branch_$branches $part $group]
+        incr branches
+    }
+
+    # Root at the pin
+    # The root is placed on the core edge level with the pin, so that the port net stays a few
+    # microns long and the driving cell outside sees one buffer input.
+    set root [rx_buffer $rx_root_cell rx${index}_root $root_loads $group]
+    set root_inst [$root getInst]
+    $root connect $net
+    set pin_box [$bterm getBBox]
+    set core [$block getCoreArea]
+    $root_inst setLocation [$core xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    puts [format "%s: %d gates (%d driving their flops, %d gate leaves), %d free flops on %d leaves, %d branches" \
+        [$bterm getName] [llength $gate_pins] $direct $leaves [llength $flop_pins] $free_leaves $branches]
+}
+detailed_placement -max_displacement $max_displacement
