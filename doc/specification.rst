@@ -814,58 +814,63 @@ writer and page-table gates of each bank take the target and padding of
 rx_fclk trees
 ~~~~~~~~~~~~~
 
-Each group clock has its own tree inside its cluster, about 1,970 flops and 56
-fine gates, with at most 150 ps of insertion. The capture, CRC and alignment
-flops have no gate ahead of them. The FIFO storage and frame registers sit
-behind fine gates, and that decides the tree's depth:
+The rx_fclk insertion delay is the latency inside the block: the late arrival
+at a sink's clock pin less the clock's arrival at its port, at SS with the 5%
+derate. The arrival at the port is the delay of the ``BUFx2`` driving cell
+that the constraints put on every input. It stands for the link PHY's clock
+driver, so the clock report (``scripts/clock_report.tcl``) lists it in a
+column of its own and leaves it out of the insertion. The limit is the
+specification's 150 ps.
+
+Each group clock has its own tree inside its cluster, 1,965 sinks. The
+capture, CRC and alignment flops (301 a group) have no gate ahead of them. The
+FIFO storage and frame registers (1,664) sit behind 48 fine gates, 16 of which
+clock 16 flops and the rest 24 or 64. The tree builder reached the gates
+through the port net and three buffer levels (174 to 177 ps at SS on
+placement parasitics, r14's tree), so the trees are built by script instead
+(``flow/rx_tree.tcl``), with every cell SLVT:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 55 30 15
 
-   * - rx sink, SS
-     - Gate at leaf level
-     - Gate above a leaf buffer
-   * - Pin and port net
-     - 10
-     - 10
-   * - Root buffer ``BUFx12f_ASAP7_75t_L`` at the pin
-     - 25
-     - 25
-   * - One distribution level
-     - 25
-     - 25
-   * - Fine gate, ``ICGx4`` class driving 16 flops (left), ``ICGx1`` driving
-       one buffer (right)
+   * - Latest rx sink, SS, placement parasitics
+     - Cell
+     - ps
+   * - Root at the pin, driving up to 12 branches
+     - ``BUFx24_ASAP7_75t_SL``
+     - 31
+   * - Branch, at most six gates or leaves
+     - ``BUFx12f_ASAP7_75t_SL``
      - 48
-     - 39
-   * - Leaf ``BUFx4_ASAP7_75t_R``
+   * - FIFO gate with more than 16 flops
+     - ``ICGx8DC_ASAP7_75t_SL``
+     - 27
+   * - Leaf, 16 flops
+     - ``BUFx12f_ASAP7_75t_SL``
+     - 25
+   * - Insertion, from the port
      -
-     - 55
-   * - Total
-     - 108
-     - 154
-   * - With the 5% late derate
-     - 113
-     - 162
+     - 131
 
-So in the receive clusters the fine gates must drive their flops directly, at
-the leaf level, with the drive of an ``ICGx4``, or the gated sinks miss the
-150 ps limit. The ungated capture flops then land at 115 ps with an RVT leaf.
-The 16 capture flops of a lane share one leaf buffer placed at their pins, and
-no hold buffer goes on one bit of a lane alone, to keep the lane within its
-40 ps spread of data-minus-clock arrival.
+A gate with 16 flops is an ``ICGx4`` and drives them itself, one level
+earlier. The free flops hang on leaves of up to 16 flops below the same
+branches and land at about 90 ps. Every gate and buffer sits at the centre of
+its loads, and the parts are cut across the wider spread of their pins, so
+each leaf serves flops that lie together. No hold
+buffer goes on one bit of a lane alone, to keep the lane within its 40 ps
+spread of data-minus-clock arrival. An LVT tree of the same shape put the
+latest sinks 20 to 28 ps later. The SLVT cells (176 a group) count against
+the SLVT ceiling and stay far inside it.
 
-As built (``flow/cts.tcl``), every FIFO gate in a cluster is an LVT ``ICGx4``
-placed at the centre of its flops. A gate with 16 flops drives them directly.
-One with 24 or 64 drives a ``BUFx12f`` leaf for each 16 flops or fewer, cut by
-rows, because an ``ICGx4`` driving 24 flops had 61 to 67 ps of clock slew at
-SS once extracted. The tree builder reaches the gates and the ungated flops
-through three buffer levels, and the port net with its ``BUFx2`` driving cell,
-those levels and the gate take about 175 ps at SS before a leaf. This is why
-the measured insertion misses the 150 ps limit at SS (see the README for the
-figures of the last run). Meeting it would need the gates within two buffer
-levels of the pin, or a stronger driving cell assumed at the pin.
+The lane FIFO is four entries deep, and a shallower one would take 704 flops
+off each group. Its pushes come 8, 8 and 12 core cycles apart (words 5, 9 and
+13 of each frame). An entry is seen by the core two to three cycles after its
+push, waits up to three cycles for the writer and two more for a pair of SRAM
+reads, and its slot is seen free on the rx side up to six core cycles after
+the pop, about 14 cycles in all. Two entries would leave two cycles of margin
+for the third push of a frame, so the depth stays at four, the smallest Gray
+depth above two.
 
 pclk
 ~~~~
