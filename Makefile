@@ -233,7 +233,7 @@ gds: $(BUILD)/final/$(DESIGN).gds
 # Sign-off
 # The sign-off command judges the routed design in both modes, and the project's own checks
 # then run on the final layout with its parasitics. Each check prints one PASS or FAIL line.
-.PHONY: signoff signoff-run checks power-units
+.PHONY: signoff signoff-run checks power-units lane-report
 FINAL := $(BUILD)/final
 
 signoff: gds views
@@ -261,6 +261,13 @@ checks:
 	done; \
 	echo "checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Per-lane skew report, from the clock report of every corner on the final layout
+REPORT_RUN ?= commit $(shell git rev-parse --short HEAD)
+
+lane-report:
+	-tclsh scripts/clock_report.tcl > /dev/null
+	REPORT_RUN="$(REPORT_RUN)" tclsh scripts/lane_report.tcl runs/lane_skew.rst
 
 # Idle and full-load power by unit, from the activity that the power ratio check leaves
 power-units:
