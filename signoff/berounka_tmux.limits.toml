@@ -94,3 +94,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_crossing_cycles"  # one crossing in and out every 28 core cycles, sustained
 max = 28
+
+[[goal]]
+figure = "die_area_um2"           # outline fixed at RTL freeze: 139.32 x 185.76 um, 3:4, sized for 54%
+max = 25881
