@@ -10,6 +10,7 @@ module berounka_tmux_tb;
   localparam int MODE_RANDOM = 2;
   localparam int MODE_ALTERNATE = 3;
   localparam int MODE_ONE = 4;
+  localparam int MODE_COMPLETE = 5;
 
   localparam real FIRST_EDGE_NS = 1.0;
   localparam real DRIVE_NS = 0.45;
@@ -542,6 +543,7 @@ module berounka_tmux_tb;
       MODE_FULL: present = $urandom_range(99) < 85 ? 3'b111 : 3'($urandom);
       MODE_RANDOM: present = 3'($urandom);
       MODE_ALTERNATE: present = bx % 2 == 0 ? 3'b111 : 3'b000;
+      MODE_COMPLETE: present = 3'b111;
       MODE_ONE: begin
         present = 3'b000;
         if (one_shot[lane] > 0) begin
@@ -1581,6 +1583,10 @@ module berounka_tmux_tb;
     // frame at the first word after the release
     // Once the hunt starts on the right word, three good frames must bring the
     // lane into sync, so the fourth frame is pushed.
+    // Every frame carries all three candidates here. An idle or partly empty
+    // fourth frame can look at the outputs like the fifth, and the model then
+    // cannot tell which one the lane took, so that step would not count.
+    set_modes(MODE_COMPLETE);
     write_register(ADDR_ALIGN_DEPTH, 3);
     write_register(ADDR_APPLY, 32'd1);
     foreach (fastest[l]) fastest[l] = FRAME_WORDS;
@@ -1844,6 +1850,7 @@ module berounka_tmux_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.891;
     void'($urandom(seed));
+    $display("test %s, seed %0d", test_name, seed);
     core_high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
     rx_period_ns = 2.0 * period_ns;
 
