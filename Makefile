@@ -13,7 +13,7 @@ export THREADS
 export RTL_FILES
 export FUNC_SDC
 
-.PHONY: all synth floorplan scan pdn global place ci model picture flow-faults clean FORCE
+.PHONY: all synth floorplan scan pdn global place ci model formal formal-faults picture flow-faults clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -94,7 +94,7 @@ pdn: $(BUILD)/pdn/$(DESIGN).odb
 global: $(BUILD)/global/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 
-# Continuous integration: lock, design, bench and mutants, the flow through placement, the
+# Continuous integration: lock, design, bench, coverage and mutants, the flow through placement, the
 # early sign-off checks on the placed database, and the floorplan and scan targets. Every step
 # runs even when an earlier one failed, except those that need the placed design.
 .PHONY: ci-function ci-place ci-early ci-floorplan
@@ -145,6 +145,13 @@ picture: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 # Protocol models
 model:
 	$(MAKE) -C formal/murphi
+
+# Proofs that the surviving mutant reaches no output, and their bad inputs
+formal:
+	$(MAKE) -C formal/mutant24
+
+formal-faults:
+	$(MAKE) -C formal/mutant24 faults
 
 clean:
 	rm -rf $(BUILD)
