@@ -27,6 +27,33 @@ sdc = ["constraints/berounka_tmux.shift.sdc"]
 [power]
 workload = "test=sustained"
 
+# More seeds of the reset, order and error runs
+# The design's own list is full at twelve runs, so the extra seeds stand here, where coverage
+# and mutants run them and the bench check does not. Each starts every flop and memory word
+# of the design from random values drawn from its seed, since the RTL runs above start from
+# zeros.
+[[extra_bench]]
+top = "berounka_tmux_tb"
+files = ["model/tmux_model_pkg.sv", "tb/berounka_tmux_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=core_reset +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=core_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=core_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=apb_reset +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=apb_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=apb_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=orders +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=orders +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=errors +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=errors +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=rx_stop +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=rx_stop +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

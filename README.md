@@ -77,6 +77,7 @@ its commit message. The testbench may still grow.
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `runs/README.rst` | the table of runs and a record of each run that decided something |
 | `formal/murphi/README.rst` | the protocol models run by `make model` |
+| `formal/mutant24/README.rst` | the proofs run by `make formal` |
 
 ## Building
 
@@ -93,6 +94,7 @@ stage, driven by make. Stages are redone when the content of their inputs change
 | `make signoff` | every stage and the views, then `signoff run signoff/berounka_tmux.toml` and the project's own checks (`make checks`) on the final layout |
 | `make picture` | redraws `runs/layout.png` and `runs/route.png` from the final design |
 | `make model` | the Murphi protocol models (not in CI) |
+| `make formal`, `make formal-faults` | the proofs that mutant 24 reaches no output, and their bad inputs (not in CI) |
 
 `build/` holds every output and is never committed.
 
@@ -101,8 +103,8 @@ stage, driven by make. Stages are redone when the content of their inputs change
 The project needs, on the machine's PATH: `signoff` (the sign-off command, which judges the design
 and is configured in `signoff/berounka_tmux.toml`), Yosys with `read_slang`, OpenROAD, Verilator,
 Icarus Verilog, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
-`make model` also needs the Debian package `rumur`. `.ci/run` installs the Debian packages that
-CI uses.
+`make model` also needs the Debian package `rumur`, and `make formal` needs SymbiYosys (`sby`)
+with `yosys-abc` and Z3. `.ci/run` installs the Debian packages that CI uses.
 
 ## Test command
 
@@ -110,15 +112,18 @@ CI uses.
 make ci
 ```
 
-It runs `signoff run signoff/berounka_tmux.toml --only lock,design,bench,mutants`, the flow through
-placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply), `signoff run --early` on the placed database, and
-`scripts/check_floorplan.tcl`, which holds the placed design and the flow settings to the
-floorplan and scan targets. It ends with a line `N passed, M failed`. A clean clone of commit `5f6e0a6` ran it in 14 minutes, with an empty
-HOME and a sign-off run beside it, with 4 passed, 0 failed. `make flow-faults` shows the stage checks failing on bad
-inputs (an unconstrained endpoint, an SDC name that matches nothing, a macro off the grid, an open
-supply pin), and the floorplan check was shown to fail on a wrong aspect ratio and on a pin moved
-to the wrong edge.
+It runs `signoff run signoff/berounka_tmux.toml --only lock,design,bench,coverage,mutants` (the
+target `ci-function`), the flow through placement (failing on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run
+--early` on the placed database, and `scripts/check_floorplan.tcl`, which holds the placed
+design and the flow settings to the floorplan and scan targets. It ends with a line `N passed, M
+failed`. A clean clone of commit `5f6e0a6` ran it in 14 minutes, with an empty HOME and a
+sign-off run beside it, with 4 passed, 0 failed. Coverage and mutants also run the fifteen extra
+seeds of the bench (see Status), which need a second bench build. With `-j 4` beside a layout
+run, the function step took 4 min 33 s at commit `fc9ec24` and 6 min 25 s with the extra seeds.
+`make flow-faults` shows the stage checks failing on bad inputs (an unconstrained endpoint, an
+SDC name that matches nothing, a macro off the grid, an open supply pin), and the floorplan
+check was shown to fail on a wrong aspect ratio and on a pin moved to the wrong edge.
 
 ## Status
 
@@ -149,12 +154,23 @@ One mutant survives: bit 2 of `track_written_q` stuck at 1 where bank 0 reads it
 The lane front end makes every frame's last entry its rank-2 entry, with the candidate flag
 equal to bit 2 of the presence mask, and the writer commits or counts a frame only at that
 entry, inside the window and off the page being read, where the entry writes rank 2 itself.
-So the stuck bit cannot reach an output, and no test can catch it. Formal checks on the bank
-alone (with that entry rule assumed) and on one lane's front end and FIFO (that the rule
-holds) passed, but they were run once outside the repository and are not kept, and the step
-from those units to the whole design is argued, not proved. The front-end check holds only
-if core_clk runs while an rx reset passes: with core_clk stopped for about five rx_fclk
-cycles during a one-cycle rx reset, the core side misses the acknowledge and keeps a stale
+So the stuck bit cannot reach an output, and no test can catch it. Two proofs in
+`formal/mutant24` (`make formal`, not in CI) keep this: a miter of `tmux_bank` against itself
+with exactly the sign-off command's mutation shows equal outputs under that entry rule, and
+`tmux_lane_rx` with `tmux_lane_fifo` shows that the rule holds at the FIFO read side. Both
+pass with `abc pdr`, and `make formal-faults` shows each failing on a bad input. The step
+from those units to the whole design is argued, not proved (`formal/mutant24/README.rst`).
+The front-end proof holds only if core_clk runs while an rx reset passes: with core_clk
+stopped during a one-cycle rx reset, the core side misses the acknowledge and keeps a stale
 write pointer. In operation core_clk never stops and `rx_rst_n` lasts at least 40 ns, and the
-interface document now states the condition under Resets. Every bench run uses seed 1. The SRAM
-timing rests on a typical-only view.
+interface document states the condition under Resets.
+
+The bench takes `+seed=N` (1 by default) for every random choice and prints it at the start of
+a run. The twelve runs of `design.json` use seed 1 and start every flop at zero. Fifteen more
+runs (`[[extra_bench]]` in `signoff/berounka_tmux.toml`) repeat the three reset runs at seeds 2
+to 4, and the order, error and rx_stop runs at seeds 2 and 3, each from random flop and memory
+values drawn from its seed (`+verilator+rand+reset+2`). Coverage and mutants run them, and the
+bench check does not, because the design's list holds twelve runs at most. A first pass of
+these six runs over seeds 2 to 6 from random starts failed only rx_stop at seeds 2 and 5,
+through a fault of the bench in its rx reset sweep that commit `7cbc795` mends, and rx_stop
+then passed at seeds 1 to 12. The SRAM timing rests on a typical-only view.
