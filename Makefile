@@ -224,6 +224,30 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
 
 views: $(VIEWS)/$(DESIGN).lef
 
+# Views read-back: the block's own port timing at each corner from the final layout, then the
+# abstract, the model and the netlist placed twice in a small top and compared with it
+.PHONY: views-check views-faults
+VIEWS_CHECK := $(VIEWS)/check
+
+views-check: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(VIEWS_CHECK)
+	@status=0; \
+	for corner in SS TT FF; do \
+		rm -f $(VIEWS_CHECK)/block_$$corner.txt $(VIEWS_CHECK)/views_$$corner.rpt; \
+		if ! VIEW_CORNER=$$corner $(OPENROAD_RUN) -log $(VIEWS_CHECK)/block_$$corner.log scripts/views_block.tcl > /dev/null; then \
+			echo "FAIL  block timing at $$corner, see $(VIEWS_CHECK)/block_$$corner.log"; \
+			status=1; \
+		fi; \
+		VIEW_CORNER=$$corner $(OPENROAD) -exit -no_init scripts/views_check.tcl > $(VIEWS_CHECK)/views_$$corner.log 2>&1 || status=1; \
+		cat $(VIEWS_CHECK)/views_$$corner.rpt 2>/dev/null || { echo "FAIL  no read-back report at $$corner, see $(VIEWS_CHECK)/views_$$corner.log"; status=1; }; \
+		echo; \
+	done; \
+	exit $$status
+
+# Bad views for the read-back: each must make it fail
+views-faults: $(VIEWS)/$(DESIGN).lef
+	OPENROAD=$(OPENROAD) tclsh tests/faults/views_faults.tcl
+
 groute: $(BUILD)/groute/$(DESIGN).odb
 droute: $(BUILD)/droute/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb

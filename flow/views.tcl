@@ -15,14 +15,18 @@ foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
 
-# The model is written in mission mode, with the tree built and propagated. The SDC's driving
-# cell on the inputs is replaced by an ideal drive: write_timing_model would count the driving
-# cell's delay into every arc from an input, and the chip level adds its own driver.
+# The model is written in mission mode, with the tree built and propagated. The SDC is read
+# without its driving cells, so that the inputs have an ideal drive: write_timing_model would
+# count the driving cell's delay into every arc from an input, and the chip level adds its own
+# driver. A later set_drive 0 does not take a driving cell back in OpenSTA.
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $func_sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
-set_drive 0 [all_inputs]
 
 # The extracted wires of the final layout; the kit has one set of extraction rules for every
 # corner.
