@@ -256,7 +256,8 @@ gds: $(BUILD)/final/$(DESIGN).gds
 
 # Sign-off
 # The sign-off command judges the routed design in both modes, and the project's own checks
-# then run on the final layout with its parasitics. Each check prints one PASS or FAIL line.
+# then run on the final layout with its parasitics, followed by the views read-back. Each
+# check prints one PASS or FAIL line.
 .PHONY: signoff signoff-run checks power-units
 FINAL := $(BUILD)/final
 
@@ -264,6 +265,7 @@ signoff: gds views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.

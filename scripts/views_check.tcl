@@ -216,12 +216,12 @@ dict for {name direction} $netlist_ports {
     if {![dict exists $lef_pins $name]} {
         fail "netlist port $name has no LEF pin"
     } elseif {[string tolower [lindex [dict get $lef_pins $name] 0 0]] ne $direction} {
-        fail "netlist port $name is an $direction, the LEF pin is not"
+        fail "port $name: $direction in the netlist, [string tolower [lindex [dict get $lef_pins $name] 0 0]] in the LEF"
     }
     if {![dict exists $model_ports $name]} {
         fail "netlist port $name is missing from the model"
     } elseif {[dict get $model_ports $name] ne $direction} {
-        fail "netlist port $name is an $direction, the model port a [dict get $model_ports $name]"
+        fail "port $name: $direction in the netlist, [dict get $model_ports $name] in the model"
     }
 }
 dict for {name direction} $model_ports {
