@@ -2,61 +2,136 @@ Berounka-TMUX integration notes
 ===============================
 
 The trigger ASIC carries two copies of Berounka-TMUX, one per detector half.
-Both are the same hard macro, ``berounka_tmux``, with six SRAMs inside, built
-flat in ASAP7. Each copy takes 12 link lanes of its half on the west edge,
-the crossing strobe and APB on the south edge, and feeds four merger slots on
-the east edge. The block is built at 12 lanes because that is the count that
-places at the planned size (Berounka-TMUX specification, Lane count). The port
-timing and the register map are in the Berounka-TMUX interface document, and
-the design, floorplan and budgets in the Berounka-TMUX specification.
+Both are the same hard macro, ``berounka_tmux``, built flat in ASAP7 with six
+``fakeram_256x64`` SRAMs inside. Each copy takes 12 link lanes of its half on
+the west edge, the crossing strobe and APB on the south edge, and feeds four
+merger slots on the east edge. The block is built at 12 lanes because that is
+the count that places at the planned size (Berounka-TMUX specification, Lane
+count). What is seen at the ports and registers is specified in the
+Berounka-TMUX interface document.
 
-Hand-off
---------
+Figures marked *baseline* come from the layout built from commit ``1c84d41``,
+which rebuilds the layout of run r14, with its views written by ``make views``
+and read back by ``make views-check`` as they now stand. Power and IR-drop
+figures are those of run r14 as the README gives them.
+
+Hand-off views
+--------------
+
+``make views`` writes every view into ``build/flow/views``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 78
 
    * - View
-     - Notes
-   * - GDS, LEF
-     - Signals on M1 to M7, power on M8 and M9 from the top. The die is
-       139.32 x 185.76 um. The LEF is an abstract with every used layer
-       blocked over the die.
+     - Contents
+   * - GDS, DEF
+     - The final layout with filler cells
+   * - LEF
+     - Abstract: pins, the supply straps on M9 as pins, and every layer from
+       M1 to M9 blocked over the block
    * - Liberty
-     - Timing model of the routed block at SS, TT and FF, written one corner
-       per session, with an ideal drive on the inputs so that no driving cell
-       is counted twice
+     - One timing model per corner (``berounka_tmux_SS.lib``, ``_TT``,
+       ``_FF``), written from the routed block and its extracted parasitics in
+       one session per corner
    * - Netlist, SPEF
-     - Flat, with the scan chains stitched
+     - Flat, with the scan chains stitched, and the extracted parasitics
    * - SDC
-     - One set per mode, ``func`` and ``shift``
+     - The block's constraints for ``func`` and ``shift``
 
-``make views`` writes all of them into ``build/flow/views``.
+The models are written in ``func`` with the tree propagated. They carry no
+on-chip variation, so the chip applies its own derate to them (5% in the
+specification). The inputs are taken with an ideal drive, because the chip's
+timer computes its own driver into the pin capacitance that the model gives.
+Each model has one clock-to-output table per arc, filled with the late value,
+so hold at the slot and APB outputs needs the allowance given under Views
+read-back.
 
-Pins
-----
+Placement and pins
+------------------
+
+The macro is 139.32 x 185.76 um. Its cells stop 2.16 um inside the edge, so
+it needs no keep-out of its own. The abstract blocks M1 to M9 over the block,
+except a strip along the top edge (see Views read-back), and the chip routes
+no wire across it. Pins are reached from outside the edge on their own layer.
+
+Each copy's origin goes on a multiple of 0.432 um in x and 2.16 um in y. The
+pins then stay on the M4 and M5 tracks (0.048 um pitch) and the edges on the
+site grid (0.054 um sites, 0.270 um rows). The views are read back in ``R0``.
+Two copies in ``R0`` whose x origins differ by a multiple of 21.6 um have their
+M9 straps on one pitch. A mirrored copy keeps its pins on the tracks, but its
+straps then sit at other offsets from its origin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 30 10 10 20 30
 
-   * - Edge
-     - Pins
+   * - Pins
+     - Edge
+     - Layer
+     - Span from the origin, um
      - Neighbour
-   * - West
-     - ``rx_fclk[2:0]``, ``rx_data[191:0]``, ``rx_rst_n[2:0]``, each group's
-       clock in the middle of its 64 data pins, group 0 at the bottom
-     - Link PHY
-   * - East
-     - ``slotK_data[127:0]``, ``slotK_valid``, ``slotK_xing[11:0]`` for K = 0
-       to 3, slot 0 at the bottom
-     - Merger
-   * - South
-     - ``core_clk``, ``core_rst_n``, ``xing_strobe``, ``xing_number[11:0]``
-       under the middle, APB to the east, ``scan_en``, ``test_mode``,
-       ``scan_in[7:0]`` and ``scan_out[7:0]`` to the west
-     - Clock root, timing distribution, control processor, test controller
+   * - ``rx_fclk[2:0]``, ``rx_data[191:0]``, ``rx_rst_n[2:0]``
+     - West
+     - M4
+     - y 31.97 to 168.22
+     - Link PHY. Group g in row g from the bottom, its clock in the middle of
+       its 64 data pins at 0.384 um pitch, its reset below them.
+   * - ``slotK_data[127:0]``, ``slotK_valid``, ``slotK_xing[11:0]``
+     - East
+     - M4
+     - y 17.57 to 182.66
+     - Merger. Slot K in band K from the bottom, 41 um each, 0.288 um pitch.
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - South
+     - M5
+     - x 4.42 to 42.79
+     - Test controller
+   * - ``core_rst_n``, ``xing_strobe``, ``xing_number[11:0]``
+     - South
+     - M5
+     - x 66.72 to 86.09
+     - Timing distribution
+   * - ``core_clk``
+     - South
+     - M5
+     - x 89.04
+     - Chip clock tree
+   * - ``pclk``, ``presetn``, APB
+     - South
+     - M5
+     - x 93.50 to 132.89
+     - Control processor
+
+Power grid
+----------
+
+The block's grid runs M1 and M2 rails, M5 and M6 straps, M7, and M8 and M9
+straps. M8 runs horizontally and M9 vertically, each in VDD and VSS pairs of
+1.6 um straps 1.6 um apart on a 21.6 um pitch. The seven VDD and seven VSS
+straps of M9 are the block's supply pins, running from y = 2.151 to 183.609 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pin
+     - M9 straps, left edge from the origin
+     - Width
+   * - ``VDD``
+     - 4.86 + 21.6 k um, k = 0 to 6
+     - 1.6 um
+   * - ``VSS``
+     - 1.66 + 21.6 k um, k = 0 to 6
+     - 1.6 um
+
+The chip feeds both supplies from above, through V9 onto these straps, since
+M9 is the top routing layer and the abstract blocks it over the block. The
+sign-off command measured the block's static drop with the supply fed over
+all of its M9 straps, which is its default. The chip must therefore land on
+every strap often enough that its own drop down to the straps fits the chip's
+share, because the drops of the two levels add.
 
 Clocks
 ------
@@ -74,22 +149,92 @@ Clocks
    * - ``rx_fclk[g]``
      - 561.12 MHz
      - Forwarded by the link PHY with each group of four lanes, 14 times the
-       crossing rate. It must be locked in frequency to the same bunch-crossing
-       clock as core_clk. Its phase is free and may wander slowly.
+       crossing rate. It must be locked in frequency to the same
+       bunch-crossing clock as core_clk. Its phase is free and may wander
+       slowly.
    * - ``pclk``
      - 100 MHz
      - APB clock, asynchronous
 
-All five clocks are treated as asynchronous inside the block. In the ``shift``
-mode every clock pin runs at 100 MHz.
+All five clocks are treated as asynchronous inside the block. In ``shift``
+every clock pin runs at 100 MHz.
 
-The block's core_clk insertion delay is held under 350 ps (292 ps planned at
-SS), so that the chip tree can balance the two copies and the merger against
-each other. The rx_fclk insertion is specified at 150 ps or less, but the
-built trees miss it at SS (see the README for the figures of the last run). Input and output delays on
-core_clk and pclk are counted from the clock at the block's registers, so the
-chip timing of the strobe and slot paths must include the block's insertion
-delay. The Liberty model carries it.
+The insertion delay from each clock pin to the block's clocked cells is below,
+from the baseline views without derate. The mean is the arrival that the port
+budgets count from, and the chip balances core_clk to the two copies and the
+merger with it. The specification limits core_clk insertion to 350 ps and
+rx_fclk insertion to 150 ps, both at SS with the 5% derate. The rx_fclk trees
+miss that limit at SS (see the README).
+
+.. list-table:: Insertion delay, baseline, ps: earliest, mean and latest clocked cell
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 208.8, 244.4, 281.1
+     - 153.9, 185.8, 216.4
+     - 123.2, 153.6, 185.9
+   * - ``rx_fclk[0]``
+     - 103.6, 132.5, 153.0
+     - 77.8, 99.0, 113.6
+     - 63.3, 80.1, 91.1
+   * - ``rx_fclk[1]``
+     - 102.1, 130.3, 150.3
+     - 76.6, 97.2, 111.8
+     - 62.2, 78.6, 90.1
+   * - ``rx_fclk[2]``
+     - 104.6, 135.1, 156.5
+     - 78.5, 101.0, 115.7
+     - 63.6, 81.7, 92.6
+   * - ``pclk``
+     - 88.8, 93.8, 99.3
+     - 66.9, 70.4, 74.3
+     - 54.5, 57.3, 60.4
+
+The clocked cells are the registers, the clock gates and the SRAMs. The
+figures count from the pin with an ideal drive, as the models do. The README's
+insertion figures include the constraints' ``BUFx2`` driving cell and the 5%
+derate, and are therefore larger.
+
+Port budgets
+------------
+
+The specification sets these budgets. Input and output delays on core_clk and
+pclk count from the clock at the block's registers, that is the pin plus the
+mean insertion delay above. The rx data count from the rx_fclk edge at the
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``rx_data``
+     - ``rx_fclk[g]``
+     - Data changes from 200 ps after the edge at the pins and is stable from
+       700 ps until 200 ps after the next edge
+   * - ``xing_strobe``, ``xing_number``
+     - ``core_clk``
+     - Valid 450 ps after the clock, held 0 ps
+   * - ``slotK_data``, ``slotK_valid``, ``slotK_xing``
+     - ``core_clk``
+     - The merger takes 400 ps before the next edge, and needs the data held 0 ps
+   * - APB inputs and outputs
+     - ``pclk``
+     - 4.5 ns in and 4.5 ns out
+   * - ``scan_in``, ``scan_out``
+     - every clock, ``shift``
+     - 4.5 ns in and out at 100 MHz
+
+The block's constraints put a ``BUFx2_ASAP7_75t_R`` on every input and 5 fF on
+every output, and 27 ps (core_clk), 53 ps (rx_fclk) and 300 ps (pclk) of setup
+uncertainty and 8 ps of hold uncertainty on every clock.
 
 Merger
 ------
@@ -98,12 +243,11 @@ Crossing N leaves on slot N mod 4 as 24 consecutive beats of 128 bits, with
 ``slotK_valid`` high and ``slotK_xing`` = N for all 24. There is no
 back-pressure, so the merger must take a beat in every valid cycle. Each slot
 carries one crossing in every four, so the merger has 112 core cycles per
-crossing on each slot. The merger must capture the slot outputs on the next
-core_clk edge with at most 400 ps of its own (wire and setup), counted as
-above. Of the 16 sector positions of each rank, the four that name lanes 12 to
-15 are always zero, so the merger sees 36 candidates per crossing from each
-copy. Two copies drive two sets of four slots with the same crossing on the
-same slot number in the same cycles, as long as both see the same strobes.
+crossing on each slot. Of the 16 sector positions of each rank, the four that
+name lanes 12 to 15 are always zero, so the merger sees 36 candidates per
+crossing from each copy. Two copies drive two sets of four slots with the same
+crossing on the same slot number in the same cycles, as long as both see the
+same strobes.
 
 Timing distribution
 -------------------
@@ -111,8 +255,7 @@ Timing distribution
 The timing distribution block must drive ``xing_strobe`` for one core_clk
 cycle exactly every 28 cycles, with ``xing_number`` counting up by one per
 strobe modulo the orbit length (3564 unless reprogrammed), valid with the
-strobe, at most 450 ps after the clock at the block's registers and held 0 ps.
-Both copies must get the same strobe in the same cycle.
+strobe. Both copies must get the same strobe in the same cycle.
 
 A strobe outside this pattern never makes the block send wrong data, but it
 can cost data. An early strobe is ignored, and a late or out-of-sequence strobe
@@ -140,102 +283,203 @@ Resets
 
    * - Reset
      - Minimum length
-     - Notes
+     - Clocks that must run, and effect
    * - ``core_rst_n``
      - 40 ns
-     - core_clk and pclk running. Configuration returns to reset values,
-       and the lanes stay in sync.
+     - core_clk and pclk. Configuration returns to reset values, and the
+       lanes stay in sync.
    * - ``rx_rst_n[g]``
      - 40 ns
-     - rx_fclk[g] running. Only lanes 4g to 4g+3 are affected.
+     - rx_fclk[g] and core_clk. Only lanes 4g to 4g+3 are affected.
    * - ``presetn``
      - 40 ns
-     - pclk and core_clk running. Configuration is kept.
+     - pclk and core_clk. Configuration is kept.
 
 The resets are asynchronous at the pins and may be asserted and released in
-any order. Each enters every domain it clears through its own synchroniser.
-Each ``rx_rst_n`` pin is sampled in core_clk as well as in its rx_fclk, so
-that the bank writers drop the frames that the reset cuts, and it must be
-treated as asynchronous to both. An APB transfer may start as soon as
-``presetn`` rises. The bridge leaves reset two or three pclk edges later, and a
-transfer that it misses in its setup phase is taken from its access phase and
-answered one or two cycles late. After ``core_rst_n`` rises, a transfer started
-before the fourth pclk edge may complete with pslverr and no effect. A core
-reset returns the configuration to its reset values, so the control processor
-must write any other configuration again and then APPLY.
+any order, together or alone. Each enters every domain that it clears through
+its own synchroniser. Each ``rx_rst_n`` pin is sampled in core_clk as well as
+in its rx_fclk, so it must be treated as asynchronous to both. After power-up
+the chip holds all five resets for at least 40 ns with every clock running,
+and then releases them in any order. An APB transfer may start as soon as
+``presetn`` rises, and is answered one or two cycles late while the bridge
+leaves reset. After ``core_rst_n`` rises, a transfer started before the fourth
+pclk edge may complete with pslverr and no effect. A core reset returns the
+configuration to its reset values, so the control processor must write any
+other configuration again and then APPLY.
 
 Scan
 ----
 
-The block has full scan with 8 chains, each inside one clock domain, so no
-lockup latch is needed. Shift runs at 100 MHz with ``scan_en`` and
-``test_mode`` high. ``scan_en`` also opens every clock gate, and ``test_mode``
-holds every synchronised reset inactive.
+The block has full scan with eight chains, each inside one clock domain, so no
+lockup latch is needed. The lengths are those of the baseline build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 60
+   :widths: 16 24 20 40
 
    * - Chain
-     - Clock
-     - Flops, estimated from the RTL
+     - Clock pin
+     - Flops
+     - Contents
    * - 0 to 3
      - ``core_clk``
-     - about 1,675 each, 6,700 in all
+     - 1,674 or 1,675 each
+     - FIFO read sides, banks, sequencer, crossbar, slots, register file
    * - 4 to 6
-     - ``rx_fclk0`` to ``rx_fclk2``
-     - about 1,970 each
+     - ``rx_fclk[0]`` to ``rx_fclk[2]``
+     - 1,965 each
+     - Lane front ends and FIFO write sides of groups 0 to 2
    * - 7
      - ``pclk``
-     - about 85
+     - 86
+     - APB bridge and its held request
 
-The longest chain takes about 20 us to load at 100 MHz. ``scan_in`` and
-``scan_out`` are timed with 4.5 ns outside the block in ``shift``.
+That is 12,679 flops. Each SDFH flop drives the next from its inverted output,
+so a bit comes out inverted once per flop passed. Shift runs at 100 MHz on
+every clock pin, so the longest chain loads in 1,965 cycles (19.7 us).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - Mission mode, constraints ``berounka_tmux.func.sdc``
+   * - ``shift``
+     - 1
+     - 1
+     - Every clock at 100 MHz. ``scan_en`` selects the scan inputs and opens
+       every clock gate, and ``test_mode`` holds every synchronised reset
+       inactive. Constraints ``berounka_tmux.shift.sdc``.
 
 Power and IR drop
 -----------------
 
-All figures in this section are estimates from the energy budget in the
-specification for the design as it stands, at SS (0.63 V, 100 C), with the
-leakage of the synthesised netlist. They are replaced by the power run on the
-routed block.
+Run r14 gave these figures at sign-off's power corner (SS, 0.63 V, 100 C) with
+the sustained bench workload. They rest on the assumed 2.0 mW per SRAM and are
+estimates where the SRAMs count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 50 50
 
    * - Per copy
-     - Full load
-     - Idle
-   * - Standard cells, dynamic and leakage
-     - 6.6 mW
-     - 2.8 mW
-   * - SRAMs, 6 x 2.0 mW assumed
-     - 12 mW
-     - 0
-   * - Total
-     - 19 mW
-     - 2.8 mW
+     - r14
+   * - Full load, standard cells and six SRAMs at 2.0 mW each
+     - 30.1 mW
+   * - Idle (links sending idle frames), standard cells
+     - 59.7% of their full-load power, against the specification's 15%. No
+       SRAM is accessed.
+   * - Static IR drop per rail, 2.0 mW per SRAM
+     - 1.88% of 0.63 V, against the block's share of 2.5%
 
-Leakage is about 0.45 mW at SS and 100 C in the synthesised netlist, most of
-it in SLVT and LVT cells, against about 0.11 mW if the block were mostly RVT.
-The specification limits idle standard-cell power to 15% of full load. By the
-budget the block reaches about 43%, because the 12 lane front ends keep
-capturing and checking idle frames at 561 MHz, so the crate's standby budget
-should not count on less until the measured ratio is known.
+The idle ratio misses its limit, because the tree above the clock gates and
+the always-clocked lane front ends already take most of the idle power
+(``signoff/pending``). The crate's standby budget should count on the measured
+ratio.
 
-The block takes 2.5% of the 0.63 V supply (15.75 mV) per rail as its own share
-of static IR drop, at 2.0 mW per SRAM. That is about 30 mA per rail at full
-load. The chip grid's drop down to the block's M9 straps comes on top and must
-fit in the chip's own share.
+Views read-back
+---------------
+
+``make views-check`` reads the views back at SS, TT and FF, one session per
+corner. A first session times the block's own ports on the final database
+with its SPEF, in ``func`` without port budgets, driving cells or derate,
+because that is how the model is written. A second session reads the
+technology and cell LEFs of the platform, the abstract and that corner's
+model, links a top of two copies with every port on a top port, and times it
+with the block's clocks and budgets. It fails on any pin that is missing,
+moved or of another direction between the LEF, the layout, the netlist and
+the model, on a missing file or report section, and on a timing difference
+beyond 1 ps. Both sessions use the same timer, layout and libraries, so only
+the model's rounding and its load tables can set them apart, and 1 ps is an
+eighth of the 8 ps hold uncertainty that the chip keeps. ``make views-faults``
+shows the check failing on a pin moved in a copy of the LEF, a pin dropped
+from it, and block figures without one port group.
+
+.. list-table:: Model at the top, baseline, ps
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure (worst pin of the group)
+     - SS
+     - TT
+     - FF
+   * - ``rx_data`` setup, hold (against rx_fclk at the pin)
+     - -60.4, 117.5
+     - -51.2, 92.2
+     - -44.0, 76.0
+   * - ``xing_strobe``, ``xing_number`` setup, hold
+     - -101.0, 164.6
+     - -89.3, 133.7
+     - -81.5, 114.4
+   * - APB inputs setup, hold
+     - 317.1, 27.3
+     - 208.3, 26.9
+     - 146.2, 29.9
+   * - Slots clock-to-output, model
+     - 451.6
+     - 323.5
+     - 255.0
+   * - Slots clock-to-output, block earliest
+     - 330.2
+     - 241.7
+     - 190.8
+   * - APB outputs clock-to-output, model
+     - 295.5
+     - 205.5
+     - 155.5
+   * - APB outputs clock-to-output, block earliest
+     - 210.7
+     - 153.1
+     - 119.7
+
+Setup and hold count from the clock edge at the block's pin, and clock-to-output
+includes the insertion delay. A negative setup means that the data may arrive
+that long after the edge at the pin. Against the model, every judged figure of
+the block agrees within 0.4 ps. Setup, hold and insertion agree within 0.01 ps
+at every corner. The model's clock-to-output is 0.24 to 0.36 ps earlier than
+the block's, from its load table at the 5 fF load.
+
+The model gives each output only its late clock-to-output, so the earliest
+that the chip sees is later than the block's earliest by 26.3 ps (SS), 17.5 ps
+(TT) and 13.4 ps (FF) on the slots, and by 7.6, 4.7 and 2.8 ps on the APB
+outputs. Hold at the
+merger and at the APB master must allow that much, or be timed flat with the
+netlist and SPEF. With the port budgets and no derate, the top of two copies
+meets setup by 256.8 ps (SS) and hold by 19.5 ps (FF) at worst, with hold at
+the outputs taken from the model's late clock-to-output.
+
+OpenSTA reports a model's insertion delay at the chip level only for clock
+pins that have a clock-to-output arc. The rx_fclk insertion is in the models
+but not in ``report_clock_latency`` at the top, so the check reads it from the
+model itself, and the chip should take it from the table above.
+
+The abstract leaves a 2.14 um strip along the top edge (y from 183.623 um to
+the edge) free on every layer, since it blocks only up to the block's own
+shapes. That strip lies inside the block, and the chip should keep its wires
+out of it. No chip-level route was run, so pin access through the abstract's
+obstructions is untried.
+
+Before this check, the models were written with ``set_drive 0`` after the
+constraints' ``BUFx2`` driving cell. OpenSTA keeps the driving cell in that
+case, so the r14 models counted it into every arc from an input. Read back
+against the baseline block at TT, such a model was later by 15.9 to 25.3 ps in
+insertion, 18.2 and 23.2 ps in clock-to-output and 15.0 to 22.7 ps in hold
+requirement, and its setup requirement was 11.2 to 19.6 ps too small. The r14
+models are superseded, and ``make views`` now reads the constraints without
+their driving cells.
 
 What is estimated
 -----------------
 
 * Every SRAM figure. The ``fakeram_256x64`` has a single typical Liberty view,
-  timed with a 10% derate, and its power is taken as 2.0 mW.
-* Die size and instance count, until the first placement at 12 lanes. The
-  runs so far (r02 to r05) used the 16-lane build.
-* All power figures and the idle ratio, until the power run on the routed
-  block with the ``+test=sustained`` and ``+test=idle`` workloads.
-* Insertion delays, until the clock tree is built.
+  so its timing is derated by 10% at every corner and its power is taken as
+  2.0 mW. The SS and FF models therefore rest on a typical-only SRAM view for
+  every path through an SRAM.
+* The power figures, which rest on the bench workloads and the assumed SRAM
+  power.

@@ -3,6 +3,7 @@
 
 source flow/settings.tcl
 source scripts/views_timing.tcl
+set_thread_count $threads
 set corner $::env(VIEW_CORNER)
 set views_dir $build_dir/views
 set check_dir $views_dir/check

@@ -90,7 +90,9 @@ stage, driven by make. Stages are redone when the content of their inputs change
 | `make ci` | the test command: see below |
 | `make groute`, `make droute`, `make eco`, `make final`, `make gds` | global route with repair, detailed route, routed timing (ECO), fill and the final database, netlist and GDS |
 | `make views` | the hand-off views in `build/flow/views`: abstract LEF, Liberty timing models at SS, TT and FF (one session a corner, inputs with an ideal drive), and copies of the GDS, DEF, netlist, extracted SPEF and both modes' SDC |
-| `make signoff` | every stage and the views, then `signoff run signoff/berounka_tmux.toml` and the project's own checks (`make checks`) on the final layout |
+| `make views-check` | reads the views back at SS, TT and FF: the abstract, the model and the netlist placed twice in a small top, against the block's own pins and port timing on the final layout (`scripts/views_check.tcl`) |
+| `make views-faults` | shows the read-back failing on a moved pin, a dropped pin and a missing port group |
+| `make signoff` | every stage and the views, then `signoff run signoff/berounka_tmux.toml`, the project's own checks (`make checks`) on the final layout and the views read-back |
 | `make picture` | redraws `runs/layout.png` and `runs/route.png` from the final design |
 | `make model` | the Murphi protocol models (not in CI) |
 
@@ -143,7 +145,11 @@ Clock slew is mended twice (`flow/clock_slew.tcl`), in the tree stage on placeme
 and in the ECO stage on the extracted wires, and the ECO stage runs a second round that repairs
 the timing the new clock repeaters move. Scan chains are reordered leaf by leaf once the tree
 is built (`flow/scan_reorder.tcl`). The Liberty models and the abstract LEF come from
-`make views`. They were written in r14 and read back by no chip-level run.
+`make views`, and `make views-check` reads them back in a top of two copies. Its first run
+showed that the r14 models counted the constraints' `BUFx2` driving cell into every arc from
+an input, up to 25 ps at TT. The models are now written without it, and on a rebuild of
+commit `1c84d41` they match the block within 0.4 ps at SS, TT and FF, except the earliest
+clock-to-output, which a Liberty model cannot carry (`doc/integration.rst`, Views read-back).
 
 One mutant survives: bit 2 of `track_written_q` stuck at 1 where bank 0 reads it for lane 1.
 The lane front end makes every frame's last entry its rank-2 entry, with the candidate flag
