@@ -55,6 +55,190 @@ proc timing_violations {hold_margin} {
     return $count
 }
 
+# Cells, pins and nets that repair changes
+proc place_of {inst} {
+    list {*}[$inst getLocation] [$inst getOrient]
+}
+
+proc pins_of {net} {
+    set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lsort $pins
+}
+
+proc signal_nets_of {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+# Standard cells whose box lies within the margin (um) of one of the given cells, found
+# through 10 um bins
+proc cells_near {cells margin} {
+    set block [ord::get_db_block]
+    set bin 10000
+    set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+            for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+                lappend bins($x,$y) $inst
+            }
+        }
+    }
+    set found {}
+    foreach cell $cells {
+        set box [$cell getBBox]
+        set x1 [expr {[$box xMin] - $reach}]
+        set y1 [expr {[$box yMin] - $reach}]
+        set x2 [expr {[$box xMax] + $reach}]
+        set y2 [expr {[$box yMax] + $reach}]
+        for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+            for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+                if {![info exists bins($x,$y)]} continue
+                foreach inst $bins($x,$y) {
+                    if {$inst eq $cell || [dict exists $found $inst]} continue
+                    set other [$inst getBBox]
+                    if {[$other xMin] <= $x2 && [$other xMax] >= $x1 && [$other yMin] <= $y2 && [$other yMax] >= $y1} {
+                        dict set found $inst 1
+                    }
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
+# Gap in um between a cell and the nearest of the given cells
+proc gap_to {inst cells} {
+    set box [$inst getBBox]
+    set best ""
+    foreach cell $cells {
+        set other [$cell getBBox]
+        set dx [expr {max(0, max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax]))}]
+        set dy [expr {max(0, max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax]))}]
+        set gap [expr {max($dx, $dy)}]
+        if {$best eq "" || $gap < $best} {
+            set best $gap
+        }
+    }
+    expr {$best eq "" ? -1 : $best / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Nets and cells named by the router's violation report
+proc drc_nets {file} {
+    set block [ord::get_db_block]
+    set nets {}
+    if {![file exists $file]} {
+        error "no router violation report $file"
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    foreach line [split $text \n] {
+        if {![string match *srcs:* $line]} continue
+        foreach {all kind name} [regexp -all -inline {(net|inst):(\S+)} $line] {
+            if {$kind eq "net"} {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    lappend nets $net
+                }
+            } else {
+                set inst [$block findInst $name]
+                if {$inst ne "NULL"} {
+                    lappend nets {*}[signal_nets_of $inst]
+                }
+            }
+        }
+    }
+    lsort -unique $nets
+}
+
+proc detailed_route_once {} {
+    global out_dir
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $out_dir/drc.rpt -or_seed 1 -verbose 1} message]
+    set text [utl::redirectStringEnd]
+    puts -nonewline $text
+    list $failed $message $text
+}
+
+# Every signal wire taken up and the whole design routed again on the guides
+proc route_full {} {
+    set block [ord::get_db_block]
+    set destroyed [destroy_wires [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]]
+    puts "ECO: wires of $destroyed nets taken up"
+    lassign [detailed_route_once] failed message
+    if {$failed} {
+        error "ECO detailed route: $message"
+    }
+}
+
+# Routing only the nets whose wires were taken up
+# When the router stops on a pin without access point (DRT-1231), the nets of that pin's cell
+# are taken up as well. When it ends with violations, the nets in them are taken up. It then
+# routes again, up to route_attempts times, and only after that is the whole design routed
+# again. In r11 a route of the touched nets alone stopped on such pins and, once their cells'
+# nets were taken up, ended with 52 shorts. Returns the path taken and the number of routes.
+proc route_incremental {moved} {
+    global route_attempts out_dir
+    if {$::env(ECO_ROUTE) eq "full"} {
+        route_full
+        return [list "full reroute, as set by ECO_ROUTE" 1]
+    }
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
+        set start [clock seconds]
+        lassign [detailed_route_once] failed message text
+        set elapsed [expr {[clock seconds] - $start}]
+        if {$failed} {
+            if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+                error "ECO detailed route: $message"
+            }
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "ECO detailed route: no instance $inst_name"
+            }
+            set count [destroy_wires [signal_nets_of $inst]]
+            puts [format "ECO route %d: stopped after %d s, pin %s/%s without access point, %.2f um from a new or moved cell; %d nets of its cell taken up" \
+                $attempt $elapsed $inst_name $pin_name [gap_to $inst $moved] $count]
+            continue
+        }
+        set violations [detailed_route_num_drvs]
+        puts "ECO route $attempt: $violations violations after $elapsed s"
+        if {!$violations} {
+            return [list "incremental route" $attempt]
+        }
+        set nets [drc_nets $out_dir/drc.rpt]
+        if {![llength $nets]} {
+            break
+        }
+        puts "ECO route $attempt: [destroy_wires $nets] nets in violations taken up"
+    }
+    puts "ECO route: the incremental route did not end clean, so the whole design is routed again"
+    route_full
+    list "full reroute after the incremental route failed" [expr {$attempt + 1}]
+}
+
 # Repair round
 # Only cells that repair adds or resizes may move: every other cell is locked around
 # legalisation. The nets whose pins changed are routed again from the incremental global route.
@@ -66,6 +250,13 @@ proc timing_violations {hold_margin} {
 # is repaired here on the extracted wires, with a 5% margin for sign-off's own extraction.
 set hold_margin 3
 set slew_margin 5
+set neighbour_margin 0.3
+set route_attempts 4
+# ECO_ROUTE=full takes up every signal wire in each round and routes the whole design again,
+# as the stage did up to r14. Hold then moved by a few ps after repair (r15).
+if {![info exists ::env(ECO_ROUTE)]} {
+    set ::env(ECO_ROUTE) incremental
+}
 set router_violations 0
 set slew_ratio [sta::max_slew_check_slack_limit]
 set timing_count [timing_violations $hold_margin]
@@ -86,9 +277,17 @@ set mend_clocks [expr {$round == 1 && $clock_slew > $clock_threshold}]
 set eco_repair [expr {$slew_ratio < $slew_margin / 100.0 || $timing_count > 0 || $mend_clocks}]
 if {$eco_repair} {
     set before {}
+    set places {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
+        dict set places [$inst getName] [place_of $inst]
     }
+    set net_pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        dict set net_pins [$net getName] [pins_of $net]
+    }
+    set round_start [clock seconds]
     global_route -start_incremental
     if {$mend_clocks} {
         lassign [mend_clock_slew $clock_nets $clock_threshold clkslew] repeaters resized
@@ -99,6 +298,7 @@ if {$eco_repair} {
         repair_timing -setup -repair_tns 100
         repair_timing -hold -hold_margin $hold_margin
     }
+    timing_summary "repair $round" $out_dir/timing.rpt
     # No stage before this one locks a cell, so every locked cell is one of ours. A locked cell
     # counts as fixed in the database, and in a trial the cells of the first round were still
     # locked in the second, where a resized buffer could not move off a flop.
@@ -122,30 +322,51 @@ if {$eco_repair} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    set nets {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-                lappend nets $net
-            }
+    global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion.rpt
+
+    # Nets to route again
+    # A net is routed again when its pins changed or one of its cells was added, resized or
+    # moved. New nets have no wire and are routed anyway.
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $places $name] || [dict get $before $name] ne [[$inst getMaster] getName] \
+            || [dict get $places $name] ne [place_of $inst]} {
+            lappend moved $inst
         }
     }
-    global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion.rpt
-    puts "ECO: [llength $changed] cells added or resized, [llength $nets] nets with new guides"
-    # Every signal wire is taken up and the whole design routed again on the guides. Routing
-    # only the touched nets stopped in r11 and in a trial of the reordered design on pins with
-    # no access point (DRT-1231), on scan-enable pins of untouched flops, and after destroying
-    # those cells' nets and routing again it ended with 52 and 11 shorts.
-    set destroyed 0
+    set reroute {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+        set name [$net getName]
+        if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [pins_of $net]} {
+            dict set reroute $name $net
+        }
     }
-    puts "ECO: wires of $destroyed nets taken up"
+    foreach inst $moved {
+        foreach net [signal_nets_of $inst] {
+            dict set reroute [$net getName] $net
+        }
+    }
+    set touched [dict size $reroute]
+
+    # Neighbours of the new and moved cells
+    # A cell beside a new or moved one can lose the access point that its old wires use, and
+    # the router then stops on that pin (DRT-1231), as in r11. Every net of a cell within
+    # 0.3 um of a new or moved cell, which takes the abutting cells in its row and the cells
+    # above and below, is routed again. In r15 neither round then met DRT-1231.
+    set neighbours [cells_near $moved $neighbour_margin]
+    foreach inst $neighbours {
+        foreach net [signal_nets_of $inst] {
+            dict set reroute [$net getName] $net
+        }
+    }
+    puts [format "ECO: %d cells added, resized or moved, %d nets changed, %d neighbour cells, %d nets routed again" \
+        [llength $moved] $touched [llength $neighbours] [dict size $reroute]]
+    destroy_wires [dict values $reroute]
     set_routing_layers -signal $min_signal_layer-$max_signal_layer
-    detailed_route -output_drc $out_dir/drc.rpt -or_seed 1 -verbose 1
+    lassign [route_incremental $moved] route_path attempts
+    puts "ECO route: $route_path after $attempts detailed routes, [expr {[clock seconds] - $round_start}] s since repair began"
     set router_violations [detailed_route_num_drvs]
     global_connect
     check_placement -verbose
