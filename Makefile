@@ -230,6 +230,23 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
+# Hold buffers by path class, endpoint clock and the stage that added them, from the database
+# of HOLD_STAGE (cts, groute or eco), printed and written beside it
+.PHONY: hold-report hold-faults
+HOLD_STAGE ?= eco
+
+hold-report:
+	HOLD_STAGE=$(HOLD_STAGE) $(OPENROAD_RUN) scripts/hold_report.tcl
+
+# A hold buffer that cannot be classed must fail the report
+hold-faults:
+	$(OPENROAD) -exit -no_init tests/faults/hold_buffer_fault.tcl
+	@if HOLD_STAGE=cts HOLD_DB=$(BUILD)/faults/hold.odb $(OPENROAD_RUN) scripts/hold_report.tcl > $(BUILD)/faults/hold.log 2>&1; then \
+		echo "hold report passed a buffer that it cannot class"; exit 1; \
+	fi
+	@grep -E "^unclassed|not classed" $(BUILD)/faults/hold.log
+	@echo "caught: hold buffer without a hold path"
+
 # Sign-off
 # The sign-off command judges the routed design in both modes, and the project's own checks
 # then run on the final layout with its parasitics. Each check prints one PASS or FAIL line.
