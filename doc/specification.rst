@@ -639,8 +639,7 @@ farthest sink at about 330 ps before derate and 346 ps after it, which leaves
 no room for the tree as built to come out longer than planned. The plan hung
 the SRAM clock pins on the register tree after it is built. The flow instead
 keeps each SRAM clock pin on its own ``u_gate_sram`` root gate and pads it to
-the common target, so the SRAMs are not clocked ahead of their registers and
-their inputs take hold buffers instead.
+25 ps before the common target, the lead that the skew budget below allows.
 
 Clock slew
 ~~~~~~~~~~
@@ -724,8 +723,11 @@ At 16 lanes the farthest sink was 245 um away and the margin 23 ps.
 The plan places the SRAM clock pins 25 ps ahead of the bank registers on purpose.
 The fakeram needs 50 ps of hold by its Liberty, 55 ps with the 10% derate, at
 every corner, and the early clock covers most of it, so each SRAM input needs
-about one hold buffer at FF instead of about five. The built tree does not do
-this yet (see Clock tree above).
+about one hold buffer at FF instead of about five. Padding comes in steps of
+about 20 ps, so the built tree puts the SRAM clocks 27 to 46 ps ahead of the
+target at SS (263.7 to 282.7 ps on placement parasitics). On the r15 design this
+took the SRAM inputs from 1,308 hold buffers to 640 and the skew from 34.8 to
+55.9 ps, both on placement parasitics (``runs/r16_hold_classes.rst``).
 
 Root gate latency targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~

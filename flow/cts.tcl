@@ -290,6 +290,16 @@ puts "clock slew: $repeaters repeaters, $resized drivers resized, $::clock_slew_
 set clock_target 310
 set pad_threshold 10
 
+# SRAM clock lead
+# The fakeram holds its inputs 50 ps at every corner, since it has only a typical view. Padded
+# to the common target, each SRAM clock came 26 to 45 ps after its input registers in the hold
+# check at FF, and tree repair put 1,308 of its 2,321 hold buffers on SRAM inputs. An SRAM
+# clock pin therefore counts here as 25 ps later than it arrives, so that its branch is padded
+# to 25 ps before the target, the lead in the specification's skew budget (Clocking, Insertion
+# and skew). The SRAM inputs have over 500 ps of setup slack, and the read path gains the lead.
+# The sink ranges printed below count the SRAM pins the same way.
+set sram_lead 25
+
 # Earliest and latest sink arrival behind every load pin of the tree
 proc sink_ranges {net} {
     set low ""
@@ -302,6 +312,9 @@ proc sink_ranges {net} {
             set range [sink_ranges [$output getNet]]
         } elseif {[[$iterm getMTerm] getName] in {CLK clk}} {
             set arrival [get_property [pin_of $iterm] arrival_max_rise]
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set arrival [expr {$arrival + $::sram_lead}]
+            }
             set range [list $arrival $arrival]
         } else {
             continue
