@@ -243,7 +243,8 @@ proc route_incremental {moved} {
 # Only cells that repair adds or resizes may move: every other cell is locked around
 # legalisation. The nets whose pins changed are routed again from the incremental global route.
 # Hold is repaired to a 3 ps margin here: since extraction runs in a session of its own, this
-# stage's hold slack came within 0.4 ps of sign-off's (r11: +1.8 ps here, +1.4 ps at sign-off).
+# stage's hold slack came within 0.4 ps of sign-off's (r11: +1.8 ps here, +1.4 ps at sign-off),
+# and the incremental route moved it by 0.1 ps in the second round (r15: +3.1 to +3.2 ps).
 # Global route keeps a 12 ps margin, so few endpoints reach this round.
 # In r11 one select net of 101 pins in a lane FIFO read 218 ps of slew on global-route
 # parasitics and 324 ps (SS) to 334 ps (FF) once extracted, against the 320 ps limit, so slew
@@ -352,9 +353,10 @@ if {$eco_repair} {
 
     # Neighbours of the new and moved cells
     # A cell beside a new or moved one can lose the access point that its old wires use, and
-    # the router then stops on that pin (DRT-1231), as in r11. Every net of a cell within
-    # 0.3 um of a new or moved cell, which takes the abutting cells in its row and the cells
-    # above and below, is routed again. In r15 neither round then met DRT-1231.
+    # the router then stops on that pin (DRT-1231), as in r11 beside new hold buffers. Every
+    # net of a cell within 0.3 um of a new or moved cell, which takes the abutting cells in
+    # its row and the cells above and below, is routed again. In r15 no round met DRT-1231,
+    # with or without these nets, which cost about 3 minutes a round.
     set neighbours [cells_near $moved $neighbour_margin]
     foreach inst $neighbours {
         foreach net [signal_nets_of $inst] {

@@ -133,6 +133,22 @@ the figure was not reached.
      - 0
      - 0 (router and DRC)
      - 8,748 (50,587 cells)
+   * - r15 (12 lanes)
+     - ECO stage with the incremental route, on the ``1c84d41`` layout
+     - +10.4 (ECO, extracted, SS)
+     - 0
+     - +3.2 (ECO, extracted, FF)
+     - 0
+     - 0 (router)
+     - 8,872 (50,589 cells)
+   * - r16 (12 lanes)
+     - clock tree and repair, SRAM clock lead, on the ``1c84d41`` stitched design
+     - +11.0 (tree, SS)
+     - 0
+     - +8.6 at FF (-21.3 before repair)
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -153,3 +169,6 @@ Records
 - ``r14_clock_slew.rst`` covers the clock slew mend in the tree and ECO stages, receive gates
   that drive their flops, and the two ECO rounds, in ``make signoff`` from a clean clone. r13
   was stopped in its ECO stage and has no record.
+- ``r15_incremental_eco.rst`` compares the full and the incremental ECO route on one layout.
+- ``r16_hold_classes.rst`` counts the hold buffers by path class and covers the SRAM clock
+  lead in the tree stage.

@@ -41,16 +41,24 @@ most, and only after that routes the whole design again. The log says which way 
 
 Neither round met DRT-1231. The router's first pass left 537 and 1,543 violations around the
 new wires, which its later passes cleared, against 19,539 and 19,443 when every wire was
-routed again. Every round also reports the repair's own timing (``repair 1`` and ``repair 2``
+routed again. A third trial ran round 1 once more without the neighbour cells (the margin set
+below zero in a copy of the script). It routed the 18 changed nets clean at the first
+attempt as well, with 14 violations after the first pass, in 1,022 s, and ended at the same
+slack (+10.3 ps setup, -0.5 ps hold). So on this design the neighbour nets are not needed for
+pin access. They are kept, at about 3 minutes a round, because r11 stopped on DRT-1231 beside
+new hold buffers, with 199 cells changed in its round against 9 and 16 here. Every round also reports the repair's own timing (``repair 1`` and ``repair 2``
 in ``build/flow/eco/timing.rpt``), so that the move from repair to the extracted route can
 be read off.
 
 Results
 -------
 
-Slack is for core_clk, setup at SS and hold at FF, in ps. Repair times new nets with wire
-load models, and every other figure is on the wires extracted after the route. Router time
-is the detailed router's own, without its pin access step (7 to 9 minutes in every route).
+Slack is for core_clk, setup at SS and hold at FF, in ps. Repair times new nets with wire load
+models, and every other figure is on the wires extracted after the route. The ``1c84d41``
+script prints no repair figure, so for the full reroute it comes from the same repair run
+again on its round-1 database with this commit's script, stopped before its route (12 cells
+and 24 nets, as in the ``1c84d41`` round). Router time is the detailed router's own, without
+its pin access step (7 to 9 minutes in every route).
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +76,7 @@ is the detailed router's own, without its pin access step (7 to 9 minutes in eve
      - setup +3.8, hold +0.8
      - setup +10.4, hold -0.5 (1 endpoint)
    * - round 2, repair's own figure
-     - not printed
+     - setup +3.8, hold +3.1
      - setup +10.4, hold +3.1
    * - round 2, extracted
      - setup +8.5, hold +1.9
@@ -86,14 +94,15 @@ is the detailed router's own, without its pin access step (7 to 9 minutes in eve
      - about 35 and 28 min
      - 23.3 and 22.3 min
 
-The incremental route keeps setup where repair leaves it (+10.4 ps). The full reroute lost
-6.5 ps of setup in the first round and ended the second at +8.5 ps of setup and +1.9 ps of
-hold, against +10.4 ps and +3.2 ps here. The hold miss after the first incremental round is a scan
-path into ``g_bank[4].u_bank.lane_data[93]``, whose clock gained one of the round's four
-clock repeaters. The repeater had no extracted wire when repair ran, which is what the second
-round is for, so both rounds stay. In the second round hold moved from +3.1 ps at repair to
-+3.2 ps once routed and extracted. With the incremental route the hold margin of 3 ps
-therefore carries through to the routed design, and it is kept.
+The incremental route keeps setup where repair leaves it (+10.4 ps). The full reroute lost 6.5
+ps of setup in the first round and ended the second at +8.5 ps of setup and +1.9 ps of hold,
+against +10.4 ps and +3.2 ps here. In its second round the full reroute moved hold from +3.1
+ps at repair to +1.9 ps, and the incremental route to +3.2 ps. The hold miss after the first
+incremental round is a scan path into ``g_bank[4].u_bank.lane_data[93]``, whose clock gained
+one of the round's four clock repeaters. The repeater had no extracted wire when repair ran,
+which is what the second round is for, so both rounds stay. In the second round hold moved
+from +3.1 ps at repair to +3.2 ps once routed and extracted. With the incremental route the
+hold margin of 3 ps therefore carries through to the routed design, and it is kept.
 
 Not done
 --------
@@ -101,8 +110,7 @@ Not done
 - Neither result went on to fill, GDS and the sign-off command, so the sign-off slack of the
   incremental route is not known. The stage's own extraction came within 0.4 ps of
   sign-off's in r11.
-- No round met DRT-1231, so the neighbour margin of 0.3 um is not tied to a message, and the
-  retry and fallback paths did not run on this design. A trial round without the neighbour
-  cells was not run.
+- No round met DRT-1231, with or without the neighbour cells, so the margin of 0.3 um is not
+  derived from a message, and the retry and fallback paths did not run on this design.
 - The two routes ran at different thread counts on a loaded machine. The incremental route
   still took under half the router time of the full one.

@@ -91,6 +91,7 @@ stage, driven by make. Stages are redone when the content of their inputs change
 | `make groute`, `make droute`, `make eco`, `make final`, `make gds` | global route with repair, detailed route, routed timing (ECO), fill and the final database, netlist and GDS |
 | `make views` | the hand-off views in `build/flow/views`: abstract LEF, Liberty timing models at SS, TT and FF (one session a corner, inputs with an ideal drive), and copies of the GDS, DEF, netlist, extracted SPEF and both modes' SDC |
 | `make signoff` | every stage and the views, then `signoff run signoff/berounka_tmux.toml` and the project's own checks (`make checks`) on the final layout |
+| `make hold-report` | hold buffers by path class, endpoint clock and stage, on the database of `HOLD_STAGE` (cts, groute or eco) |
 | `make picture` | redraws `runs/layout.png` and `runs/route.png` from the final design |
 | `make model` | the Murphi protocol models (not in CI) |
 
@@ -136,8 +137,13 @@ idle power ratio (59.7% against 15%). Both stand in `signoff/pending`. The power
 out of reach with the gating that the specification plans, because the clock tree above the
 gates alone takes 21% of full-load power in idle (r10). The rx_fclk port net with its `BUFx2`
 driving cell and three buffer levels take about 130 ps at SS before a FIFO gate, so the limit
-needs the gates within two levels of the pin. Hold at FF is +0.4 ps: each ECO round routes
-the whole design again on the guides, and that moves hold by a few ps after its 3 ps repair.
+needs the gates within two levels of the pin. Hold at FF was +0.4 ps in r14, because each ECO
+round routed the whole design again and that moved hold by a few ps after its 3 ps repair.
+The ECO stage now routes only the nets that a round changed and the nets of the cells beside
+them, and on the layout of commit `1c84d41` it kept hold at +3.2 ps and setup at +10.4 ps
+(`runs/r15_incremental_eco.rst`). The tree stage now pads the SRAM clocks to 25 ps before the
+common target, which took its hold buffers from 2,321 to 1,663 (`runs/r16_hold_classes.rst`).
+Neither change has been through `make signoff` yet.
 
 Clock slew is mended twice (`flow/clock_slew.tcl`), in the tree stage on placement parasitics
 and in the ECO stage on the extracted wires, and the ECO stage runs a second round that repairs
