@@ -233,7 +233,7 @@ gds: $(BUILD)/final/$(DESIGN).gds
 # Sign-off
 # The sign-off command judges the routed design in both modes, and the project's own checks
 # then run on the final layout with its parasitics. Each check prints one PASS or FAIL line.
-.PHONY: signoff signoff-run checks power-units
+.PHONY: signoff signoff-run checks power-report power-table
 FINAL := $(BUILD)/final
 
 signoff: gds views
@@ -262,6 +262,14 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Idle and full-load power by unit, from the activity that the power ratio check leaves
-power-units:
-	$(OPENROAD) -exit -no_init scripts/power_units.tcl
+# Idle and full-load power by unit, kind, threshold voltage, root gate, hold buffers and
+# padding, from the activity that the power ratio check leaves. power-table also renews
+# runs/power_ratio.txt, and only from extracted parasitics.
+POWER_LOG := build/checks/power/report.log
+
+power-report:
+	$(OPENROAD) -exit -no_init -threads 4 -log $(POWER_LOG) scripts/power_units.tcl
+	@grep -q "^power breakdown: every section printed" $(POWER_LOG)
+
+power-table:
+	POWER_TABLE=runs/power_ratio.txt $(MAKE) --no-print-directory power-report

@@ -45,8 +45,11 @@ set failed [catch {
     if {![file readable $design_file]} {
         error "cannot read $design_file"
     }
-    if {$spef_folder ne "placement" && ![file readable $spef_folder/SS.spef]} {
-        error "cannot read $spef_folder/SS.spef"
+    # The kit's extraction rules hold a single RC corner, so the final stage's SPEF is the same
+    # extraction that sign-off writes as SS.spef and can be named here as a file.
+    set spef_file [expr {[string match *.spef $spef_folder] ? $spef_folder : "$spef_folder/SS.spef"}]
+    if {$spef_folder ne "placement" && ![file readable $spef_file]} {
+        error "cannot read $spef_file"
     }
     file delete -force $work
     file mkdir $work
@@ -150,7 +153,7 @@ set idle [lindex [dict get $results idle] 5]
 set full [lindex [dict get $results full] 5]
 set ratio [expr {100.0 * $idle / $full}]
 puts [format "standard cells at SS with %s, SRAMs left out: idle %.3f mW, full load %.3f mW, ratio %.1f%%, limit %.0f%%" \
-    [expr {$spef_folder eq "placement" ? "wires estimated from placement" : "$spef_folder/SS.spef"}] \
+    [expr {$spef_folder eq "placement" ? "wires estimated from placement" : $spef_file}] \
     [expr {1e3 * $idle}] [expr {1e3 * $full}] $ratio $ratio_limit]
 
 if {[llength $low_annotation]} {

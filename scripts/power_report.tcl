@@ -26,6 +26,8 @@ if {$spef_folder eq "placement"} {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
+} elseif {[string match *.spef $spef_folder]} {
+    read_spef $spef_folder
 } else {
     read_spef $spef_folder/SS.spef
 }
