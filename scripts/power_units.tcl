@@ -438,15 +438,20 @@ foreach run $runs {
 
     # Clock pin share
     # Reading an activity after a change propagates them all again, so every pin is read first.
-    set saved [concat {*}[lmap pin $still_pins {concat $pin [lrange [get_property $pin activity] 0 1]}]]
-    foreach {pin density duty} $saved {
+    # A pin that the activity file left out gets its propagated activity back afterwards.
+    set saved [concat {*}[lmap pin $still_pins {concat $pin [get_property $pin activity]}]]
+    foreach {pin density duty origin} $saved {
         sta::set_power_pin_activity $pin 0.0 $duty
     }
     foreach inst $flops {
         set clock_pin($run,$inst) [lindex [sta::instance_power $sta_cell($inst) $scene] 0]
     }
-    foreach {pin density duty} $saved {
-        sta::set_power_pin_activity $pin $density $duty
+    foreach {pin density duty origin} $saved {
+        if {$origin eq "saif"} {
+            sta::set_power_pin_activity $pin $density $duty
+        } else {
+            sta::unset_power_pin_activity $pin
+        }
     }
 }
 
