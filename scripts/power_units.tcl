@@ -520,21 +520,6 @@ foreach run $runs {
     }
 }
 
-# Every cell with its unit and power, for a closer look
-set channel [open $work/cells.tsv w]
-puts $channel [join {cell master unit role clock idle_internal idle_switching idle_leakage idle_clock full_internal full_switching full_leakage full_clock} \t]
-foreach inst $cells {
-    set values [list [plain [$inst getName]] [[$inst getMaster] getName] $unit($inst) \
-        [expr {[info exists role($inst)] ? $role($inst) : "-"}] [expr {[info exists clock_domain($inst)] ? $clock_domain($inst) : "-"}]]
-    foreach run $runs {
-        foreach value [concat $power($run,$inst) $clock_share($run,$inst)] {
-            lappend values [format %.4g $value]
-        }
-    }
-    puts $channel [join $values \t]
-}
-close $channel
-
 # Totals and windows
 say "== Standard-cell power at SS, SRAMs left out"
 row {-8 16 10 12 12 12} {run window crossings "power mW" "pJ/crossing" "annotated"}
@@ -811,6 +796,23 @@ foreach {key title} {hold "Hold buffers by unit and by the pin that the chain en
     }
     say ""
 }
+
+# Every cell with its unit and power, for a closer look
+set channel [open $work/cells.tsv w]
+puts $channel [join {cell master unit role clock served gate idle_internal idle_switching idle_leakage idle_clock full_internal full_switching full_leakage full_clock} \t]
+foreach inst $cells {
+    set root [lindex [expr {[info exists gates_above($inst)] ? $gates_above($inst) : ""}] 0]
+    set values [list [plain [$inst getName]] [[$inst getMaster] getName] $unit($inst) \
+        [expr {[info exists role($inst)] ? $role($inst) : "-"}] [expr {[info exists clock_domain($inst)] ? $clock_domain($inst) : "-"}] \
+        [expr {[info exists served_by($inst)] ? $served_by($inst) : "-"}] [expr {$root eq "" ? "-" : [plain [$root getName]]}]]
+    foreach run $runs {
+        foreach value [concat $power($run,$inst) $clock_share($run,$inst)] {
+            lappend values [format %.4g $value]
+        }
+    }
+    puts $channel [join $values \t]
+}
+close $channel
 
 # Table for the run record
 if {$table_file ne ""} {

@@ -76,6 +76,7 @@ its commit message. The testbench may still grow.
 | `doc/integration.rst` | notes for chip integration |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `runs/README.rst` | the table of runs and a record of each run that decided something |
+| `runs/power_ratio.txt` | the idle-to-full power ratio report: standard-cell power at SS in idle and at full load, by unit and by kind, written by `make power-table` |
 | `formal/murphi/README.rst` | the protocol models run by `make model` |
 
 ## Building
@@ -92,6 +93,7 @@ stage, driven by make. Stages are redone when the content of their inputs change
 | `make views` | the hand-off views in `build/flow/views`: abstract LEF, Liberty timing models at SS, TT and FF (one session a corner, inputs with an ideal drive), and copies of the GDS, DEF, netlist, extracted SPEF and both modes' SDC |
 | `make signoff` | every stage and the views, then `signoff run signoff/berounka_tmux.toml` and the project's own checks (`make checks`) on the final layout |
 | `make picture` | redraws `runs/layout.png` and `runs/route.png` from the final design |
+| `make power-report` | idle and full-load power at SS by unit, kind, threshold voltage, root gate, hold buffers and clock padding, from the activity of `scripts/power_ratio.tcl`; `make power-table` also writes `runs/power_ratio.txt` |
 | `make model` | the Murphi protocol models (not in CI) |
 
 `build/` holds every output and is never committed.
