@@ -163,9 +163,9 @@ foreach bterm [$block getBTerms] {
     if {![regexp {^(core_clk|rx_fclk|pclk)} $name -> clock]} continue
     follow_clock [$bterm getNet] [expr {$clock eq "rx_fclk" ? "rx_fclk[string range [plain $name] 8 end-1]" : $clock}] {}
 }
-set root_gates [lsort -dictionary [lmap inst $clock_cells {
-    expr {[regexp $root_gate_pattern [plain [$inst getName]]] ? $inst : [continue]}
-}]]
+set root_gates [lmap pair [lsort -dictionary -index 0 [lmap inst $clock_cells {
+    expr {[regexp $root_gate_pattern [plain [$inst getName]]] ? [list [plain [$inst getName]] $inst] : [continue]}
+}]] {lindex $pair 1}]
 set lanes [expr {[llength [get_ports rx_data*]] / 16}]
 set expected_root_gates [expr {4 * $lanes / 2 + 1 + 4}]
 if {[llength $root_gates] != $expected_root_gates} {
@@ -766,7 +766,13 @@ foreach inst $cells {
         set where "[dict get $unit_names $unit($inst)], [hold_end $inst]"
     } else {
         set gate [lindex $gates_above($inst) 0]
-        set where [expr {$gate eq "" ? "ungated" : [regsub {\.u_icg$} [plain [$gate getName]] {}]}]
+        if {$gate eq ""} {
+            set where "ungated branch"
+        } elseif {[lsearch -exact $root_gates $gate] < 0} {
+            set where "ungated branch, below a fine gate"
+        } else {
+            set where [regsub {\.u_icg$} [plain [$gate getName]] {}]
+        }
         regsub {^g_bank\[\d+\]} $where {g_bank[*]} where
         regsub {^g_slot\[\d+\]} $where {g_slot[*]} where
     }
