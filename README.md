@@ -76,6 +76,7 @@ its commit message. The testbench may still grow.
 | `doc/integration.rst` | notes for chip integration |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `runs/README.rst` | the table of runs and a record of each run that decided something |
+| `runs/power_ratio.txt` | the idle-to-full power ratio report: standard-cell power at SS in idle and at full load, by unit and by kind, written by `make power-table` |
 | `formal/murphi/README.rst` | the protocol models run by `make model` |
 | `formal/mutant24/README.rst` | the proofs run by `make formal` |
 
@@ -96,6 +97,7 @@ stage, driven by make. Stages are redone when the content of their inputs change
 | `make signoff` | every stage and the views, then `signoff run signoff/berounka_tmux.toml`, the project's own checks (`make checks`) on the final layout and the views read-back |
 | `make hold-report` | hold buffers by path class, endpoint clock and stage, on the database of `HOLD_STAGE` (cts, groute or eco) |
 | `make picture` | redraws `runs/layout.png` and `runs/route.png` from the final design |
+| `make power-report` | idle and full-load power at SS by unit, kind, threshold voltage, root gate, hold buffers and clock padding, from the activity of `scripts/power_ratio.tcl`; `make power-table` also writes `runs/power_ratio.txt` |
 | `make model` | the Murphi protocol models (not in CI) |
 | `make formal`, `make formal-faults` | the proofs that mutant 24 reaches no output, and their bad inputs (not in CI) |
 
