@@ -133,6 +133,14 @@ the figure was not reached.
      - 0
      - 0 (router and DRC)
      - 8,748 (50,587 cells)
+   * - r15 (12 lanes)
+     - make signoff from a clone, flow from the clock tree
+     - +8.6 (sign-off, SS)
+     - 0
+     - -1.8 (sign-off, FF)
+     - 0
+     - 0 (router and DRC)
+     - 8,801 (50,709 cells)
    * - r16 (12 lanes)
      - ECO stage with the incremental route, on the ``1c84d41`` layout
      - +10.4 (ECO, extracted, SS)
@@ -169,6 +177,8 @@ Records
 - ``r14_clock_slew.rst`` covers the clock slew mend in the tree and ECO stages, receive gates
   that drive their flops, and the two ECO rounds, in ``make signoff`` from a clean clone. r13
   was stopped in its ECO stage and has no record.
+- ``r15_rx_trees.rst`` covers the scripted rx_fclk trees and rx insertion counted from the
+  port, in ``make signoff`` from a clone.
 - ``r16_incremental_eco.rst`` compares the full and the incremental ECO route on one layout.
 - ``r17_hold_classes.rst`` counts the hold buffers by path class and covers the SRAM clock
   lead in the tree stage.
