@@ -149,6 +149,14 @@ the figure was not reached.
      - --
      - --
      - --
+   * - r19 (12 lanes)
+     - leakage stage as a trial, on the ``1c84d41`` final database
+     - +8.9 (stage, SS)
+     - 0
+     - +8.5 (stage, FF)
+     - --
+     - -- (no new route)
+     - as its input
 
 Records
 -------
@@ -172,3 +180,5 @@ Records
 - ``r16_incremental_eco.rst`` compares the full and the incremental ECO route on one layout.
 - ``r17_hold_classes.rst`` counts the hold buffers by path class and covers the SRAM clock
   lead in the tree stage.
+- ``r19_leakage_trial.rst`` tries the leakage stage, which raises cells to RVT or LVT where
+  timing allows, on the final database, with the power before and after.
