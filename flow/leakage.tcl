@@ -40,6 +40,12 @@ set hold_margin 3.0
 set skew_limit [expr {80.0 - 10.0}]
 set insertion_limit [expr {350.0 - 10.0}]
 set wns_tolerance 1.0
+# A higher threshold voltage also slows the output edge. The first trial of the stage
+# checked no slew and left seven pins up to 323 ps against the kit's 320 ps, so every load
+# of a swapped cell is held to the ECO stage's limits: 95% of the Liberty limit on signal
+# nets and 57 ps at SS on clock nets. A pin over them before may not get slower.
+set signal_slew [expr {0.95 * [sta::max_slew_check_limit]}]
+set clock_slew_limit 57.0
 # A clock cell is tried only if at most this many register and gate pins lie below it, since
 # each of them is timed before and after its swap.
 set clock_pin_limit 400
@@ -52,6 +58,9 @@ set setup_before [worst_of max SS]
 set hold_before [worst_of min FF]
 timing_summary before $report_file
 set hold_floor [expr {max($hold_margin, $hold_before)}]
+set slew_ratio_before [sta::max_slew_check_slack_limit]
+set tree_nets [concat [nets_below [[$block findBTerm core_clk] getNet]] [nets_below [[$block findBTerm pclk] getNet]]]
+set tree_slew_before [lindex [clock_slew_summary $tree_nets] 0]
 
 # Cells by threshold voltage
 # Fill and tap cells are left out, since the final stage places the fill after this stage.
@@ -139,6 +148,34 @@ proc signal_pins {inst} {
         }
     }
     return $pins
+}
+
+# Output pins of a cell and the pins that they drive
+proc load_pins {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lappend pins [pin_of $iterm]
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend pins [pin_of $load]
+            }
+        }
+    }
+    return $pins
+}
+
+proc slews_of {pins} {
+    lmap pin $pins {slack_value $pin slew_max}
+}
+
+proc slews_kept {before after limit} {
+    foreach old $before new $after {
+        if {$new > max($old, $limit)} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # The drivers of a cell's inputs see its new input capacitance, so their outputs are checked too.
@@ -257,6 +294,8 @@ foreach entry $candidates {
     set original [$inst getMaster]
     set pins [concat [signal_pins $inst] [driver_pins $inst]]
     set before [slacks_of $pins]
+    set slew_pins [load_pins $inst]
+    set slews [slews_of $slew_pins]
     set own_setup [tcl::mathfunc::min {*}[lmap pin [signal_pins $inst] {lindex [dict get $before $pin] 0}]]
     incr tried
     if {$own_setup < $setup_margin} {
@@ -267,7 +306,7 @@ foreach entry $candidates {
     foreach target [targets_of [$original getName]] {
         if {![same_footprint $original $target]} continue
         $inst swapMaster $target
-        if {[slacks_kept $before [slacks_of $pins]]} {
+        if {[slacks_kept $before [slacks_of $pins]] && [slews_kept $slews [slews_of $slew_pins] $signal_slew]} {
             set kept 1
             break
         }
@@ -323,6 +362,8 @@ foreach entry $clock_order {
     set pins [concat $pins [driver_pins $inst]]
     set original [$inst getMaster]
     set before [slacks_of $pins]
+    set slew_pins [load_pins $inst]
+    set slews [slews_of $slew_pins]
     set kept 0
     foreach target [targets_of [$original getName]] {
         if {![same_footprint $original $target]} continue
@@ -333,7 +374,7 @@ foreach entry $clock_order {
         }
         lassign [clock_spread] earliest latest
         if {$latest - $earliest <= max($skew_limit, $skew_before) && $latest <= max($insertion_limit, $insertion_before) \
-                && [slacks_kept $before [slacks_of $pins]]} {
+                && [slacks_kept $before [slacks_of $pins]] && [slews_kept $slews [slews_of $slew_pins] $clock_slew_limit]} {
             set kept 1
             break
         }
@@ -398,6 +439,16 @@ if {$setup_after < $setup_before - $wns_tolerance || $hold_after < $hold_before}
     error "setup WNS $setup_after ps and hold WNS $hold_after ps after 10 passes, against $setup_before and $hold_before before"
 }
 
+# Slew
+# Each trial looked at the loads of its own cell only, and a slower edge there also slows the
+# next cell's output a little, so the whole design is checked once more.
+set slew_ratio_after [sta::max_slew_check_slack_limit]
+set tree_slew_after [lindex [clock_slew_summary $tree_nets] 0]
+if {$slew_ratio_after < min($slew_ratio_before, 0.05) || $tree_slew_after > max($tree_slew_before, $clock_slew_limit)} {
+    error [format "worst signal slew slack %.1f%% of the limit (%.1f%% before), worst core_clk and pclk slew %.1f ps (%.1f ps before)" \
+        [expr {100 * $slew_ratio_after}] [expr {100 * $slew_ratio_before}] $tree_slew_after $tree_slew_before]
+}
+
 # Results
 foreach pin [array names sink_arrival] {
     set sink_arrival($pin) [slack_value $pin arrival_max_rise]
@@ -419,6 +470,8 @@ foreach key $footprint_misses {
 }
 say [format "setup WNS at SS: %.1f ps before, %.1f ps after" $setup_before $setup_after]
 say [format "hold WNS at FF: %.1f ps before, %.1f ps after" $hold_before $hold_after]
+say [format "worst signal slew slack: %.1f%% of the limit before, %.1f%% after" [expr {100 * $slew_ratio_before}] [expr {100 * $slew_ratio_after}]]
+say [format "worst core_clk and pclk slew at SS: %.1f ps before, %.1f ps after" $tree_slew_before $tree_slew_after]
 say [format "core_clk at SS: skew %.1f ps before, %.1f ps after; insertion %.1f ps before, %.1f ps after" \
     $skew_before [expr {$latest - $earliest}] $insertion_before $latest]
 timing_summary after $report_file
