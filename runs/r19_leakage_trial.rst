@@ -5,9 +5,9 @@ r19 tries a new stage, ``flow/leakage.tcl``, on the final database of the ``1c84
 rebuild of r14 (sha256 ``b8f2522a003c860b``, the one behind ``runs/power_ratio.txt``), with
 that database's own extraction. The stage ran by hand with ``THREADS=4``, ``LEAKAGE_DB`` and
 ``LEAKAGE_SPEF`` set to the final database and SPEF, and wrote its database to
-``build/flow/leakage``. We then ran ``make power-report`` with ``CHECK_DB`` on that database,
-the same SPEF and the same idle and sustained activity, and ``scripts/clock_report.tcl`` on
-both databases with the final extraction at SS, TT and FF. The machine was shared, so the
+``build/flow/leakage``. ``make power-report`` then ran with ``CHECK_DB`` on that database,
+the same SPEF and the same idle and sustained activity, and ``scripts/clock_report.tcl`` ran
+on both databases with the final extraction at SS, TT and FF. The machine was shared, so the
 times are wall-clock times under load.
 
 Cause
@@ -34,7 +34,10 @@ SS, 10 ps inside the specification's limits, because the session has no TT arriv
 with over 400 such pins (the trunk and the upper branches) are not tried. Neither are the
 rx_fclk trees, whose insertion is already over its limit. At the end the worst setup and hold
 paths are searched, and any swapped cell on a net of a path that lost slack would be swapped
-back.
+back. A higher threshold voltage also slows the output edge, so the output and load pins of a
+swapped cell must stay within 95% of the Liberty limit of 320 ps on signal nets and within
+57 ps at SS on clock nets, the ECO stage's figures, and a pin that was already over them may
+not get slower. The stage fails if the design's worst slew ends past those limits.
 
 A swap needs no new route because every flavour of a cell has the same LEF footprint. The
 stage checks that for every pair of masters it uses (size, site, the shapes of every pin and
@@ -43,19 +46,39 @@ took the implant layers by name, so RVTN against LVTN differed, and every pair w
 The implant layers are now compared by shape with the flavour left out of the name, and no
 pair differed.
 
+Slew
+----
+
+The first run that swapped cells checked no slew. It kept 12,596 swaps, and
+``report_check_types -max_slew -max_capacitance -max_fanout -violators`` on its database, in a
+session of its own with both corners and the same SPEF, found seven signal pins over the
+limit::
+
+    _41553_/A1                            320.00  323.14   -3.14 (VIOLATED)
+    _41533_/A1                            320.00  322.92   -2.92 (VIOLATED)
+    ...
+    _40056_/Y                             320.00  320.30   -0.30 (VIOLATED)
+
+The sign-off command would have failed its electrical check on them. The slew rule above
+was then added, and the stage ran again on the same input. It kept one swap fewer and turned
+two SLVT cells to LVT instead of RVT, and the same check then found no pin over the limit.
+Power came out the same to within 1 uW. Everything below is from that second run.
+
 Results
 -------
 
-The stage tried 13,259 cells and kept 12,596 swaps in 702 s after loading (12 min 49 s in
-all, 2.6 GB)::
+The stage tried 13,259 cells and kept 12,595 swaps in 686 s after loading (12 min 27 s in
+all, 2.7 GB)::
 
-    clock    L    -> R      1951
+    clock    L    -> R      1950
     clock    SL   -> L        51
     clock    SL   -> R       916
     data     L    -> R      7920
-    data     SL   -> L       119
-    data     SL   -> R      1639
+    data     SL   -> L       121
+    data     SL   -> R      1637
     swapped back by the design check: 0
+    worst signal slew slack: 12.8% of the limit before, 8.1% after
+    worst core_clk and pclk slew at SS: 70.6 ps before, 70.5 ps after
 
 Slack is the stage's own, on the final extraction, and skew and insertion come from the clock
 report. Power is from ``scripts/power_units.tcl`` at SS, standard cells only. Before is
@@ -76,16 +99,16 @@ and after is the swapped database (100.0% of pins annotated in both runs).
      - +8.5 ps
    * - core_clk skew, SS / TT / FF
      - 57.1 / 53.6 / 57.2 ps
-     - 49.2 / 45.5 / 46.4 ps
+     - 49.1 / 46.1 / 49.4 ps
    * - core_clk insertion, SS / TT / FF
      - 326.4 / 247.0 / 209.1 ps
-     - 339.9 / 257.6 / 214.9 ps
+     - 339.8 / 258.1 / 215.4 ps
    * - leakage, idle, RVT
      - 0.069 mW (36,774 cells)
-     - 0.131 mW (49,200 cells)
+     - 0.131 mW (49,197 cells)
    * - leakage, idle, LVT
      - 0.383 mW (10,926 cells)
-     - 0.056 mW (1,225 cells)
+     - 0.055 mW (1,228 cells)
    * - leakage, idle, SLVT
      - 0.643 mW (2,885 cells)
      - 0.036 mW (160 cells)
@@ -97,7 +120,7 @@ and after is the swapped database (100.0% of pins annotated in both runs).
      - 5.034 mW (125.6 pJ/crossing)
    * - standard cells, full load
      - 10.170 mW (253.7 pJ/crossing)
-     - 8.899 mW (222.0 pJ/crossing)
+     - 8.898 mW (222.0 pJ/crossing)
    * - idle over full load
      - 59.7%
      - 56.6%
@@ -108,7 +131,7 @@ load their drivers less (clock 3.364 to 3.223 mW in idle, 5.330 to 5.026 mW at f
 The ratio moved only 3.1 points, since leakage and the clock tree are paid in both runs. The
 swaps slowed data paths and so lifted hold at FF from +1.9 to +8.5 ps. The clock swaps moved
 the early sinks later than the late ones, so skew fell at every corner, and insertion at SS
-rose to 339.9 ps, where the stage's 340 ps bound stopped it. The rx_fclk insertion and the
+rose to 339.8 ps, where the stage's 340 ps bound stopped it. The rx_fclk insertion and the
 lane spreads are unchanged (rx_fclk insertion at SS is 170.0 to 176.2 ps before and after, a
 miss that this stage does not touch).
 

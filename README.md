@@ -155,11 +155,11 @@ common target, which took its hold buffers from 2,321 to 1,663 (`runs/r17_hold_c
 Neither change has been through `make signoff` yet.
 
 A leakage stage (`flow/leakage.tcl`) raises LVT and SLVT cells, clock-tree cells included, to
-RVT or LVT wherever the timing and the core_clk skew and insertion limits allow, on the routed
-design, with no new route. Tried by hand on the final database of the `1c84d41` rebuild
-(`runs/r19_leakage_trial.rst`), it swapped 12,596 cells, cut idle leakage at SS from 1.095 to
-0.223 mW and moved the power ratio from 59.7% to 56.6%, with setup at +8.9 ps and hold at
-+8.5 ps. It is not in the make flow yet.
+RVT or LVT wherever the timing, the slew limits and the core_clk skew and insertion limits
+allow, on the routed design, with no new route. Tried by hand on the final database of the
+`1c84d41` rebuild (`runs/r19_leakage_trial.rst`), it swapped 12,595 cells, cut idle leakage
+at SS from 1.095 to 0.223 mW and moved the power ratio from 59.7% to 56.6%, with setup at
++8.9 ps and hold at +8.5 ps. It is not in the make flow yet.
 
 Clock slew is mended twice (`flow/clock_slew.tcl`), in the tree stage on placement parasitics
 and in the ECO stage on the extracted wires, and the ECO stage runs a second round that repairs
