@@ -146,4 +146,5 @@ Not done
 - The activity was not recorded again on the swapped netlist. Only masters changed, so every
   instance and net name is the same and the earlier activity was read in full.
 - The stage checked skew and insertion at SS only. TT and FF come from the clock report above.
-- The design check at the end found nothing to undo, so its undo path did not run.
+- The design check at the end found nothing to undo, so its undo path did not run, and the
+  final slew check passed in the only run that had it. Neither has been seen to fail.
