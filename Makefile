@@ -176,7 +176,7 @@ stitch: $(BUILD)/stitch/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 # Routing, fill and streaming
-.PHONY: groute droute eco final gds views
+.PHONY: groute droute eco leakage final gds views
 
 $(BUILD)/groute/inputs.sha: flow/groute.tcl flow/timing.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$(OPENROAD) -version)
@@ -198,7 +198,14 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	ECO_ROUND=1 $(OPENROAD_RUN) -log $(BUILD)/eco/eco.log flow/eco.tcl
 	ECO_ROUND=2 $(OPENROAD_RUN) -log $(BUILD)/eco/eco2.log flow/eco.tcl
 
-$(BUILD)/final/inputs.sha: flow/final.tcl flow/names.tcl $(SETTINGS) $(BUILD)/eco/$(DESIGN).odb FORCE
+# Leakage recovery on the routed, repaired design
+$(BUILD)/leakage/inputs.sha: flow/leakage.tcl flow/timing.tcl flow/clock_slew.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$(OPENROAD) -version)
+
+$(BUILD)/leakage/$(DESIGN).odb: $(BUILD)/leakage/inputs.sha
+	$(OPENROAD_RUN) -log $(BUILD)/leakage/leakage.log flow/leakage.tcl
+
+$(BUILD)/final/inputs.sha: flow/final.tcl flow/names.tcl $(SETTINGS) $(BUILD)/leakage/$(DESIGN).odb FORCE
 	$(call stamp,$(OPENROAD) -version)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
@@ -258,6 +265,7 @@ views-faults: $(VIEWS)/$(DESIGN).lef
 groute: $(BUILD)/groute/$(DESIGN).odb
 droute: $(BUILD)/droute/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
+leakage: $(BUILD)/leakage/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 

@@ -5,7 +5,7 @@ set_thread_count $threads
 set out_dir [expr {[info exists ::env(FINAL_OUT)] ? $::env(FINAL_OUT) : "$build_dir/final"}]
 file mkdir $out_dir
 
-read_db $build_dir/eco/$design.odb
+read_db $build_dir/leakage/$design.odb
 set block [ord::get_db_block]
 
 # Fill

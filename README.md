@@ -90,7 +90,7 @@ stage, driven by make. Stages are redone when the content of their inputs change
 | `make synth` | Yosys synthesis to `build/flow/synth/berounka_tmux.v` |
 | `make floorplan`, `make scan`, `make pdn`, `make global`, `make place` | floorplan, scan flop replacement, power grid, global placement, detailed placement with repair |
 | `make ci` | the test command: see below |
-| `make groute`, `make droute`, `make eco`, `make final`, `make gds` | global route with repair, detailed route, routed timing (ECO), fill and the final database, netlist and GDS |
+| `make groute`, `make droute`, `make eco`, `make leakage`, `make final`, `make gds` | global route with repair, detailed route, routed timing (ECO), threshold-voltage recovery by slack, fill and the final database, netlist and GDS |
 | `make views` | the hand-off views in `build/flow/views`: abstract LEF, Liberty timing models at SS, TT and FF (one session a corner, inputs with an ideal drive), and copies of the GDS, DEF, netlist, extracted SPEF and both modes' SDC |
 | `make views-check` | reads the views back at SS, TT and FF: the abstract, the model and the netlist placed twice in a small top, against the block's own pins and port timing on the final layout (`scripts/views_check.tcl`) |
 | `make views-faults` | shows the read-back failing on a moved pin, a dropped pin and a missing port group |
