@@ -165,11 +165,13 @@ set pad_threshold 10
 # The fakeram holds its inputs 50 ps at every corner, since it has only a typical view. Padded
 # to the common target, each SRAM clock came 26 to 45 ps after its input registers in the hold
 # check at FF, and tree repair put 1,308 of its 2,321 hold buffers on SRAM inputs. An SRAM
-# clock pin therefore counts here as 25 ps later than it arrives, so that its branch is padded
-# to 25 ps before the target, the lead in the specification's skew budget (Clocking, Insertion
-# and skew). The SRAM inputs have over 500 ps of setup slack, and the read path gains the lead.
-# The sink ranges printed below count the SRAM pins the same way.
-set sram_lead 25
+# clock pin therefore counts here as later than it arrives, so that its branch is padded to
+# come early, as the specification's skew budget plans (Clocking, Insertion and skew). The SRAM
+# inputs have over 500 ps of setup slack, and the read path gains the lead. With a 25 ps lead
+# (r18) the SRAM clocks were the earliest sinks and core_clk skew read 81.2 ps at SS once
+# extracted, against 63.8 ps without a lead (r15), so the lead is 15 ps. The sink ranges
+# printed below count the SRAM pins the same way.
+set sram_lead 15
 
 # Earliest and latest sink arrival behind every load pin of the tree
 proc sink_ranges {net} {
