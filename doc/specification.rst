@@ -727,7 +727,10 @@ about one hold buffer at FF instead of about five. Padding comes in steps of
 about 20 ps, so the built tree puts the SRAM clocks 27 to 46 ps ahead of the
 target at SS (263.7 to 282.7 ps on placement parasitics). On the r16 design this
 took the SRAM inputs from 1,308 hold buffers to 640 and the skew from 34.8 to
-55.9 ps, both on placement parasitics (``runs/r17_hold_classes.rst``).
+55.9 ps, both on placement parasitics (``runs/r17_hold_classes.rst``). Once
+routed and extracted (r18), the SRAM clocks were the earliest sinks and the
+skew read 81.2 ps at SS, over the limit, so the flow now pads them for a 15 ps
+lead (``flow/cts.tcl``), which no run has built yet.
 
 Root gate latency targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
