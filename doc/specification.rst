@@ -865,8 +865,16 @@ its loads, and the parts are cut across the wider spread of their pins, so
 each leaf serves flops that lie together. No hold
 buffer goes on one bit of a lane alone, to keep the lane within its 40 ps
 spread of data-minus-clock arrival. An LVT tree of the same shape put the
-latest sinks 20 to 28 ps later. The SLVT cells (176 a group) count against
+latest sinks 20 to 28 ps later. The SLVT cells (178 a group) count against
 the SLVT ceiling and stay far inside it.
+
+The table is for one root, as in r15 and r18. Once routed, that root's net
+spans the whole cluster and read 58 to 65 ps of slew at TT at the branch inputs,
+so the ECO stage's slew mend put a repeater ahead of part of the branches and
+the insertion came to about 155 ps at SS. Each group now has three roots at
+the pin, each driving the branches of one part of the cluster. In trial r20,
+routed and extracted before the ECO stage, the branch inputs read 41 to 44 ps
+at SS and the insertion 123.8 to 128.6 ps.
 
 The lane FIFO is four entries deep, and a shallower one would take 704 flops
 off each group. Its pushes come 8, 8 and 12 core cycles apart (words 5, 9 and

@@ -1,11 +1,11 @@
 # Receive-cluster clock trees
 # Each rx_fclk gets a tree of our own, built before the tree builder runs and hidden from it.
 # The builder placed its root at the middle of the sinks and took three buffer levels to reach
-# the FIFO gates, so the port net and those levels cost about 130 ps at SS (r14). Here a root
-# buffer sits at the pin, one branch level reaches every FIFO gate and every leaf of the free
+# the FIFO gates, so the port net and those levels cost about 130 ps at SS (r14). Here root
+# buffers sit at the pin, one branch level reaches every FIFO gate and every leaf of the free
 # flops, and each gate drives its flops itself or through one leaf for each 16 flops.
 # Every cell of these trees is SLVT. On placement parasitics an LVT tree of the same shape put
-# the latest sinks 20 to 28 ps later, and the group's 176 clock cells are far inside the SLVT
+# the latest sinks 20 to 28 ps later, and the group's 178 clock cells are far inside the SLVT
 # ceiling. A gate with more than 16 flops is an ICGx8DC, which took 15 ps off the gate and its
 # leaf against an ICGx4, and the branches hold at most six loads.
 set rx_root_cell BUFx24_ASAP7_75t_SL
@@ -15,6 +15,7 @@ set rx_gate_cell ICGx4_ASAP7_75t_SL
 set rx_wide_gate_cell ICGx8DC_ASAP7_75t_SL
 set rx_leaf_size 16
 set rx_branch_size 6
+set rx_root_size 4
 
 proc centre_of {iterms} {
     set x 0
@@ -130,16 +131,23 @@ foreach bterm [$block getBTerms] {
         incr branches
     }
 
-    # Root at the pin
-    # The root is placed on the core edge level with the pin, so that the port net stays a few
-    # microns long and the driving cell outside sees one buffer input.
-    set root [rx_buffer $rx_root_cell rx${index}_root $root_loads $group]
-    set root_inst [$root getInst]
-    $root connect $net
+    # Roots at the pin
+    # The roots are placed on the core edge level with the pin, so that the port net stays a few
+    # microns long. One root for all branches spans the whole cluster: its net read 24 to 29 ps
+    # of slew on placement parasitics and 58 to 65 ps at TT once routed (r15), and the ECO
+    # stage's slew mend then put an LVT repeater ahead of seven branches, 35 ps late. Each
+    # root therefore drives the branches of one part of the cluster, at most four. Three roots
+    # read 41 to 44 ps of slew at SS at the branch inputs once routed (r20).
     set pin_box [$bterm getBBox]
     set core [$block getCoreArea]
-    $root_inst setLocation [$core xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    puts [format "%s: %d gates (%d driving their flops, %d gate leaves), %d free flops on %d leaves, %d branches" \
-        [$bterm getName] [llength $gate_pins] $direct $leaves [llength $flop_pins] $free_leaves $branches]
+    set roots 0
+    foreach part [split_pins $root_loads $rx_root_size] {
+        set root [rx_buffer $rx_root_cell rx${index}_root_$roots $part $group]
+        $root connect $net
+        [$root getInst] setLocation [$core xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        incr roots
+    }
+    puts [format "%s: %d gates (%d driving their flops, %d gate leaves), %d free flops on %d leaves, %d branches, %d roots" \
+        [$bterm getName] [llength $gate_pins] $direct $leaves [llength $flop_pins] $free_leaves $branches $roots]
 }
 detailed_placement -max_displacement $max_displacement
