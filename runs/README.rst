@@ -157,6 +157,14 @@ the figure was not reached.
      - --
      - --
      - --
+   * - r18 (12 lanes)
+     - make signoff from a clone, flow from the clock tree
+     - +21.4 (sign-off, SS)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0
+     - 0 (router and DRC)
+     - 8,751 (50,039 cells)
    * - r19 (12 lanes)
      - leakage stage as a trial, on the ``1c84d41`` final database
      - +8.9 (stage, SS)
@@ -165,6 +173,14 @@ the figure was not reached.
      - --
      - -- (no new route)
      - as its input
+   * - r20 (12 lanes)
+     - clock tree to extraction, three rx roots a group, on the ``1c84d41`` stitched design
+     - +17.4 (routed, extracted, SS)
+     - 0
+     - +5.7 (routed, extracted, FF)
+     - 0
+     - 0 (router)
+     - --
 
 Records
 -------
@@ -190,5 +206,10 @@ Records
 - ``r16_incremental_eco.rst`` compares the full and the incremental ECO route on one layout.
 - ``r17_hold_classes.rst`` counts the hold buffers by path class and covers the SRAM clock
   lead in the tree stage.
+- ``r18_incremental_eco_signoff.rst`` takes the incremental ECO route and the SRAM clock lead
+  through ``make signoff``: SIGNOFF PASS, with core_clk skew, rx insertion and the power ratio
+  missing in the own checks.
 - ``r19_leakage_trial.rst`` tries the leakage stage, which raises cells to RVT or LVT where
   timing allows, on the final database, with the power before and after.
+- ``r20_rx_roots.rst`` tries three rx_fclk roots a group through detailed route and
+  extraction.

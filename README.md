@@ -9,7 +9,7 @@ at 1.122 GHz (core_clk 891 ps) as the level `berounka_tmux`.
 
 ![layout](runs/layout.png)
 
-The final design of run r14, drawn by `make picture` (`scripts/layout_boxes.tcl` and
+The final design of run r18, drawn by `make picture` (`scripts/layout_boxes.tcl` and
 `scripts/layout_picture.py`): lane front ends and FIFOs in blue at the west pins, the six SRAMs
 in dark grey, bank logic in orange in the channel, the sequencer and register file in green in
 the south, slot staging in red at the east pins, and other cells in grey.
@@ -21,33 +21,35 @@ format does not depend on it: every crossing leaves as 24 beats of 128 bits.
 
 ## Targets and results
 
-Run r14 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone, started at commit
-`0d34ab8` and taken to commit `f99449c` before its ECO stage began, so that every stage from
-the ECO on ran on `f99449c`; the two commits differ only in `flow/eco.tcl`, and the stages
-before it have the same inputs in both (`runs/r14_clock_slew.rst`). Timing is at SS, 0.63 V,
-100 C and FF with 5% OCV on the extracted layout, as the sign-off command reads it. SRAM timing
-rests on its typical-only view with a 10% derate and is an estimate.
+Run r18 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clone of commit `23e538e`
+(`runs/r18_incremental_eco_signoff.rst`). It reused that commit's synthesis to scan-stitch
+results, whose stage inputs had not changed, and ran from the clock tree on. Timing is at SS,
+0.63 V, 100 C and FF with 5% OCV on the extracted layout, as the sign-off command reads it.
+SRAM timing rests on its typical-only view with a 10% derate and is an estimate. Later
+commits change the flow (rx tree roots, leakage stage, SRAM clock lead), which no full run
+has built yet (see Status).
 
-| target | limit | measured (r14) | by |
+| target | limit | measured (r18) | by |
 |---|---|---|---|
 | throughput | one crossing per 28 core cycles | 28 cycles | sign-off, `bench_crossing_cycles` |
-| setup, both modes, SS, TT, FF | met | +8.8 ps (core_clk, func, SS) | sign-off, slack |
-| hold, both modes, SS, TT, FF | met | +0.4 ps (FF) | sign-off, slack |
-| core_clk skew, insertion, every corner | 80 ps, 350 ps | 57.6 ps and 327.0 ps at SS, 57.6 and 209.6 at FF, 54.0 and 247.5 at TT | `scripts/clock_report.tcl` |
-| per-lane capture spread | 40 ps | at most 8.5 ps | `scripts/clock_report.tcl` |
-| rx_fclk insertion | 150 ps | 199.9 to 206.5 ps at SS (**miss**), 143.4 to 147.3 at TT, 112.2 to 114.4 at FF | `scripts/clock_report.tcl` |
-| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 54.1 ps, 17.7 ps | sign-off, clocks |
-| signal slew | 320 ps | none over | sign-off, electrical |
-| placed instances | about 48,000 (ceiling 96,000) | 50,587 | sign-off, placement |
+| setup, both modes, SS, TT, FF | met | +21.4 ps (core_clk, func, SS) | sign-off, slack |
+| hold, both modes, SS, TT, FF | met | +3.0 ps (FF) | sign-off, slack |
+| core_clk skew, insertion, every corner | 80 ps, 350 ps | 81.2 ps (**miss**) and 333.6 ps at SS, 73.5 and 255.1 at TT, 70.9 and 213.9 at FF | `scripts/clock_report.tcl` |
+| per-lane capture spread | 40 ps | at most 7.9 ps | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
+| rx_fclk insertion, from the port | 150 ps | 153.9 to 157.6 ps at SS (**miss**), 117.7 to 122.4 at TT, 98.8 to 103.9 at FF | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
+| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 41.7 ps, 47.2 ps (rx_fclk0, limit 89.1) | sign-off, clocks |
+| signal slew | 320 ps | none over (300.3 ps worst at SS) | sign-off, electrical |
+| placed instances | about 48,000 (ceiling 96,000) | 50,039 | `scripts/area_report.tcl` |
 | utilisation | 54% within one point | 53.4% | `scripts/area_report.tcl` |
-| outline | 3:4, taller than wide | 139.32 x 185.76 um die | `scripts/area_report.tcl` |
-| SLVT share | at most 28% of cells | 5.7% | `scripts/area_report.tcl` |
-| idle-to-full power, standard cells | at most 15% | 59.7% (**miss**) | `scripts/power_ratio.tcl` |
-| static IR drop | 2.5% per rail, 2.0 mW per SRAM | 1.88% (power 30.1 mW) | sign-off, ir |
+| outline | 3:4, taller than wide, at most 25,881 um2 | 139.32 x 185.76 um die, 25,880 um2 | sign-off, goals |
+| 6.8% share | at most 28% of cells | 6.8% | `scripts/area_report.tcl` |
+| idle-to-full power, standard cells | at most 15% | 61.8% (**miss**) | `scripts/power_ratio.tcl`, `runs/power_ratio.txt` |
+| static IR drop | 2.5% per rail, 2.0 mW per SRAM | 1.88% (power 30.6 mW) | sign-off, ir |
 | signals on M1 to M7, power on M8 and M9 | as stated | met, no router violation | sign-off, routing |
 | DRC, LVS | clean | clean | sign-off, drc and lvs |
 | scan shift through every chain | every bit out after its chain length | 8 chains, 12,679 flops | `scripts/scan_shift_sim.tcl` |
 | no control output unknown after reset | none | none in 33,834 checks | `scripts/xprop_sim.tcl` |
+| views read back in a two-copy top | match the block | pass at SS, TT and FF | `make views-check` |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off, coverage |
 | mutants | 85% of 30 and 70% of 20 | 96.7% and 100% | sign-off, mutants |
 
@@ -55,7 +57,7 @@ Every miss stands in `signoff/pending` with its figure.
 
 ![routed metal](runs/route.png)
 
-M2 to M7 of the r14 GDS, drawn by `make picture` (`scripts/route_picture.py`).
+M2 to M7 of the r18 GDS, drawn by `make picture` (`scripts/route_picture.py`).
 
 ## RTL freeze
 
@@ -132,34 +134,38 @@ check was shown to fail on a wrong aspect ratio and on a pin moved to the wrong 
 
 ## Status
 
-`make signoff` ran end to end from a clean clone (r14, `runs/r14_clock_slew.rst`). In that
-run the sign-off command said `SIGNOFF FAIL` with 27 checks passed, and only because the clock
-slew pending row for r12 now matched nothing: no clock pin is over 60 ps at TT (54.1 ps). With
-that row removed, the whole sign-off was run again on the same layout
-(`signoff run signoff/berounka_tmux.toml --out build/signoff_pass`), and said
-`SIGNOFF PASS berounka_tmux: 29 passed` (not applicable: frozen, antenna, rebuilt, levels,
-faults). The targets that the sign-off command does not judge are not all met, as below.
+`make signoff` from a clone (r18, `runs/r18_incremental_eco_signoff.rst`) ends with
+`SIGNOFF PASS berounka_tmux: 28 passed` (not applicable: frozen, antenna, rebuilt, levels,
+faults, record), with setup at +21.4 ps and hold at +3.0 ps. The block is not signed off,
+because three targets that the sign-off command does not judge miss in the project's own
+checks, and each stands in `signoff/pending`:
 
-Of the project's own checks, scan shift, the four-state simulation and the area report pass,
-and two miss: rx_fclk insertion at SS (199.9 to 206.5 ps against 150; TT and FF pass) and the
-idle power ratio (59.7% against 15%). Both stand in `signoff/pending`. The power figure is
-out of reach with the gating that the specification plans, because the clock tree above the
-gates alone takes 21% of full-load power in idle (r10). The rx_fclk port net with its `BUFx2`
-driving cell and three buffer levels take about 130 ps at SS before a FIFO gate, so the limit
-needs the gates within two levels of the pin. Hold at FF was +0.4 ps in r14, because each ECO
-round routed the whole design again and that moved hold by a few ps after its 3 ps repair.
-The ECO stage now routes only the nets that a round changed and the nets of the cells beside
-them, and on the layout of commit `1c84d41` it kept hold at +3.2 ps and setup at +10.4 ps
-(`runs/r16_incremental_eco.rst`). The tree stage now pads the SRAM clocks to 25 ps before the
-common target, which took its hold buffers from 2,321 to 1,663 (`runs/r17_hold_classes.rst`).
-Neither change has been through `make signoff` yet.
+- core_clk skew, 81.2 ps at SS against 80. The 25 ps SRAM clock lead of r18 made the SRAM
+  clocks the earliest sinks. The lead is now 15 ps, which no run has built yet.
+- rx_fclk insertion, 153.9 to 157.6 ps at SS against 150, counted from the port (the
+  specification's definition since r15). The scripted rx trees (`flow/rx_tree.tcl`) read
+  about 130 ps on the routed extraction, but the ECO stage's slew mend put an LVT repeater
+  between each root and part of its branches. The trees now have three roots a group, and
+  in trial r20 (routed, before the ECO) the branch inputs read 41 to 44 ps of slew at SS in
+  place of 62 to 68 ps, and the insertion 123.8 to 128.6 ps.
+- the idle-to-full power ratio, 61.8% against 15% (`runs/power_ratio.txt`). On the r18
+  layout the clock pins and clock cells take 55.8% of idle power and leakage 19.8%, and the
+  budget of the specification already predicted about 43% for this design.
 
-A leakage stage (`flow/leakage.tcl`) raises LVT and SLVT cells, clock-tree cells included, to
-RVT or LVT wherever the timing, the slew limits and the core_clk skew and insertion limits
-allow, on the routed design, with no new route. Tried by hand on the final database of the
-`1c84d41` rebuild (`runs/r19_leakage_trial.rst`), it swapped 12,595 cells, cut idle leakage
-at SS from 1.095 to 0.223 mW and moved the power ratio from 59.7% to 56.6%, with setup at
-+8.9 ps and hold at +8.5 ps. It is not in the make flow yet.
+The ECO stage routes only the nets that a round changed and the nets of the cells beside
+them, so sign-off hold is the margin that repair left (+3.0 ps against +0.4 ps in r14;
+`runs/r16_incremental_eco.rst`). The tree stage's hold buffers fell from 2,322 to 1,664 with
+the SRAM clock lead (`runs/r17_hold_classes.rst`).
+
+A leakage stage (`flow/leakage.tcl`), now between the ECO and final stages, raises LVT and
+SLVT cells, clock-tree cells included, to RVT or LVT wherever the timing, the slew limits and
+the core_clk skew and insertion limits allow, on the routed design, with no new route. Tried
+by hand on the final database of the `1c84d41` rebuild (`runs/r19_leakage_trial.rst`), it
+swapped 12,595 cells, cut idle leakage at SS from 1.095 to 0.223 mW and moved the power ratio
+from 59.7% to 56.6%, with setup at +8.9 ps and hold at +8.5 ps. No full run has built it.
+
+The per-lane skew report (`make lane-report`, `runs/lane_skew.rst`) and the idle-to-full
+power report (`make power-table`, `runs/power_ratio.txt`) are from the r18 layout.
 
 Clock slew is mended twice (`flow/clock_slew.tcl`), in the tree stage on placement parasitics
 and in the ECO stage on the extracted wires, and the ECO stage runs a second round that repairs
