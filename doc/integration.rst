@@ -13,7 +13,8 @@ Berounka-TMUX interface document.
 Figures marked *baseline* come from the layout built from commit ``1c84d41``,
 which rebuilds the layout of run r14, with its views written by ``make views``
 and read back by ``make views-check`` as they now stand. Power and IR-drop
-figures are those of run r14 as the README gives them.
+figures are those of run r18 as the README gives them. The read-back of r18's
+views (``make views-check`` in that run) passed at SS, TT and FF as well.
 
 Hand-off views
 --------------
@@ -360,7 +361,7 @@ every clock pin, so the longest chain loads in 1,965 cycles (19.7 us).
 Power and IR drop
 -----------------
 
-Run r14 gave these figures at sign-off's power corner (SS, 0.63 V, 100 C) with
+Run r18 gave these figures at sign-off's power corner (SS, 0.63 V, 100 C) with
 the sustained bench workload. They rest on the assumed 2.0 mW per SRAM and are
 estimates where the SRAMs count.
 
@@ -369,12 +370,12 @@ estimates where the SRAMs count.
    :widths: 50 50
 
    * - Per copy
-     - r14
+     - r18
    * - Full load, standard cells and six SRAMs at 2.0 mW each
-     - 30.1 mW
+     - 30.6 mW
    * - Idle (links sending idle frames), standard cells
-     - 59.7% of their full-load power, against the specification's 15%. No
-       SRAM is accessed.
+     - 61.8% of their full-load power (6.61 against 10.69 mW), against the
+       specification's 15%. No SRAM is accessed.
    * - Static IR drop per rail, 2.0 mW per SRAM
      - 1.88% of 0.63 V, against the block's share of 2.5%
 
