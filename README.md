@@ -59,6 +59,15 @@ Every miss stands in `signoff/pending` with its figure.
 
 M2 to M7 of the r18 GDS, drawn by `make picture` (`scripts/route_picture.py`).
 
+## Release
+
+No release has been made. Release 1.0 is to come from one `make signoff` in a clean checkout
+of its commit, with its record in `runs/`, once the flow changes after r18 (three rx roots a
+group, the leakage stage and the 15 ps SRAM clock lead) have been through such a run. Until
+every own check passes, the README will say that the block is not signed off, and the
+pending rows above give each miss with its best figure and cause. Every timing figure that
+touches an SRAM rests on the typical-only SRAM view and is an estimate.
+
 ## RTL freeze
 
 The RTL is frozen at commit `d919696` ("Turn the Murphi counterexamples into bench tests"),
@@ -124,8 +133,8 @@ target `ci-function`), the flow through placement (failing on an unconstrained e
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and `scripts/check_floorplan.tcl`, which holds the placed
 design and the flow settings to the floorplan and scan targets. It ends with a line `N passed, M
-failed`. A clean clone of commit `5f6e0a6` ran it in 14 minutes, with an empty HOME and a
-sign-off run beside it, with 4 passed, 0 failed. Coverage and mutants also run the fifteen extra
+failed`. `.ci/run` in a clean clone of commit `75a50ce`, with an empty HOME and layout runs
+beside it, gave 4 passed, 0 failed in 16 min 26 s. Coverage and mutants also run the fifteen extra
 seeds of the bench (see Status), which need a second bench build. With `-j 4` beside a layout
 run, the function step took 4 min 33 s at commit `fc9ec24` and 6 min 25 s with the extra seeds.
 `make flow-faults` shows the stage checks failing on bad inputs (an unconstrained endpoint, an
