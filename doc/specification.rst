@@ -618,14 +618,23 @@ gates sit next to it, and each drives its own branch:
    * - ``g_bank[b].u_bank.u_gate_page_table``
      - 6
      - A commit in the commit register, an advance, a resync, or reset
+   * - ``u_regs.u_gate_regs``
+     - 1
+     - An APB request seen, executed or answered, the settling count after a
+       reset, an event to count, a change of a synchronised lane-sync bit, or
+       reset
 
 Finer gates come from enable-coded registers that synthesis turns into
 ``ICGx1`` gates, four flops or more per enable. The ungated branch keeps the
-strobe register, the sequencer's counters, the core-side synchronisers and
-the register file, whose counters sit behind fine gates only. The idle budget
-(Power) assumes a root gate for the register file as well, which the RTL does
-not have. The lane front ends have their own rx trees with no gate ahead of
-the capture, CRC and alignment flops.
+strobe register, the sequencer's counters and the core-side synchronisers. Of
+the register file only the request-toggle synchroniser, the lane-sync and
+alive synchronisers and the alive detection stay on it, because the alive
+count must advance in every cycle. Everything else in the register file,
+counters and their 84 fine gates included, sits behind ``u_gate_regs``, whose
+enable is the union of the load conditions of those registers. In idle and
+in the sustained workload no access or event arrives, so it stays shut. The
+lane front ends have their own rx trees with no gate ahead of the capture,
+CRC and alignment flops.
 
 Every sink of core_clk targets one latency, 292 ps at SS without derate,
 because the tree builder does not balance gated branches against each other.
@@ -804,6 +813,12 @@ sinks. Distances are from the pin under the channel centre in the
      - 292 ps
      - 292 ps
      - 0
+   * - ``u_regs.u_gate_regs``
+     - channel, row 2 (lane counters)
+     - 205 um
+     - 290 ps
+     - 292 ps
+     - 2 ps
    * - Ungated branch (no gate delay)
      - channel, row 2
      - 205 um
@@ -1263,9 +1278,11 @@ Measures that the budget assumes
 
 These are required of the RTL and the flow. The saving in idle energy per
 crossing is given for each at 12 lanes, with whether the design has the
-measure today. The three that it lacks cost about 9 pJ per crossing in idle
-and in full load alike, which is the difference between the budgeted design
-and the design as it stands in the totals above.
+measure today. The three that the RTL of run r18 lacked cost about 9 pJ per
+crossing in idle and in full load alike, which is the difference between the
+budgeted design and the design as it stands in the totals above. The
+register-file root gate has been added since, and no routed run has measured
+it yet.
 
 .. list-table::
    :header-rows: 1
@@ -1284,7 +1301,7 @@ and the design as it stands in the totals above.
        an access, an event or a clear, so their 90 fine gates do not see
        every cycle.
      - 3 pJ
-     - No
+     - Yes, ``u_regs.u_gate_regs`` with 84 fine gates and 20 flops behind it
    * - The bank writer's valid flags, event pulses and SRAM controls sit behind
        the bank's writer gate.
      - 5 pJ

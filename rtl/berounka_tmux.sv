@@ -209,6 +209,7 @@ module berounka_tmux #(
     .core_clk              (core_clk),
     .core_reset            (core_reset),
     .apb_reset             (apb_reset_core),
+    .test_enable           (scan_en),
     .request_toggle        (request_toggle),
     .request_address       (request_address),
     .request_write         (request_write),

@@ -2,13 +2,15 @@
 // synchronised request toggle. We copy the held address and data into core flops, execute the access
 // in the next cycle and answer in the cycle after, flipping response_toggle with the read data and
 // error held beside it. The file also keeps the per-lane error counters and turns the lanes' sync
-// levels and the groups' divided rx clocks into status bits.
+// levels and the groups' divided rx clocks into status bits. It sits behind its own root clock gate,
+// which opens only for an access, an event to count, a sync change, a clear or a reset.
 module tmux_regs #(
   parameter int LANES = 16
 ) (
   input  logic                   core_clk,
   input  logic                   core_reset,
   input  logic                   apb_reset,     // presetn synchronised into core_clk
+  input  logic                   test_enable,
 
   input  logic                   request_toggle,
   input  logic [9:0]             request_address,
@@ -92,10 +94,32 @@ module tmux_regs #(
   assign toggle_reset = core_reset || apb_reset;
   assign accept = request_toggle_sync != response_toggle_q && !execute_q && !respond_q && settle_q == 3'd0;
 
+  // Root clock gate
+  // Everything below runs on regs_clk except the request synchroniser and the alive detection,
+  // which must see every cycle. The enable is the union of every register's own load condition,
+  // so a register never misses a cycle in which it would change.
+  logic             regs_clk;
+  logic             regs_enable;
+  logic [LANES-1:0] lane_sync_core;
+  logic [LANES-1:0] lane_sync_previous_q;
+  logic [LANES-1:0] lane_events;
+
+  assign lane_events = crc_error_event | corrupt_event | late_event | early_event | incomplete_event;
+  assign regs_enable = toggle_reset || settle_q != 3'd0 || accept || execute_q || respond_q
+                    || lane_sync_core != lane_sync_previous_q || lane_events != '0
+                    || strobe_ignored_event || resync_event;
+
+  tmux_clock_gate u_gate_regs (
+    .clk         (core_clk),
+    .enable      (regs_enable),
+    .test_enable (test_enable),
+    .gated_clk   (regs_clk)
+  );
+
   // The bridge clears its request toggle up to four pclk cycles after a reset reaches the pin, which
   // can be later than the end of our own reset. We ignore the request toggle for a few cycles after
   // either reset to avoid executing a stale request.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge regs_clk) begin
     if (toggle_reset) begin
       settle_q <= SETTLE_CYCLES;
     end else if (settle_q != 3'd0) begin
@@ -103,7 +127,7 @@ module tmux_regs #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge regs_clk) begin
     if (toggle_reset) begin
       response_toggle_q <= 1'b0;
       execute_q <= 1'b0;
@@ -117,7 +141,7 @@ module tmux_regs #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge regs_clk) begin
     if (accept) begin
       address_q <= request_address;
       write_q <= request_write;
@@ -144,7 +168,7 @@ module tmux_regs #(
   logic config_error_q;
   logic apply_request_q;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge regs_clk) begin
     if (core_reset) begin
       staged_depth <= tmux_pkg::DEPTH_RESET;
       staged_orbit <= tmux_pkg::ORBIT_RESET;
@@ -176,7 +200,7 @@ module tmux_regs #(
 
   // Expected sector IDs, eight lanes a word
   for (genvar l = 0; l < LANES; l++) begin : g_sector
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge regs_clk) begin
       if (core_reset) begin
         expected_sector[4*l +: 4] <= 4'(l);
       end else if (write_strobe && address_q == ADDR_SECTOR_ID0 + 10'(l / 8)) begin
@@ -185,7 +209,7 @@ module tmux_regs #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge regs_clk) begin
     if (core_reset) begin
       apply_request_q <= 1'b0;
     end else begin
@@ -205,8 +229,6 @@ module tmux_regs #(
   assign strobe_clear = clear_write && wdata_q[31];
 
   // Lane sync state into core_clk
-  logic [LANES-1:0] lane_sync_core;
-  logic [LANES-1:0] lane_sync_previous_q;
   logic [LANES-1:0] sync_loss;
 
   // lane in-sync levels into core_clk, single bits from each lane's rx domain
@@ -219,7 +241,7 @@ module tmux_regs #(
     .q   (lane_sync_core)
   );
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge regs_clk) begin
     if (core_reset) begin
       lane_sync_previous_q <= '0;
     end else begin
@@ -238,7 +260,7 @@ module tmux_regs #(
     assign event_in = {sync_loss[l], incomplete_event[l], early_event[l], late_event[l], corrupt_event[l], crc_error_event[l]};
 
     for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
-      always_ff @(posedge core_clk) begin
+      always_ff @(posedge regs_clk) begin
         if (core_reset || lane_clear[l]) begin
           counter_q[l][c] <= '0;
         end else if (event_in[c] && counter_q[l][c] != 8'hFF) begin
@@ -251,7 +273,7 @@ module tmux_regs #(
   logic [7:0] ignored_count_q;
   logic [7:0] resync_count_q;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge regs_clk) begin
     if (core_reset || strobe_clear) begin
       ignored_count_q <= '0;
     end else if (strobe_ignored_event && ignored_count_q != 8'hFF) begin
@@ -259,7 +281,7 @@ module tmux_regs #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge regs_clk) begin
     if (core_reset || strobe_clear) begin
       resync_count_q <= '0;
     end else if (resync_event && resync_count_q != 8'hFF) begin
@@ -345,7 +367,7 @@ module tmux_regs #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge regs_clk) begin
     if (execute_q) begin
       counter_select_q <= write_q ? '0 : counter_select;
       read_data_q <= write_q ? '0 : read_data;
@@ -362,7 +384,7 @@ module tmux_regs #(
   end
 
   // Response, held for the bridge until the next request
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge regs_clk) begin
     if (respond_q) begin
       response_rdata <= read_data_q | counter_word;
       response_error <= error_q;
