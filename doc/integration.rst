@@ -270,7 +270,7 @@ With alignment depth L, crossing X is read at the strobe for X + L, and its
 first beat leaves 6 core cycles after that strobe is sampled, its last 29
 cycles after. For L = 8 (the reset value) the data of crossing X leaves
 8 x 25 ns + 5.3 ns after the strobe for X. A lane frame for X must complete at
-the pins at least 13 core cycles (11.6 ns) before the strobe for X + L is
+the pins at least 16 core cycles (14.3 ns) before the strobe for X + L is
 sampled, so L must cover the link latency plus that margin. A frame that
 reaches the block more than 31 crossings ahead of the crossing being read is
 dropped as early.

@@ -247,15 +247,15 @@ commit takes:
    * - Case
      - Core cycles after word 13
    * - Least
-     - just over 7
+     - just over 8
    * - Most, bank otherwise idle
-     - 9, or 10 after a metastable synchroniser stage
+     - 11, or 13 after a metastable synchroniser stage
    * - Most, the bank's other lane ending in the same cycle and a read pair
        stalling the writer
-     - 13
+     - 16
 
-So a frame whose word 13 is sampled 13 core cycles or more before n(X + L) is
-delivered, and one sampled less than 7 core cycles before is counted as late.
+So a frame whose word 13 is sampled 16 core cycles or more before n(X + L) is
+delivered, and one sampled less than 8 core cycles before is counted as late.
 In between, either can happen. A frame whose entries reach the writer before
 the strobe for X + L - 31 has been processed is counted as early. Frames are
 judged in the core domain, so their counters move a few cycles after the

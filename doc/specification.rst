@@ -150,6 +150,14 @@ the selected head entry crosses the macro column to the bank writer. A
 status-only entry leaves the 64-bit candidate field of its storage slot
 unclocked.
 
+The two core-side synchronisers, of the write pointer and of the write-side
+reset acknowledge, run on ``sync_clk``, which ``u_gate_sync`` at the top
+passes on every second core_clk edge (Clocking). Each stage therefore has a
+full 1782 ps to settle, as at the rx side, and an entry reaches the bank
+writer up to two core cycles later than with full-rate stages. The pointer
+and the acknowledge are sampled on the same edges, so the acknowledge is
+still seen before the pointer jumps to zero and after it has settled there.
+
 A reset of either side empties the FIFO. The core side raises a write-side
 reset request during a core reset and drops it as soon as the synchronised
 acknowledge from the write side is seen high. It must not wait for the
@@ -364,10 +372,13 @@ Delivery window
 
 The commit latency decides which frames make the window. Counted from the
 rx_fclk edge that samples word 13 at the pin (edge k), the last entry is
-written into the FIFO at edge k+1, two core cycles later, and its write pointer
-passes the two-flop synchroniser in one to two more. The bank then needs one
-cycle to load the entry register and three for stages A to C, so the commit
-register is loaded at the fifth core edge after the first synchroniser stage.
+written into the FIFO at edge k+1, two core cycles later. Its write pointer
+reaches the first synchroniser stage within one core period, the maximum
+delay of the crossing, and is taken at the next edge of the half-rate
+synchroniser clock, so within three core cycles in all. The second stage
+follows two core cycles after the first. The bank then needs one cycle to
+load the entry register and three for stages A to C, so the commit register is
+loaded at the sixth core edge after the first synchroniser stage.
 The snapshot takes the commit from that register, a cycle before the page
 table itself is written. The
 other lane of the bank adds at most one cycle, and a read pair that stalls
@@ -623,13 +634,19 @@ gates sit next to it, and each drives its own branch:
      - An APB request seen, executed or answered, the settling count after a
        reset, an event to count, a change of a synchronised lane-sync bit, or
        reset
+   * - ``u_gate_sync``
+     - 1
+     - Every second cycle (``sync_phase_q``), and every cycle of a core reset
 
 Finer gates come from enable-coded registers that synthesis turns into
 ``ICGx1`` gates, four flops or more per enable. The ungated branch keeps the
-strobe register, the sequencer's counters and the core-side synchronisers. Of
-the register file only the request-toggle synchroniser, the lane-sync and
-alive synchronisers and the alive detection stay on it, because the alive
-count must advance in every cycle. Everything else in the register file,
+strobe register, the sequencer's counters, the FIFO read pointers and reset
+requests and the rx-reset copies. Of the register file only the
+request-toggle synchroniser and the alive detection stay on it, because the
+APB toggle must be seen at once and the alive count must advance in every
+cycle. The 126 synchroniser flops that bring the FIFO write pointers, the
+FIFO reset acknowledges and the lane-sync and alive levels into core_clk sit
+behind ``u_gate_sync``, which halves their clock. Everything else in the register file,
 counters and their 84 fine gates included, sits behind ``u_gate_regs``, whose
 enable is the union of the load conditions of those registers. In idle and
 in the sustained workload no access or event arrives, so it stays shut. The
@@ -819,6 +836,12 @@ sinks. Distances are from the pin under the channel centre in the
      - 290 ps
      - 292 ps
      - 2 ps
+   * - ``u_gate_sync``
+     - channel, row 2 (FIFO read side)
+     - 205 um
+     - 290 ps
+     - 292 ps
+     - 2 ps
    * - Ungated branch (no gate delay)
      - channel, row 2
      - 205 um
@@ -893,12 +916,12 @@ at SS and the insertion 123.8 to 128.6 ps.
 
 The lane FIFO is four entries deep, and a shallower one would take 704 flops
 off each group. Its pushes come 8, 8 and 12 core cycles apart (words 5, 9 and
-13 of each frame). An entry is seen by the core two to three cycles after its
-push, waits up to three cycles for the writer and two more for a pair of SRAM
-reads, and its slot is seen free on the rx side up to six core cycles after
-the pop, about 14 cycles in all. Two entries would leave two cycles of margin
-for the third push of a frame, so the depth stays at four, the smallest Gray
-depth above two.
+13 of each frame). An entry is seen by the core three to five cycles after
+its push, since the write-pointer synchroniser runs at half rate, waits up to
+three cycles for the writer and two more for a pair of SRAM reads, and its
+slot is seen free on the rx side up to six core cycles after the pop, about 16
+cycles in all. Two entries would leave no margin for the third push of a
+frame, so the depth stays at four, the smallest Gray depth above two.
 
 pclk
 ~~~~
@@ -1281,8 +1304,8 @@ crossing is given for each at 12 lanes, with whether the design has the
 measure today. The three that the RTL of run r18 lacked cost about 9 pJ per
 crossing in idle and in full load alike, which is the difference between the
 budgeted design and the design as it stands in the totals above. The
-register-file root gate has been added since, and no routed run has measured
-it yet.
+register-file root gate and the half-rate synchronisers have been added since,
+and no routed run has measured them yet.
 
 .. list-table::
    :header-rows: 1
@@ -1315,7 +1338,9 @@ it yet.
        which keeps two full stages at 561 MHz. The register file then has at
        most 30 flops on an ungated clock.
      - 4 pJ
-     - No, every cycle
+     - Yes, 126 flops behind ``u_gate_sync``. The register file keeps 20
+       flops on the ungated clock, 15 of them (the alive counts) behind 3
+       fine gates.
    * - The lane front end has at most 46 always-clocked flops per lane, all
        RVT, and the alive divider runs in one lane per group.
      - floor

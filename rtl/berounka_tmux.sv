@@ -92,6 +92,28 @@ module berounka_tmux #(
   logic [GROUPS-1:0] rx_reset_n_core;
   logic [LANES-1:0] lane_reset;
 
+  // Half-rate synchroniser clock
+  // The core-side synchronisers of the FIFO pointers, the FIFO reset acknowledge and the lane
+  // status sample on every second core_clk edge, which leaves each stage a full 1782 ps to
+  // settle. The phase is held high in a core reset, so the gate then passes every edge.
+  logic sync_phase_q;
+  logic sync_clk;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      sync_phase_q <= 1'b1;
+    end else begin
+      sync_phase_q <= !sync_phase_q;
+    end
+  end
+
+  tmux_clock_gate u_gate_sync (
+    .clk         (core_clk),
+    .enable      (sync_phase_q),
+    .test_enable (scan_en),
+    .gated_clk   (sync_clk)
+  );
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     tmux_reset_sync u_rx_reset_sync (
       .clk        (rx_fclk[g]),
@@ -147,6 +169,7 @@ module berounka_tmux #(
       .push_entry (push_entry),
       .core_clk   (core_clk),
       .core_reset (core_reset),
+      .sync_clk   (sync_clk),
       .fifo_valid (fifo_valid[l]),
       .fifo_entry (fifo_entry[ENTRY_BITS*l +: ENTRY_BITS]),
       .fifo_pop   (fifo_pop[l])
@@ -210,6 +233,7 @@ module berounka_tmux #(
     .core_reset            (core_reset),
     .apb_reset             (apb_reset_core),
     .test_enable           (scan_en),
+    .sync_clk              (sync_clk),
     .request_toggle        (request_toggle),
     .request_address       (request_address),
     .request_write         (request_write),

@@ -2,6 +2,7 @@
 // run on rx_clk, and only the read pointer and the head entry belong to core_clk. A reset of either
 // side empties the FIFO. The core side holds its read side empty and requests a write-side reset until
 // the write side reports that reset, and the read side stays empty until that report is withdrawn.
+// Both synchronisers into the core run on sync_clk, the half-rate copy of core_clk.
 module tmux_lane_fifo (
   input  logic                              rx_clk,
   input  logic                              rx_reset,
@@ -10,6 +11,7 @@ module tmux_lane_fifo (
 
   input  logic                              core_clk,
   input  logic                              core_reset,
+  input  logic                              sync_clk,
   output logic                              fifo_valid,
   output logic [tmux_pkg::ENTRY_BITS-1:0]   fifo_entry,
   input  logic                              fifo_pop
@@ -118,7 +120,7 @@ module tmux_lane_fifo (
     .WIDTH  (3),
     .STAGES (2)
   ) u_sync_write_pointer (
-    .clk (core_clk),
+    .clk (sync_clk),
     .d   (write_gray_q),
     .q   (write_gray_core)
   );
@@ -128,7 +130,7 @@ module tmux_lane_fifo (
     .WIDTH  (1),
     .STAGES (2)
   ) u_sync_reset_ack (
-    .clk (core_clk),
+    .clk (sync_clk),
     .d   (reset_ack_q),
     .q   (reset_ack_core)
   );

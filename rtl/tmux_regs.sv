@@ -11,6 +11,7 @@ module tmux_regs #(
   input  logic                   core_reset,
   input  logic                   apb_reset,     // presetn synchronised into core_clk
   input  logic                   test_enable,
+  input  logic                   sync_clk,      // core_clk at half rate, for the rx status synchronisers
 
   input  logic                   request_toggle,
   input  logic [9:0]             request_address,
@@ -236,7 +237,7 @@ module tmux_regs #(
     .WIDTH  (LANES),
     .STAGES (2)
   ) u_sync_lane_sync (
-    .clk (core_clk),
+    .clk (sync_clk),
     .d   (lane_in_sync),
     .q   (lane_sync_core)
   );
@@ -302,7 +303,7 @@ module tmux_regs #(
     .WIDTH  (GROUPS),
     .STAGES (2)
   ) u_sync_alive (
-    .clk (core_clk),
+    .clk (sync_clk),
     .d   (alive_toggle),
     .q   (alive_core)
   );

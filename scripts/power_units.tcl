@@ -124,7 +124,7 @@ proc pins_of {inst} {
 # Each clock is followed from its port through buffers, delay cells and clock gates down to the
 # register clock pins. Every cell on the way is a clock cell, and every register remembers the
 # gates above it, the first of them a root gate on core_clk.
-set root_gate_pattern {u_gate_(sram|datapath|writer|page_table|data|select|regs)\.u_icg$}
+set root_gate_pattern {u_gate_(sram|datapath|writer|page_table|data|select|regs|sync)\.u_icg$}
 set clock_cells {}
 set sinks {}
 proc follow_clock {net domain gates} {
@@ -167,7 +167,7 @@ set root_gates [lmap pair [lsort -dictionary -index 0 [lmap inst $clock_cells {
     expr {[regexp $root_gate_pattern [plain [$inst getName]]] ? [list [plain [$inst getName]] $inst] : [continue]}
 }]] {lindex $pair 1}]
 set lanes [expr {[llength [get_ports rx_data*]] / 16}]
-set expected_root_gates [expr {4 * $lanes / 2 + 1 + 4 + 1}]
+set expected_root_gates [expr {4 * $lanes / 2 + 1 + 4 + 2}]
 if {[llength $root_gates] != $expected_root_gates} {
     error "[llength $root_gates] core_clk root gates found, $expected_root_gates expected"
 }
@@ -179,7 +179,9 @@ foreach inst $cells {
 
 # Units of the registers
 # A register behind a root gate belongs to the gate's unit. Flat synthesis names the rest after
-# their own hierarchy or after the top-level net that they drive, which the table maps.
+# their own hierarchy or after the top-level net that they drive, which the table maps. The
+# half-rate synchroniser gate serves the FIFOs and the register file alike, so its registers
+# (unit "-") are mapped by name too.
 set unit_names {
     rx       "lane front end (rx)"
     fifo     "lane FIFO"
@@ -192,11 +194,12 @@ set unit_names {
     other    "resets, scan, ports"
     clock    "clock tree"
 }
-set gate_units {sram datapath datapath datapath writer writer page_table writer select crossbar data slot regs regs}
+set gate_units {sram datapath datapath datapath writer writer page_table writer select crossbar data slot regs regs sync -}
 set register_units {
     {^g_lane\[\d+\]\.u_lane_rx\.} rx
     {^g_group\[\d+\]\.u_rx_reset_sync\.} other
     {^g_lane\[\d+\]\.u_lane_fifo\.} fifo
+    {^sync_phase_q} fifo
     {^g_bank\[\d+\]\.u_bank\.} writer
     {^(crc_error|corrupt|late|early|incomplete)_event\[} writer
     {^u_sequencer\.} sequencer
@@ -211,7 +214,8 @@ set register_units {
 foreach inst $sinks {
     set name [plain [$inst getName]]
     set gates $gates_above($inst)
-    if {[llength $gates] && [regexp $root_gate_pattern [plain [[lindex $gates 0] getName]] -> gate]} {
+    if {[llength $gates] && [regexp $root_gate_pattern [plain [[lindex $gates 0] getName]] -> gate]
+            && [dict get $gate_units $gate] ne "-"} {
         set unit($inst) [dict get $gate_units $gate]
         continue
     }

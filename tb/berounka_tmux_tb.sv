@@ -21,7 +21,7 @@ module berounka_tmux_tb;
 
   // Bounds of the delay from the last word of an entry to the moment its bank
   // writer judges it against the read crossing, and of the FIFO reset
-  // handshake after a core reset. The design takes 6.4 to 7.3 ns under full
+  // handshake after a core reset. The design takes about 7.8 to 8.9 ns under full
   // traffic, and the bounds leave room for the sequencer's own pipeline.
   localparam real ENTRY_MIN_NS = 3.0;
   localparam real ENTRY_MAX_NS = 12.0;

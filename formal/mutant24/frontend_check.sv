@@ -66,6 +66,22 @@ module frontend_check (
     if (core_reset && core_reset_edges != 3'd4) assume (core_reset_in);
   end
 
+  // Half-rate synchroniser clock, as the top's u_gate_sync makes it: every second core_clk
+  // rise, and every rise while the core is in reset. The enable is taken while core_clk is
+  // low, like the latch of the clock gate cell.
+  reg sync_phase = 1'b1;
+  reg sync_open = 1'b1;
+
+  always @(posedge core_clk) begin
+    sync_phase <= core_reset || !sync_phase;
+  end
+
+  always @($global_clock) begin
+    if (!core_clk) sync_open <= sync_phase;
+  end
+
+  wire sync_clk = core_clk && sync_open;
+
   // Lane
   wire        push;
   wire [87:0] push_entry;
@@ -89,6 +105,7 @@ module frontend_check (
     .push_entry (push_entry),
     .core_clk   (core_clk),
     .core_reset (core_reset),
+    .sync_clk   (sync_clk),
     .fifo_valid (fifo_valid),
     .fifo_entry (fifo_entry),
     .fifo_pop   (fifo_pop)
