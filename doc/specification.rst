@@ -341,8 +341,9 @@ or above selects nothing. An absent candidate is forced to zero.
 Crossing R goes to slot R mod 4 (``tmux_slot_port``). The staging register is
 the output register. Each 64-bit half loads only for a present candidate and is
 cleared once for an absent one, so idle crossings send zeros without clocking
-the data flops. Only one slot is valid at a time, because 24 beats fit in the
-28-cycle crossing.
+the data flops. The slot's root gate opens only for such a beat, so in idle it
+stays shut as well. Only one slot is valid at a time, because 24 beats fit in
+the 28-cycle crossing.
 
 Registers and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -621,7 +622,8 @@ gates sit next to it, and each drives its own branch:
      - The 24 select cycles of each crossing
    * - ``g_slot[s].u_slot_port.u_gate_data``
      - 4
-     - The 24 beats of the slot's own crossing, and reset
+     - A beat of the slot's own crossing in which a half loads a present
+       candidate or clears a nonzero one, and reset
    * - ``g_bank[b].u_bank.u_gate_writer``
      - 6
      - An entry held, a read-issue cycle, an SRAM access, lane-0 data due, an

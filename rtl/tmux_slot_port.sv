@@ -17,6 +17,7 @@ module tmux_slot_port (
 );
 
   logic load;
+  logic data_load;
   logic data_clk;
   logic [127:0] data_q;
   logic [1:0] nonzero_q;
@@ -25,9 +26,13 @@ module tmux_slot_port (
 
   assign load = selected && beat_load;
 
+  // An idle crossing would only load zeros into halves that already hold zeros, so the gate
+  // opens only for a beat in which a half loads a candidate or clears one.
+  assign data_load = load && (beat_present | nonzero_q) != 2'b00;
+
   tmux_clock_gate u_gate_data (
     .clk         (clk),
-    .enable      (load || reset),
+    .enable      (data_load || reset),
     .test_enable (test_enable),
     .gated_clk   (data_clk)
   );
