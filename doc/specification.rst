@@ -616,7 +616,8 @@ gates sit next to it, and each drives its own branch:
      - The cycle after an SRAM access is registered (``ce_q``)
    * - ``g_bank[b].u_bank.u_gate_datapath``
      - 6
-     - Writer stage C busy, lane-0 data due, or lane registers loading
+     - Writer stage C acting on an entry with a candidate, lane-0 data due,
+       or lane registers loading with a present flag to set or to clear
    * - ``u_crossbar.u_gate_select``
      - 1
      - The 24 select cycles of each crossing
@@ -626,8 +627,8 @@ gates sit next to it, and each drives its own branch:
        candidate or clears a nonzero one, and reset
    * - ``g_bank[b].u_bank.u_gate_writer``
      - 6
-     - An entry held, a read-issue cycle, an SRAM access, lane-0 data due, an
-       event to send, or reset
+     - An entry held, a read that the snapshot asks for, an SRAM access,
+       lane-0 data due, an event to send, or reset
    * - ``g_bank[b].u_bank.u_gate_page_table``
      - 6
      - A commit in the commit register, an advance, a resync, or reset
@@ -654,6 +655,14 @@ enable is the union of the load conditions of those registers. In idle and
 in the sustained workload no access or event arrives, so it stays shut. The
 lane front ends have their own rx trees with no gate ahead of the capture,
 CRC and alignment flops.
+
+In idle, the datapath and slot gates stay shut, and the bank gates open only
+for the traffic that idle frames bring. Each lane's status entry passes
+stages A to C and commits its page, which opens the writer gate for about 6
+cycles and the page-table gate for the commit. The read page is cleared at
+every advance, because an idle frame commits its page like a full one, and a
+second frame for that crossing must still find the page committed and be
+counted as corrupt.
 
 Every sink of core_clk targets one latency, 292 ps at SS without derate,
 because the tree builder does not balance gated branches against each other.

@@ -106,17 +106,26 @@ module tmux_bank
   logic [1:0] incomplete_owed_q;
 
   // Root clock gates
+  // Idle frames bring only status entries and read no SRAM word, so the writer gate opens for
+  // a read that the snapshot asks for rather than for every read-issue cycle, and the datapath
+  // gate opens only for a candidate, SRAM data or a present flag that changes. Either enable is
+  // the union of the load conditions of the registers behind it.
   logic writer_clk;
   logic table_clk;
   logic datapath_clk;
   logic sram_clk;
   logic events_pending;
+  logic [1:0] present;
+  logic read_access;
+  logic head_has_candidate;
+  logic lane_flags_change;
 
   assign events_pending = (crc_error_q | corrupt_q | late_q | early_q | incomplete_q | incomplete_owed_q) != 2'b00;
+  assign lane_flags_change = (present | lane_present_q) != 2'b00;
 
   tmux_clock_gate u_gate_writer (
     .clk         (clk),
-    .enable      (reset || (entry_valid_q != 2'b00) || control.read_issue || ce_q || read_lane0_q || events_pending),
+    .enable      (reset || (entry_valid_q != 2'b00) || read_access || ce_q || read_lane0_q || events_pending),
     .test_enable (test_enable),
     .gated_clk   (writer_clk)
   );
@@ -130,7 +139,7 @@ module tmux_bank
 
   tmux_clock_gate u_gate_datapath (
     .clk         (clk),
-    .enable      (b_valid_q || read_lane0_q || control.lane_load),
+    .enable      ((act && head_has_candidate) || read_lane0_q || (control.lane_load && lane_flags_change)),
     .test_enable (test_enable),
     .gated_clk   (datapath_clk)
   );
@@ -277,7 +286,6 @@ module tmux_bank
   logic [11:0] head_crossing;
   logic [2:0] head_mask;
   logic [1:0] head_rank;
-  logic head_has_candidate;
   logic head_last;
   logic head_crc_ok;
   logic enabled;
@@ -428,8 +436,6 @@ module tmux_bank
   end
 
   // SRAM input registers, reads first
-  logic [1:0] present;
-  logic read_access;
   logic write_access;
 
   assign present[0] = snapshot_q[0][control.read_rank] && !control.crossing_empty;
