@@ -70,13 +70,19 @@ touches an SRAM rests on the typical-only SRAM view and is an estimate.
 
 ## RTL freeze
 
-The RTL is frozen at commit `d919696` ("Turn the Murphi counterexamples into bench tests"),
-the last commit that changed `rtl/` or `design.json`. The first full pass (run r10) called
-for no RTL change. Its misses lie in the clock tree, the flow and the constraints, and the
-idle power ratio cannot be reached with the gating that the specification plans (see
-Status). Coverage stands at 100% of lines and branches and runs in CI from the freeze on. A
-later RTL change needs a reason from a report, a review finding or a failing test, named in
-its commit message. The testbench may still grow.
+The RTL was frozen at commit `d919696` ("Turn the Murphi counterexamples into bench tests").
+The first full pass (run r10) called for no RTL change. Its misses lie in the clock tree, the
+flow and the constraints, and the idle power ratio cannot be reached with the gating that the
+specification plans (see Status). Coverage stands at 100% of lines and branches and runs in
+CI from the freeze on. A later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message. The testbench may still grow.
+
+The power breakdown of r18 gave four such reasons, and four later commits change
+the clock gating for idle power: a root gate for the register file (`u_regs.u_gate_regs`),
+the core-side synchronisers at half rate behind a new root gate (`u_gate_sync`), and slot
+and bank gate enables that stay shut for idle traffic. The bench, coverage (100% and 100%),
+mutants (96.7% and 100%) and `make formal` pass on them. No routed run has built them, so
+every layout and power figure in this README is still from r18.
 
 ## Documents
 
@@ -159,7 +165,8 @@ checks, and each stands in `signoff/pending`:
   place of 62 to 68 ps, and the insertion 123.8 to 128.6 ps.
 - the idle-to-full power ratio, 61.8% against 15% (`runs/power_ratio.txt`). On the r18
   layout the clock pins and clock cells take 55.8% of idle power and leakage 19.8%, and the
-  budget of the specification already predicted about 43% for this design.
+  budget of the specification already predicted about 43% for this design. The gating
+  changes since r18 (see RTL freeze) have not been measured on a routed design.
 
 The ECO stage routes only the nets that a round changed and the nets of the cells beside
 them, so sign-off hold is the margin that repair left (+3.0 ps against +0.4 ps in r14;
