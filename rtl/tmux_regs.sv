@@ -96,9 +96,10 @@ module tmux_regs #(
   assign accept = request_toggle_sync != response_toggle_q && !execute_q && !respond_q && settle_q == 3'd0;
 
   // Root clock gate
-  // Everything below runs on regs_clk except the request synchroniser and the alive detection,
-  // which must see every cycle. The enable is the union of every register's own load condition,
-  // so a register never misses a cycle in which it would change.
+  // Everything below runs on regs_clk except the synchronisers (request toggle on core_clk,
+  // lane status on sync_clk) and the alive detection, which must see every cycle. The enable is
+  // the union of every register's own load condition, so a register never misses a cycle in
+  // which it would change.
   logic             regs_clk;
   logic             regs_enable;
   logic [LANES-1:0] lane_sync_core;
