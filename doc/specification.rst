@@ -150,6 +150,14 @@ the selected head entry crosses the macro column to the bank writer. A
 status-only entry leaves the 64-bit candidate field of its storage slot
 unclocked.
 
+The two core-side synchronisers, of the write pointer and of the write-side
+reset acknowledge, run on ``sync_clk``, which ``u_gate_sync`` at the top
+passes on every second core_clk edge (Clocking). Each stage therefore has a
+full 1782 ps to settle, as at the rx side, and an entry reaches the bank
+writer up to two core cycles later than with full-rate stages. The pointer
+and the acknowledge are sampled on the same edges, so the acknowledge is
+still seen before the pointer jumps to zero and after it has settled there.
+
 A reset of either side empties the FIFO. The core side raises a write-side
 reset request during a core reset and drops it as soon as the synchronised
 acknowledge from the write side is seen high. It must not wait for the
@@ -333,8 +341,9 @@ or above selects nothing. An absent candidate is forced to zero.
 Crossing R goes to slot R mod 4 (``tmux_slot_port``). The staging register is
 the output register. Each 64-bit half loads only for a present candidate and is
 cleared once for an absent one, so idle crossings send zeros without clocking
-the data flops. Only one slot is valid at a time, because 24 beats fit in the
-28-cycle crossing.
+the data flops. The slot's root gate opens only for such a beat, so in idle it
+stays shut as well. Only one slot is valid at a time, because 24 beats fit in
+the 28-cycle crossing.
 
 Registers and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -364,10 +373,13 @@ Delivery window
 
 The commit latency decides which frames make the window. Counted from the
 rx_fclk edge that samples word 13 at the pin (edge k), the last entry is
-written into the FIFO at edge k+1, two core cycles later, and its write pointer
-passes the two-flop synchroniser in one to two more. The bank then needs one
-cycle to load the entry register and three for stages A to C, so the commit
-register is loaded at the fifth core edge after the first synchroniser stage.
+written into the FIFO at edge k+1, two core cycles later. Its write pointer
+reaches the first synchroniser stage within one core period, the maximum
+delay of the crossing, and is taken at the next edge of the half-rate
+synchroniser clock, so within three core cycles in all. The second stage
+follows two core cycles after the first. The bank then needs one cycle to
+load the entry register and three for stages A to C, so the commit register is
+loaded at the sixth core edge after the first synchroniser stage.
 The snapshot takes the commit from that register, a cycle before the page
 table itself is written. The
 other lane of the bank adds at most one cycle, and a read pair that stalls
@@ -604,28 +616,53 @@ gates sit next to it, and each drives its own branch:
      - The cycle after an SRAM access is registered (``ce_q``)
    * - ``g_bank[b].u_bank.u_gate_datapath``
      - 6
-     - Writer stage C busy, lane-0 data due, or lane registers loading
+     - Writer stage C acting on an entry with a candidate, lane-0 data due,
+       or lane registers loading with a present flag to set or to clear
    * - ``u_crossbar.u_gate_select``
      - 1
      - The 24 select cycles of each crossing
    * - ``g_slot[s].u_slot_port.u_gate_data``
      - 4
-     - The 24 beats of the slot's own crossing, and reset
+     - A beat of the slot's own crossing in which a half loads a present
+       candidate or clears a nonzero one, and reset
    * - ``g_bank[b].u_bank.u_gate_writer``
      - 6
-     - An entry held, a read-issue cycle, an SRAM access, lane-0 data due, an
-       event to send, or reset
+     - An entry held, a read that the snapshot asks for, an SRAM access,
+       lane-0 data due, an event to send, or reset
    * - ``g_bank[b].u_bank.u_gate_page_table``
      - 6
      - A commit in the commit register, an advance, a resync, or reset
+   * - ``u_regs.u_gate_regs``
+     - 1
+     - An APB request seen, executed or answered, the settling count after a
+       reset, an event to count, a change of a synchronised lane-sync bit, or
+       reset
+   * - ``u_gate_sync``
+     - 1
+     - Every second cycle (``sync_phase_q``), and every cycle of a core reset
 
 Finer gates come from enable-coded registers that synthesis turns into
 ``ICGx1`` gates, four flops or more per enable. The ungated branch keeps the
-strobe register, the sequencer's counters, the core-side synchronisers and
-the register file, whose counters sit behind fine gates only. The idle budget
-(Power) assumes a root gate for the register file as well, which the RTL does
-not have. The lane front ends have their own rx trees with no gate ahead of
-the capture, CRC and alignment flops.
+strobe register, the sequencer's counters, the FIFO read pointers and reset
+requests and the rx-reset copies. Of the register file only the
+request-toggle synchroniser and the alive detection stay on it, because the
+APB toggle must be seen at once and the alive count must advance in every
+cycle. The 126 synchroniser flops that bring the FIFO write pointers, the
+FIFO reset acknowledges and the lane-sync and alive levels into core_clk sit
+behind ``u_gate_sync``, which halves their clock. Everything else in the register file,
+counters and their 84 fine gates included, sits behind ``u_gate_regs``, whose
+enable is the union of the load conditions of those registers. In idle and
+in the sustained workload no access or event arrives, so it stays shut. The
+lane front ends have their own rx trees with no gate ahead of the capture,
+CRC and alignment flops.
+
+In idle, the datapath and slot gates stay shut, and the bank gates open only
+for the traffic that idle frames bring. Each lane's status entry passes
+stages A to C and commits its page, which opens the writer gate for about 6
+cycles and the page-table gate for the commit. The read page is cleared at
+every advance, because an idle frame commits its page like a full one, and a
+second frame for that crossing must still find the page committed and be
+counted as corrupt.
 
 Every sink of core_clk targets one latency, 292 ps at SS without derate,
 because the tree builder does not balance gated branches against each other.
@@ -804,6 +841,18 @@ sinks. Distances are from the pin under the channel centre in the
      - 292 ps
      - 292 ps
      - 0
+   * - ``u_regs.u_gate_regs``
+     - channel, row 2 (lane counters)
+     - 205 um
+     - 290 ps
+     - 292 ps
+     - 2 ps
+   * - ``u_gate_sync``
+     - channel, row 2 (FIFO read side)
+     - 205 um
+     - 290 ps
+     - 292 ps
+     - 2 ps
    * - Ungated branch (no gate delay)
      - channel, row 2
      - 205 um
@@ -878,12 +927,12 @@ at SS and the insertion 123.8 to 128.6 ps.
 
 The lane FIFO is four entries deep, and a shallower one would take 704 flops
 off each group. Its pushes come 8, 8 and 12 core cycles apart (words 5, 9 and
-13 of each frame). An entry is seen by the core two to three cycles after its
-push, waits up to three cycles for the writer and two more for a pair of SRAM
-reads, and its slot is seen free on the rx side up to six core cycles after
-the pop, about 14 cycles in all. Two entries would leave two cycles of margin
-for the third push of a frame, so the depth stays at four, the smallest Gray
-depth above two.
+13 of each frame). An entry is seen by the core three to five cycles after
+its push, since the write-pointer synchroniser runs at half rate, waits up to
+three cycles for the writer and two more for a pair of SRAM reads, and its
+slot is seen free on the rx side up to six core cycles after the pop, about 16
+cycles in all. Two entries would leave no margin for the third push of a
+frame, so the depth stays at four, the smallest Gray depth above two.
 
 pclk
 ~~~~
@@ -1263,9 +1312,11 @@ Measures that the budget assumes
 
 These are required of the RTL and the flow. The saving in idle energy per
 crossing is given for each at 12 lanes, with whether the design has the
-measure today. The three that it lacks cost about 9 pJ per crossing in idle
-and in full load alike, which is the difference between the budgeted design
-and the design as it stands in the totals above.
+measure today. The three that the RTL of run r18 lacked cost about 9 pJ per
+crossing in idle and in full load alike, which is the difference between the
+budgeted design and the design as it stands in the totals above. The
+register-file root gate and the half-rate synchronisers have been added since,
+and no routed run has measured them yet.
 
 .. list-table::
    :header-rows: 1
@@ -1284,7 +1335,7 @@ and the design as it stands in the totals above.
        an access, an event or a clear, so their 90 fine gates do not see
        every cycle.
      - 3 pJ
-     - No
+     - Yes, ``u_regs.u_gate_regs`` with 84 fine gates and 20 flops behind it
    * - The bank writer's valid flags, event pulses and SRAM controls sit behind
        the bank's writer gate.
      - 5 pJ
@@ -1298,7 +1349,9 @@ and the design as it stands in the totals above.
        which keeps two full stages at 561 MHz. The register file then has at
        most 30 flops on an ungated clock.
      - 4 pJ
-     - No, every cycle
+     - Yes, 126 flops behind ``u_gate_sync``. The register file keeps 20
+       flops on the ungated clock, 15 of them (the alive counts) behind 3
+       fine gates.
    * - The lane front end has at most 46 always-clocked flops per lane, all
        RVT, and the alive divider runs in one lane per group.
      - floor
