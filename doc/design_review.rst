@@ -8,7 +8,11 @@ started. The first thirteen rows are from the review of the plan. Rows S1 to
 S4 are from a second review of the completed plan, which changed the
 architecture in the places they name. Rows D1 to D4 are faults found after
 the reviews, during the design work. D1 to D3 were fixed in the RTL and the
-specification, and D4 in the interface document.
+specification, and D4 in the interface document. Rows P1 to P8 are from a
+review of the idle-power change (register-file and half-rate synchroniser root
+gates, slot and bank gates kept shut for traffic that loads nothing), which was
+given only the requirements and the changed specification. Its eight faults
+were in the specification, and the RTL already behaved as the fixes state.
 
 Bench runs are ``+test=NAME`` of ``tb/berounka_tmux_tb.sv``. The two Murphi
 models under ``make model`` check the page-ownership protocol and the bank
@@ -240,3 +244,72 @@ fixes depends on the lane count.
        timing distribution block never holds the strobe that long.
      - ``+test=strobes`` (a hold of 87 cycles, with the incomplete-frame
        counts of every lane at the hold's frame phase checked)
+   * - P1
+     - The slot root gate opens only for a beat that loads or clears a half,
+       and the plan did not say where the valid flag and crossing number are
+       clocked. Behind that gate, an idle crossing would keep the crossing
+       number of the crossing four before it while valid is high.
+     - serious
+     - The specification (Read crossbar and slot ports) states that valid and
+       the crossing number stay on the ungated clock, the number under a fine
+       gate of its own.
+     - ``+test=idle`` and every other run (slot valid and crossing number
+       checked at every beat)
+   * - P2
+     - The register-file gate's enable did not list the configuration apply,
+       so an apply with an on-time strobe and no counted event would seem to
+       stay pending.
+     - serious
+     - The specification states that the apply request is a one-cycle pulse
+       inside the open window of the executing write, and that the pending
+       flag and the active configuration are held in the sequencer.
+     - ``+test=orders`` (an apply in every cycle of a crossing)
+   * - P3
+     - The idle budget booked all 144 core-side flops at half rate, while 48
+       FIFO read-pointer and reset-request flops and 5 register-file flops stay
+       at full rate, about 1.3 pJ per crossing more in idle and full load.
+     - minor
+     - The measures table says that the synchroniser measure is in part and
+       saves about 2 pJ of its 4 pJ.
+     - The power ratio of the routed run
+   * - P4
+     - The FIFO paragraph and the delivery window disagreed on when an entry
+       is seen by the core after the half-rate synchroniser, and the FIFO
+       lifetime read 16 cycles instead of 17 to 19.
+     - minor
+     - One set of figures throughout (just over two to five cycles, seven
+       after a metastable first stage). Three entries of a frame can be held
+       at once, and the depth stays at four.
+     - ``+test=window`` and ``+test=sustained``
+   * - P5
+     - The register-file gate's "reset" was not defined. Opened only by the
+       core reset, an APB reset alone would leave the gated last-seen toggle
+       flop uncleared and a request would be seen that no one made.
+     - minor
+     - The root-gate table names both resets (the core reset and the core_clk
+       copy of the APB reset).
+     - ``+test=apb_reset`` and ``+test=resets``
+   * - P6
+     - The datapath gate's "present flag to set" could be read as "the flag
+       changes", which would send a candidate present in two ranks twice.
+     - minor
+     - Reworded to a present candidate to load or a set flag to clear.
+     - ``+test=sustained`` and ``+test=orders``
+   * - P7
+     - The fine-gate and flop counts of the register file behind its root gate
+       disagreed between the clocking text and the measures table (84 plus 3
+       against 90).
+     - minor
+     - Both give the counts of the synthesis of the change, and the 90 as
+       the budget's assumption.
+     - None (document only)
+   * - P8
+     - The alive toggle's divide ratio was not stated. At a toggle every rx
+       cycle the half-rate sampler would run at its frequency and could miss
+       changes for long enough to drop LANE_ALIVE falsely.
+     - minor
+     - The specification states that the toggle is bit 2 of the rx divider,
+       which changes every four rx cycles and is sampled about four times a
+       level.
+     - ``+test=rx_stop`` (LANE_ALIVE read with a stopped clock and after the
+       restart)

@@ -154,7 +154,8 @@ The two core-side synchronisers, of the write pointer and of the write-side
 reset acknowledge, run on ``sync_clk``, which ``u_gate_sync`` at the top
 passes on every second core_clk edge (Clocking). Each stage therefore has a
 full 1782 ps to settle, as at the rx side, and an entry reaches the bank
-writer up to two core cycles later than with full-rate stages. The pointer
+writer up to two core cycles later than with full-rate stages, and three later
+after a metastable first stage. The pointer
 and the acknowledge are sampled on the same edges, so the acknowledge is
 still seen before the pointer jumps to zero and after it has settled there.
 
@@ -342,7 +343,10 @@ Crossing R goes to slot R mod 4 (``tmux_slot_port``). The staging register is
 the output register. Each 64-bit half loads only for a present candidate and is
 cleared once for an absent one, so idle crossings send zeros without clocking
 the data flops. The slot's root gate opens only for such a beat, so in idle it
-stays shut as well. Only one slot is valid at a time, because 24 beats fit in
+stays shut as well. The valid flag and the crossing number are not behind that
+gate. They stay on the ungated clock (the crossing number under a fine gate of
+its own), so every crossing is labelled at its first beat whether or not any
+half loads. Only one slot is valid at a time, because 24 beats fit in
 the 28-cycle crossing.
 
 Registers and resets
@@ -617,7 +621,8 @@ gates sit next to it, and each drives its own branch:
    * - ``g_bank[b].u_bank.u_gate_datapath``
      - 6
      - Writer stage C acting on an entry with a candidate, lane-0 data due,
-       or lane registers loading with a present flag to set or to clear
+       or lane registers loading with a present candidate to load or a set
+       flag to clear
    * - ``u_crossbar.u_gate_select``
      - 1
      - The 24 select cycles of each crossing
@@ -636,7 +641,7 @@ gates sit next to it, and each drives its own branch:
      - 1
      - An APB request seen, executed or answered, the settling count after a
        reset, an event to count, a change of a synchronised lane-sync bit, or
-       reset
+       either reset (the core reset or the core_clk copy of the APB reset)
    * - ``u_gate_sync``
      - 1
      - Every second cycle (``sync_phase_q``), and every cycle of a core reset
@@ -651,7 +656,14 @@ cycle. The 126 synchroniser flops that bring the FIFO write pointers, the
 FIFO reset acknowledges and the lane-sync and alive levels into core_clk sit
 behind ``u_gate_sync``, which halves their clock. Everything else in the register file,
 counters and their 84 fine gates included, sits behind ``u_gate_regs``, whose
-enable is the union of the load conditions of those registers. In idle and
+enable is the union of the load conditions of those registers. The apply
+request is a one-cycle pulse set by the executing write and cleared in the
+answer cycle, both of which open the gate. The pending flag and the active
+configuration are held in the sequencer, on its own clock, so an apply takes
+effect at the next accepted strobe with the register-file gate shut. The alive
+toggle of a group is bit 2 of its rx_fclk divider, so it changes every four rx
+cycles (about 8 core cycles) and each level is sampled about four times by the
+half-rate synchroniser. In idle and
 in the sustained workload no access or event arrives, so it stays shut. The
 lane front ends have their own rx trees with no gate ahead of the capture,
 CRC and alignment flops.
@@ -927,12 +939,14 @@ at SS and the insertion 123.8 to 128.6 ps.
 
 The lane FIFO is four entries deep, and a shallower one would take 704 flops
 off each group. Its pushes come 8, 8 and 12 core cycles apart (words 5, 9 and
-13 of each frame). An entry is seen by the core three to five cycles after
-its push, since the write-pointer synchroniser runs at half rate, waits up to
-three cycles for the writer and two more for a pair of SRAM reads, and its
-slot is seen free on the rx side up to six core cycles after the pop, about 16
-cycles in all. Two entries would leave no margin for the third push of a
-frame, so the depth stays at four, the smallest Gray depth above two.
+13 of each frame). An entry is seen by the core just over two to five cycles
+after its push, or seven after a metastable first stage, since the
+write-pointer synchroniser runs at half rate. It waits up to three cycles for
+the writer and two more for a pair of SRAM reads, and its slot is seen free on
+the rx side up to six core cycles after the pop, about 17 cycles in all and 19
+with a metastable stage. Three entries of a frame (pushed at 0, 8 and 16) can
+then be held at once, so two would not do, and the depth stays at four, the
+smallest Gray depth above two.
 
 pclk
 ~~~~
@@ -1335,7 +1349,9 @@ and no routed run has measured them yet.
        an access, an event or a clear, so their 90 fine gates do not see
        every cycle.
      - 3 pJ
-     - Yes, ``u_regs.u_gate_regs`` with 84 fine gates and 20 flops behind it
+     - Yes, ``u_regs.u_gate_regs``. In the synthesis of the change, 84 fine
+       gates and 20 directly clocked flops moved behind it, against the 90
+       fine gates that the budget assumed
    * - The bank writer's valid flags, event pulses and SRAM controls sit behind
        the bank's writer gate.
      - 5 pJ
@@ -1349,9 +1365,12 @@ and no routed run has measured them yet.
        which keeps two full stages at 561 MHz. The register file then has at
        most 30 flops on an ungated clock.
      - 4 pJ
-     - Yes, 126 flops behind ``u_gate_sync``. The register file keeps 20
-       flops on the ungated clock, 15 of them (the alive counts) behind 3
-       fine gates.
+     - In part, 126 flops behind ``u_gate_sync``. The 48 FIFO read-pointer
+       and reset-request flops stay at full rate, because a pop can come in
+       any cycle, and the register file keeps 20 flops on the ungated clock,
+       15 of them (the alive counts) behind 3 fine gates. Against the budget
+       row, which takes all 144 core-side flops at half rate, that is about
+       1.1 pJ and 0.2 pJ more, so the measure saves about 2 pJ of its 4 pJ.
    * - The lane front end has at most 46 always-clocked flops per lane, all
        RVT, and the alive divider runs in one lane per group.
      - floor
