@@ -182,11 +182,14 @@ proc detailed_route_once {} {
     list $failed $message $text
 }
 
-# Every signal wire taken up and the whole design routed again on the guides
+# Every signal wire taken up, and the whole design routed again from a new global route
+# In r21 a route on the incremental guides ended with the same 37 violations as the incremental
+# attempts before it, so this path routes globally from scratch, as the global route stage does.
 proc route_full {} {
     set block [ord::get_db_block]
     set destroyed [destroy_wires [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]]
     puts "ECO: wires of $destroyed nets taken up"
+    global_route -congestion_iterations 50 -congestion_report_file $::out_dir/congestion_full.rpt
     lassign [detailed_route_once] failed message
     if {$failed} {
         error "ECO detailed route: $message"
@@ -228,6 +231,12 @@ proc route_incremental {moved} {
         if {!$violations} {
             return [list "incremental route" $attempt]
         }
+        # A count that does not fall is not worth another attempt: in r21 the second to
+        # fourth attempts each ended with the same 37 violations.
+        if {[info exists last_violations] && $violations >= $last_violations} {
+            break
+        }
+        set last_violations $violations
         set nets [drc_nets $out_dir/drc.rpt]
         if {![llength $nets]} {
             break
@@ -289,6 +298,9 @@ if {$eco_repair} {
         dict set net_pins [$net getName] [pins_of $net]
     }
     set round_start [clock seconds]
+    # The global route stage's capacity reduction holds here too. Without it the incremental
+    # guides of r21 used the full capacity of each layer, and the router could not end clean.
+    set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
     global_route -start_incremental
     if {$mend_clocks} {
         lassign [mend_clock_slew $clock_nets $clock_threshold clkslew] repeaters resized
