@@ -627,8 +627,9 @@ gates sit next to it, and each drives its own branch:
        candidate or clears a nonzero one, and reset
    * - ``g_bank[b].u_bank.u_gate_writer``
      - 6
-     - An entry held, a read that the snapshot asks for, an SRAM access,
-       lane-0 data due, an event to send, or reset
+     - An entry held or waiting at a FIFO head, frame tracking to close or
+       expire, a read that the snapshot asks for, an SRAM access, lane-0 data
+       due, an event to send, or reset
    * - ``g_bank[b].u_bank.u_gate_page_table``
      - 6
      - A commit in the commit register, an advance, a resync, or reset
@@ -644,21 +645,25 @@ gates sit next to it, and each drives its own branch:
 Finer gates come from enable-coded registers that synthesis turns into
 ``ICGx1`` gates, four flops or more per enable. The ungated branch keeps the
 strobe register, the sequencer's counters, the FIFO read pointers and reset
-requests and the rx-reset copies. Of the register file only the
-request-toggle synchroniser and the alive detection stay on it, because the
-APB toggle must be seen at once and the alive count must advance in every
-cycle. The 126 synchroniser flops that bring the FIFO write pointers, the
-FIFO reset acknowledges and the lane-sync and alive levels into core_clk sit
-behind ``u_gate_sync``, which halves their clock. Everything else in the register file,
-counters and their 84 fine gates included, sits behind ``u_gate_regs``, whose
-enable is the union of the load conditions of those registers. In idle and
-in the sustained workload no access or event arrives, so it stays shut. The
-lane front ends have their own rx trees with no gate ahead of the capture,
-CRC and alignment flops.
+requests, the rx-reset copies and one commit register per bank. The bank's
+entry registers, valid flags and frame tracking sit behind its writer gate.
+The commit register stays outside, because it clears in the cycle after each
+commit, and behind the writer gate that would hold the gate open one more
+cycle per idle crossing for the 29 flops and 10 fine gates of the branch. Of
+the register file only the request-toggle synchroniser and the alive detection
+stay on it, because the APB toggle must be seen at once and the alive count
+must advance in every cycle. The 126 synchroniser flops that bring the FIFO
+write pointers, the FIFO reset acknowledges and the lane-sync and alive levels
+into core_clk sit behind ``u_gate_sync``, which halves their clock. Everything
+else in the register file, counters and their 84 fine gates included, sits
+behind ``u_gate_regs``, whose enable is the union of the load conditions of
+those registers. In idle and in the sustained workload no access or event
+arrives, so it stays shut. The lane front ends have their own rx trees with no
+gate ahead of the capture, CRC and alignment flops.
 
 In idle, the datapath and slot gates stay shut, and the bank gates open only
 for the traffic that idle frames bring. Each lane's status entry passes
-stages A to C and commits its page, which opens the writer gate for about 6
+stages A to C and commits its page, which opens the writer gate for about 7
 cycles and the page-table gate for the commit. The read page is cleared at
 every advance, because an idle frame commits its page like a full one, and a
 second frame for that crossing must still find the page committed and be
@@ -1316,7 +1321,10 @@ measure today. The three that the RTL of run r18 lacked cost about 9 pJ per
 crossing in idle and in full load alike, which is the difference between the
 budgeted design and the design as it stands in the totals above. The
 register-file root gate and the half-rate synchronisers have been added since,
-and no routed run has measured them yet.
+and no routed run has measured them yet. Neither has any routed run measured
+the later measures that take registers off the ungated branch. Their clock
+cycles are counted from the gate enables in the bench's ``+test=idle`` run at
+seed 1, over its 100-crossing power window, on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1344,6 +1352,12 @@ and no routed run has measured them yet.
        with a candidate.
      - 1 pJ
      - Yes
+   * - The bank entry registers, valid flags and frame tracking sit behind
+       the writer gate, which also opens for an entry at a FIFO head and for
+       tracking to close or expire.
+     - 2.5 pJ
+     - Yes, 1,146 flop and 732 fine-gate clock cycles fewer per idle
+       crossing. The commit registers stay ungated.
    * - The core-side FIFO pointer and acknowledge synchronisers, and the
        lane-sync and alive synchronisers, are clocked every second core cycle,
        which keeps two full stages at 561 MHz. The register file then has at
