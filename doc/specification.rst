@@ -150,6 +150,11 @@ the selected head entry crosses the macro column to the bank writer. A
 status-only entry leaves the 64-bit candidate field of its storage slot
 unclocked.
 
+The read pointer and the reset request run on a gated copy of core_clk. The
+top's ``g_bank[b].u_gate_fifo_read`` passes it to the read sides of lanes 2b
+and 2b+1 while either is held empty or offers an entry, which covers every
+load of both registers. In idle that is one cycle per crossing.
+
 The two core-side synchronisers, of the write pointer and of the write-side
 reset acknowledge, run on ``sync_clk``, which ``u_gate_sync`` at the top
 passes on every second core_clk edge (Clocking). Each stage therefore has a
@@ -641,25 +646,29 @@ gates sit next to it, and each drives its own branch:
    * - ``u_gate_sync``
      - 1
      - Every second cycle (``sync_phase_q``), and every cycle of a core reset
+   * - ``g_bank[b].u_gate_fifo_read``
+     - 6
+     - The FIFO read side of lane 2b or 2b+1 held empty (core reset, reset
+       request or acknowledge) or offering an entry (``read_active``)
 
 Finer gates come from enable-coded registers that synthesis turns into
 ``ICGx1`` gates, four flops or more per enable. The ungated branch keeps the
-strobe register, the sequencer's counters, the FIFO read pointers and reset
-requests, the rx-reset copies and one commit register per bank. The bank's
-entry registers, valid flags and frame tracking sit behind its writer gate.
-The commit register stays outside, because it clears in the cycle after each
-commit, and behind the writer gate that would hold the gate open one more
-cycle per idle crossing for the 29 flops and 10 fine gates of the branch. Of
-the register file only the request-toggle synchroniser and the alive detection
-stay on it, because the APB toggle must be seen at once and the alive count
-must advance in every cycle. The 126 synchroniser flops that bring the FIFO
-write pointers, the FIFO reset acknowledges and the lane-sync and alive levels
-into core_clk sit behind ``u_gate_sync``, which halves their clock. Everything
-else in the register file, counters and their 84 fine gates included, sits
-behind ``u_gate_regs``, whose enable is the union of the load conditions of
-those registers. In idle and in the sustained workload no access or event
-arrives, so it stays shut. The lane front ends have their own rx trees with no
-gate ahead of the capture, CRC and alignment flops.
+strobe register, the sequencer's counters, the rx-reset copies and one commit
+register per bank. The bank's entry registers, valid flags and frame tracking
+sit behind its writer gate. The commit register stays outside, because it
+clears in the cycle after each commit, and behind the writer gate that would
+hold the gate open one more cycle per idle crossing for the 29 flops and 10
+fine gates of the branch. Of the register file only the request-toggle
+synchroniser and the alive detection stay on it, because the APB toggle must
+be seen at once and the alive count must advance in every cycle. The 126
+synchroniser flops that bring the FIFO write pointers, the FIFO reset
+acknowledges and the lane-sync and alive levels into core_clk sit behind
+``u_gate_sync``, which halves their clock. Everything else in the register
+file, counters and their 84 fine gates included, sits behind ``u_gate_regs``,
+whose enable is the union of the load conditions of those registers. In idle
+and in the sustained workload no access or event arrives, so it stays shut.
+The lane front ends have their own rx trees with no gate ahead of the capture,
+CRC and alignment flops.
 
 In idle, the datapath and slot gates stay shut, and the bank gates open only
 for the traffic that idle frames bring. Each lane's status entry passes
@@ -858,6 +867,12 @@ sinks. Distances are from the pin under the channel centre in the
      - 290 ps
      - 292 ps
      - 2 ps
+   * - ``g_bank[b].u_gate_fifo_read``, bank b in row g
+     - FIFO read sides, west band
+     - 95 + 55g um
+     - 180 + 30g ps
+     - 292 ps
+     - 112 - 30g ps
    * - Ungated branch (no gate delay)
      - channel, row 2
      - 205 um
@@ -867,8 +882,10 @@ sinks. Distances are from the pin under the channel centre in the
 
 The SRAM branch has one sink, so it has no distribution level or leaf. Its
 natural latency is 10 + 25 + 39 + 0.54 D + 20 ps for the final buffer. The
-writer and page-table gates of each bank take the target and padding of
-``u_gate_datapath`` in their row.
+FIFO read-side branch has eight flops in the receive cluster of its row
+(``flow/floorplan.tcl`` holds the whole lane FIFO there) and one leaf, which
+gives 10 + 25 + 39 + 0.54 D + 55 ps. The writer and page-table gates of each
+bank take the target and padding of ``u_gate_datapath`` in their row.
 
 rx_fclk trees
 ~~~~~~~~~~~~~
@@ -1358,6 +1375,12 @@ seed 1, over its 100-crossing power window, on the RTL.
      - 2.5 pJ
      - Yes, 1,146 flop and 732 fine-gate clock cycles fewer per idle
        crossing. The commit registers stay ungated.
+   * - The FIFO read pointers and reset requests sit behind a root gate for
+       each bank's two lanes, open while a read side is held empty or offers
+       an entry.
+     - 1.6 pJ
+     - Yes, ``g_bank[b].u_gate_fifo_read``. 1,296 flop clock cycles fewer
+       per idle crossing, for 168 cycles of the six new root gates.
    * - The core-side FIFO pointer and acknowledge synchronisers, and the
        lane-sync and alive synchronisers, are clocked every second core cycle,
        which keeps two full stages at 561 MHz. The register file then has at

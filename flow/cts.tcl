@@ -12,7 +12,7 @@ set db [ord::get_db]
 # LVT root gates
 # Each root gate drives up to 180 um of wire to the first buffer of its branch, so it is
 # taken at four times the drive of the mapped gate.
-set root_gate_pattern {u_gate_(sram|datapath|writer|page_table|data|select|regs|sync)\.u_icg$}
+set root_gate_pattern {u_gate_(sram|datapath|writer|page_table|data|select|regs|sync|fifo_read)\.u_icg$}
 set clock_pin [$block findBTerm core_clk]
 set root_gates {}
 foreach iterm [[$clock_pin getNet] getITerms] {

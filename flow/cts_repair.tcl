@@ -176,7 +176,7 @@ proc sinks_behind {net stop} {
     return $sinks
 }
 
-set root_gate_pattern {u_gate_(sram|datapath|writer|page_table|data|select|regs|sync)\.u_icg$}
+set root_gate_pattern {u_gate_(sram|datapath|writer|page_table|data|select|regs|sync|fifo_read)\.u_icg$}
 set report [open $out_dir/latency.rpt w]
 puts $report [format "%-44s %-20s %6s %6s %6s %6s %6s" gate cell "gate" sinks min mean max]
 set root_gates {}

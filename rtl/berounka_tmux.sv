@@ -138,6 +138,8 @@ module berounka_tmux #(
   end
 
   // Lane front ends and FIFOs
+  logic [BANKS-1:0] fifo_read_clk;
+  logic [LANES-1:0] fifo_read_active;
   logic [LANES-1:0] lane_in_sync;
   // Only lane 4g's divided clock is watched, the other lanes of the group share its clock.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -163,16 +165,17 @@ module berounka_tmux #(
     );
 
     tmux_lane_fifo u_lane_fifo (
-      .rx_clk     (rx_fclk[l/4]),
-      .rx_reset   (rx_reset[l/4]),
-      .push       (push),
-      .push_entry (push_entry),
-      .core_clk   (core_clk),
-      .core_reset (core_reset),
-      .sync_clk   (sync_clk),
-      .fifo_valid (fifo_valid[l]),
-      .fifo_entry (fifo_entry[ENTRY_BITS*l +: ENTRY_BITS]),
-      .fifo_pop   (fifo_pop[l])
+      .rx_clk      (rx_fclk[l/4]),
+      .rx_reset    (rx_reset[l/4]),
+      .push        (push),
+      .push_entry  (push_entry),
+      .read_clk    (fifo_read_clk[l/2]),
+      .core_reset  (core_reset),
+      .sync_clk    (sync_clk),
+      .read_active (fifo_read_active[l]),
+      .fifo_valid  (fifo_valid[l]),
+      .fifo_entry  (fifo_entry[ENTRY_BITS*l +: ENTRY_BITS]),
+      .fifo_pop    (fifo_pop[l])
     );
   end
 
@@ -302,6 +305,14 @@ module berounka_tmux #(
   logic [LANES-1:0] lane_present;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    // FIFO read sides of the bank's two lanes
+    tmux_clock_gate u_gate_fifo_read (
+      .clk         (core_clk),
+      .enable      (fifo_read_active[2*b +: 2] != 2'b00),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_read_clk[b])
+    );
+
     tmux_bank u_bank (
       .clk              (core_clk),
       .reset            (core_reset),

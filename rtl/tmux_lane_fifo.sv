@@ -2,16 +2,18 @@
 // run on rx_clk, and only the read pointer and the head entry belong to core_clk. A reset of either
 // side empties the FIFO. The core side holds its read side empty and requests a write-side reset until
 // the write side reports that reset, and the read side stays empty until that report is withdrawn.
-// Both synchronisers into the core run on sync_clk, the half-rate copy of core_clk.
+// Both synchronisers into the core run on sync_clk, the half-rate copy of core_clk, and the read side
+// runs on read_clk, a copy gated by read_active of this lane and its bank neighbour.
 module tmux_lane_fifo (
   input  logic                              rx_clk,
   input  logic                              rx_reset,
   input  logic                              push,
   input  logic [tmux_pkg::ENTRY_BITS-1:0]   push_entry,
 
-  input  logic                              core_clk,
+  input  logic                              read_clk,
   input  logic                              core_reset,
   input  logic                              sync_clk,
+  output logic                              read_active,
   output logic                              fifo_valid,
   output logic [tmux_pkg::ENTRY_BITS-1:0]   fifo_entry,
   input  logic                              fifo_pop
@@ -136,10 +138,15 @@ module tmux_lane_fifo (
   );
 
   // Read side
+  // Both registers change only while the read side is held or an entry waits, and read_active
+  // tells the bank's read-side gate so.
   logic       read_hold;
   logic [1:0] read_index;
 
-  always_ff @(posedge core_clk) begin
+  assign read_hold = core_reset || reset_request_q || reset_ack_core;
+  assign read_active = read_hold || fifo_valid;
+
+  always_ff @(posedge read_clk) begin
     if (core_reset) begin
       reset_request_q <= 1'b1;
     end else if (reset_ack_core) begin
@@ -147,9 +154,7 @@ module tmux_lane_fifo (
     end
   end
 
-  assign read_hold = core_reset || reset_request_q || reset_ack_core;
-
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge read_clk) begin
     if (read_hold) begin
       read_gray_q <= '0;
     end else if (fifo_pop && fifo_valid) begin

@@ -124,7 +124,7 @@ proc pins_of {inst} {
 # Each clock is followed from its port through buffers, delay cells and clock gates down to the
 # register clock pins. Every cell on the way is a clock cell, and every register remembers the
 # gates above it, the first of them a root gate on core_clk.
-set root_gate_pattern {u_gate_(sram|datapath|writer|page_table|data|select|regs|sync)\.u_icg$}
+set root_gate_pattern {u_gate_(sram|datapath|writer|page_table|data|select|regs|sync|fifo_read)\.u_icg$}
 set clock_cells {}
 set sinks {}
 proc follow_clock {net domain gates} {
@@ -167,7 +167,7 @@ set root_gates [lmap pair [lsort -dictionary -index 0 [lmap inst $clock_cells {
     expr {[regexp $root_gate_pattern [plain [$inst getName]]] ? [list [plain [$inst getName]] $inst] : [continue]}
 }]] {lindex $pair 1}]
 set lanes [expr {[llength [get_ports rx_data*]] / 16}]
-set expected_root_gates [expr {4 * $lanes / 2 + 1 + 4 + 2}]
+set expected_root_gates [expr {5 * $lanes / 2 + 1 + 4 + 2}]
 if {[llength $root_gates] != $expected_root_gates} {
     error "[llength $root_gates] core_clk root gates found, $expected_root_gates expected"
 }
@@ -194,7 +194,7 @@ set unit_names {
     other    "resets, scan, ports"
     clock    "clock tree"
 }
-set gate_units {sram datapath datapath datapath writer writer page_table writer select crossbar data slot regs regs sync -}
+set gate_units {sram datapath datapath datapath writer writer page_table writer select crossbar data slot regs regs sync - fifo_read fifo}
 set register_units {
     {^g_lane\[\d+\]\.u_lane_rx\.} rx
     {^g_group\[\d+\]\.u_rx_reset_sync\.} other

@@ -6,7 +6,8 @@ module frontend_check (
   input wire        rx_reset_in,
   input wire        core_reset_in,
   input wire [15:0] rx_data,
-  input wire        fifo_pop
+  input wire        fifo_pop,
+  input wire        neighbour_active
 );
 
   // Clock edges
@@ -82,6 +83,17 @@ module frontend_check (
 
   wire sync_clk = core_clk && sync_open;
 
+  // Read-side clock, as the top's u_gate_fifo_read makes it: open while this lane or the other
+  // lane of its bank is active. The other lane is a free input.
+  wire read_active;
+  reg  read_open = 1'b1;
+
+  always @($global_clock) begin
+    if (!core_clk) read_open <= read_active || neighbour_active;
+  end
+
+  wire read_clk = core_clk && read_open;
+
   // Lane
   wire        push;
   wire [87:0] push_entry;
@@ -99,16 +111,17 @@ module frontend_check (
   );
 
   tmux_lane_fifo u_lane_fifo (
-    .rx_clk     (rx_clk),
-    .rx_reset   (rx_reset),
-    .push       (push),
-    .push_entry (push_entry),
-    .core_clk   (core_clk),
-    .core_reset (core_reset),
-    .sync_clk   (sync_clk),
-    .fifo_valid (fifo_valid),
-    .fifo_entry (fifo_entry),
-    .fifo_pop   (fifo_pop)
+    .rx_clk      (rx_clk),
+    .rx_reset    (rx_reset),
+    .push        (push),
+    .push_entry  (push_entry),
+    .read_clk    (read_clk),
+    .core_reset  (core_reset),
+    .sync_clk    (sync_clk),
+    .read_active (read_active),
+    .fifo_valid  (fifo_valid),
+    .fifo_entry  (fifo_entry),
+    .fifo_pop    (fifo_pop)
   );
 
   // Entry rule at the read side, in every global step after the start:
