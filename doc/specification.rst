@@ -341,7 +341,11 @@ positions 2j and 2j+1. For each half of the beat, the crossbar
 (``tmux_crossbar``) registers a one-hot lane select a cycle ahead, so the
 cycle into the slot staging registers holds only an AND-OR over the 12 lane
 registers and the wire across the macro field. A position that names lane 12
-or above selects nothing. An absent candidate is forced to zero.
+or above selects nothing. An absent candidate is forced to zero. In a
+crossing with no candidate at all, every lane register's present flag is
+clear for all three ranks, so the select is never read and its gate stays
+shut. Each bank reports whether its snapshot holds a candidate, and the top
+ORs the six flags.
 
 Crossing R goes to slot R mod 4 (``tmux_slot_port``). The staging register is
 the output register. Each 64-bit half loads only for a present candidate and is
@@ -625,7 +629,8 @@ gates sit next to it, and each drives its own branch:
        or lane registers loading with a present flag to set or to clear
    * - ``u_crossbar.u_gate_select``
      - 1
-     - The 24 select cycles of each crossing
+     - The 24 select cycles of a crossing whose snapshot holds a present
+       candidate in some bank
    * - ``g_slot[s].u_slot_port.u_gate_data``
      - 4
      - A beat of the slot's own crossing in which a half loads a present
@@ -1381,6 +1386,11 @@ seed 1, over its 100-crossing power window, on the RTL.
      - 1.6 pJ
      - Yes, ``g_bank[b].u_gate_fifo_read``. 1,296 flop clock cycles fewer
        per idle crossing, for 168 cycles of the six new root gates.
+   * - The crossbar select registers load only in crossings with a
+       candidate.
+     - 0.8 pJ
+     - Yes, 576 flop clock cycles fewer per idle crossing, none at full
+       load.
    * - The core-side FIFO pointer and acknowledge synchronisers, and the
        lane-sync and alive synchronisers, are clocked every second core cycle,
        which keeps two full stages at 561 MHz. The register file then has at

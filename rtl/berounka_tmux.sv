@@ -303,6 +303,7 @@ module berounka_tmux #(
   // Banks
   logic [64*LANES-1:0] lane_data;
   logic [LANES-1:0] lane_present;
+  logic [BANKS-1:0] bank_crossing_present;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     // FIFO read sides of the bank's two lanes
@@ -326,6 +327,7 @@ module berounka_tmux #(
       .control          (bank_control),
       .lane_data        (lane_data[128*b +: 128]),
       .lane_present     (lane_present[2*b +: 2]),
+      .crossing_present (bank_crossing_present[b]),
       .crc_error_event  (crc_error_event[2*b +: 2]),
       .corrupt_event    (corrupt_event[2*b +: 2]),
       .late_event       (late_event[2*b +: 2]),
@@ -344,15 +346,16 @@ module berounka_tmux #(
   tmux_crossbar #(
     .LANES (LANES)
   ) u_crossbar (
-    .clk          (core_clk),
-    .test_enable  (scan_en),
-    .lane_data    (lane_data),
-    .lane_present (lane_present),
-    .order        (order),
-    .select_load  (select_load),
-    .select_beat  (select_beat),
-    .beat_data    (beat_data),
-    .beat_present (beat_present)
+    .clk              (core_clk),
+    .test_enable      (scan_en),
+    .lane_data        (lane_data),
+    .lane_present     (lane_present),
+    .crossing_present (bank_crossing_present != '0),
+    .order            (order),
+    .select_load      (select_load),
+    .select_beat      (select_beat),
+    .beat_data        (beat_data),
+    .beat_present     (beat_present)
   );
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot

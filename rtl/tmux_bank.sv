@@ -24,6 +24,7 @@ module tmux_bank
 
   output logic [127:0]            lane_data,
   output logic [1:0]              lane_present,
+  output logic                    crossing_present,
 
   output logic [1:0]              crc_error_event,
   output logic [1:0]              corrupt_event,
@@ -457,6 +458,7 @@ module tmux_bank
 
   assign present[0] = snapshot_q[0][control.read_rank] && !control.crossing_empty;
   assign present[1] = snapshot_q[1][control.read_rank] && !control.crossing_empty;
+  assign crossing_present = (snapshot_q[0] | snapshot_q[1]) != 3'b000 && !control.crossing_empty;
   assign read_access = control.read_issue && present[control.read_lane];
   assign write_access = act && enabled && write_candidate;
 

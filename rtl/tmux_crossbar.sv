@@ -7,6 +7,7 @@ module tmux_crossbar #(
 
   input  logic [64*LANES-1:0]   lane_data,
   input  logic [LANES-1:0]      lane_present,
+  input  logic                  crossing_present,
 
   input  logic [63:0]           order,
   input  logic                  select_load,
@@ -19,9 +20,11 @@ module tmux_crossbar #(
   logic select_clk;
   logic [LANES-1:0] select_q [2];
 
+  // A crossing without a candidate leaves every present flag clear, so no select is read and the
+  // gate stays shut for all its beats.
   tmux_clock_gate u_gate_select (
     .clk         (clk),
-    .enable      (select_load),
+    .enable      (select_load && crossing_present),
     .test_enable (test_enable),
     .gated_clk   (select_clk)
   );

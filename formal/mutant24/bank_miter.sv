@@ -53,6 +53,7 @@ module bank_miter (
   wire [1:0]   original_pop;
   wire [127:0] original_lane_data;
   wire [1:0]   original_lane_present;
+  wire         original_crossing_present;
   wire [9:0]   original_events;
   wire         original_sram_clk;
   wire         original_sram_ce;
@@ -63,6 +64,7 @@ module bank_miter (
   wire [1:0]   mutated_pop;
   wire [127:0] mutated_lane_data;
   wire [1:0]   mutated_lane_present;
+  wire         mutated_crossing_present;
   wire [9:0]   mutated_events;
   wire         mutated_sram_clk;
   wire         mutated_sram_ce;
@@ -84,6 +86,7 @@ module bank_miter (
     .control                (control),
     .lane_data              (original_lane_data),
     .lane_present           (original_lane_present),
+    .crossing_present       (original_crossing_present),
     .crc_error_event        (original_events[1:0]),
     .corrupt_event          (original_events[3:2]),
     .late_event             (original_events[5:4]),
@@ -111,6 +114,7 @@ module bank_miter (
     .control                (control),
     .lane_data              (mutated_lane_data),
     .lane_present           (mutated_lane_present),
+    .crossing_present       (mutated_crossing_present),
     .crc_error_event        (mutated_events[1:0]),
     .corrupt_event          (mutated_events[3:2]),
     .late_event             (mutated_events[5:4]),
@@ -130,6 +134,7 @@ module bank_miter (
     assert (mutated_pop == original_pop);
     assert (mutated_lane_data == original_lane_data);
     assert (mutated_lane_present == original_lane_present);
+    assert (mutated_crossing_present == original_crossing_present);
     assert (mutated_events == original_events);
     assert (mutated_sram_clk == original_sram_clk);
     assert (mutated_sram_ce == original_sram_ce);
