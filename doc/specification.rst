@@ -350,9 +350,12 @@ ORs the six flags.
 Crossing R goes to slot R mod 4 (``tmux_slot_port``). The staging register is
 the output register. Each 64-bit half loads only for a present candidate and is
 cleared once for an absent one, so idle crossings send zeros without clocking
-the data flops. The slot's root gate opens only for such a beat, so in idle it
-stays shut as well. Only one slot is valid at a time, because 24 beats fit in
-the 28-cycle crossing.
+the data flops. The valid flag and the crossing number sit behind the slot's
+root gate with the data. The gate opens for a beat that loads or clears a
+half, for the first beat (valid rises and the crossing number loads) and for
+the cycle in which valid falls, so in idle a slot clocks twice per crossing
+of its own. Only one slot is valid at a time, because 24 beats fit in the
+28-cycle crossing.
 
 Registers and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -634,7 +637,8 @@ gates sit next to it, and each drives its own branch:
    * - ``g_slot[s].u_slot_port.u_gate_data``
      - 4
      - A beat of the slot's own crossing in which a half loads a present
-       candidate or clears a nonzero one, and reset
+       candidate or clears a nonzero one, the first beat, a change of valid,
+       and reset
    * - ``g_bank[b].u_bank.u_gate_writer``
      - 6
      - An entry held or waiting at a FIFO head, frame tracking to close or
@@ -675,13 +679,13 @@ and in the sustained workload no access or event arrives, so it stays shut.
 The lane front ends have their own rx trees with no gate ahead of the capture,
 CRC and alignment flops.
 
-In idle, the datapath and slot gates stay shut, and the bank gates open only
-for the traffic that idle frames bring. Each lane's status entry passes
-stages A to C and commits its page, which opens the writer gate for about 7
-cycles and the page-table gate for the commit. The read page is cleared at
-every advance, because an idle frame commits its page like a full one, and a
-second frame for that crossing must still find the page committed and be
-counted as corrupt.
+In idle, the datapath and crossbar gates stay shut, the slot gates open only
+to raise and drop valid, and the bank gates open only for the traffic that
+idle frames bring. Each lane's status entry passes stages A to C and commits
+its page, which opens the writer gate for about 7 cycles and the page-table
+gate for the commit. The read page is cleared at every advance, because an
+idle frame commits its page like a full one, and a second frame for that
+crossing must still find the page committed and be counted as corrupt.
 
 Every sink of core_clk targets one latency, 292 ps at SS without derate,
 because the tree builder does not balance gated branches against each other.
@@ -1391,6 +1395,11 @@ seed 1, over its 100-crossing power window, on the RTL.
      - 0.8 pJ
      - Yes, 576 flop clock cycles fewer per idle crossing, none at full
        load.
+   * - The slot valid and crossing-number registers sit behind the slot's
+       data gate, which also opens for the first beat and a change of valid.
+     - 0.3 pJ
+     - Yes, 110 flop and 106 fine-gate clock cycles fewer per idle
+       crossing.
    * - The core-side FIFO pointer and acknowledge synchronisers, and the
        lane-sync and alive synchronisers, are clocked every second core cycle,
        which keeps two full stages at 561 MHz. The register file then has at
