@@ -256,12 +256,14 @@ Crossing sequencer
 ~~~~~~~~~~~~~~~~~~
 
 The sequencer (``tmux_sequencer``) registers ``xing_strobe`` and
-``xing_number`` at the pin. Call n the core_clk edge that samples the strobe
-high and C its number. The strobe is judged in the cycle after edge n and is
-accepted if the core is out of reset, at least 28 cycles have passed since the
-previous accepted strobe, and C is below the orbit length (the staged one if an
-apply is pending). A strobe that is not accepted is ignored and counted. During
-a core reset strobes are not sampled at all.
+``xing_number`` at the pin. The number is valid only with the strobe, so its
+register loads only in a cycle with the strobe high. Call n the core_clk edge
+that samples the strobe high and C its number. The strobe is judged in the
+cycle after edge n and is accepted if the core is out of reset, at least 28
+cycles have passed since the previous accepted strobe, and C is below the
+orbit length (the staged one if an apply is pending). A strobe that is not
+accepted is ignored and counted. During a core reset strobes are not sampled
+at all.
 
 At an accepted strobe, edge n+1 does the following:
 
@@ -1400,6 +1402,11 @@ seed 1, over its 100-crossing power window, on the RTL.
      - 0.3 pJ
      - Yes, 110 flop and 106 fine-gate clock cycles fewer per idle
        crossing.
+   * - The crossing-number pin register loads only with the strobe, behind
+       a fine gate of its own.
+     - 0.4 pJ
+     - Yes, 324 flop clock cycles fewer per crossing, idle or full, for
+       28 cycles of the gate.
    * - The core-side FIFO pointer and acknowledge synchronisers, and the
        lane-sync and alive synchronisers, are clocked every second core cycle,
        which keeps two full stages at 561 MHz. The register file then has at

@@ -52,8 +52,12 @@ module tmux_sequencer
     end
   end
 
+  // The number is valid only with the strobe and read only while strobe_q is set, so it loads
+  // only with the strobe.
   always_ff @(posedge clk) begin
-    number_q <= xing_number;
+    if (xing_strobe) begin
+      number_q <= xing_number;
+    end
   end
 
   // Active configuration and crossing state
