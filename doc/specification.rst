@@ -222,11 +222,12 @@ reset, are popped and dropped without being counted.
 
 The rx reset reaches the writers through the top, which synchronises each
 ``rx_rst_n`` pin into core_clk with a two-flop synchroniser
-(``g_group[g].u_sync_rx_reset``). While it is low the writers hold the
-tracking of the group's four lanes closed. The reset empties those lanes'
-FIFOs, so without it a frame cut by the reset would leave its tracking open
-and the next frame could count the cut frame's ranks as its own. The reset
-pulse of 40 ns covers the synchroniser many times over.
+(``g_group[g].u_sync_rx_reset``) on the half-rate ``sync_clk``. While it is
+low the writers hold the tracking of the group's four lanes closed. The reset
+empties those lanes' FIFOs, so without it a frame cut by the reset would leave
+its tracking open and the next frame could count the cut frame's ranks as its
+own. The reset pulse of 40 ns covers the synchroniser many times over, since
+it spans 22 edges of ``sync_clk``.
 
 When a crossing is read while a frame for it is still open, the ranks written
 for that frame are forgotten, and the frame stays open. Its remaining entries
@@ -664,22 +665,22 @@ gates sit next to it, and each drives its own branch:
 
 Finer gates come from enable-coded registers that synthesis turns into
 ``ICGx1`` gates, four flops or more per enable. The ungated branch keeps the
-strobe register, the sequencer's counters, the rx-reset copies and one commit
-register per bank. The bank's entry registers, valid flags and frame tracking
-sit behind its writer gate. The commit register stays outside, because it
-clears in the cycle after each commit, and behind the writer gate that would
-hold the gate open one more cycle per idle crossing for the 29 flops and 10
-fine gates of the branch. Of the register file only the request-toggle
-synchroniser and the alive detection stay on it, because the APB toggle must
-be seen at once and the alive count must advance in every cycle. The 126
-synchroniser flops that bring the FIFO write pointers, the FIFO reset
-acknowledges and the lane-sync and alive levels into core_clk sit behind
-``u_gate_sync``, which halves their clock. Everything else in the register
-file, counters and their 84 fine gates included, sits behind ``u_gate_regs``,
-whose enable is the union of the load conditions of those registers. In idle
-and in the sustained workload no access or event arrives, so it stays shut.
-The lane front ends have their own rx trees with no gate ahead of the capture,
-CRC and alignment flops.
+strobe register, the sequencer's counters and one commit register per bank.
+The bank's entry registers, valid flags and frame tracking sit behind its
+writer gate. The commit register stays outside, because it clears in the cycle
+after each commit, and behind the writer gate that would hold the gate open
+one more cycle per idle crossing for the 29 flops and 10 fine gates of the
+branch. Of the register file only the request-toggle synchroniser and the
+alive detection stay on it, because the APB toggle must be seen at once and
+the alive count must advance in every cycle. The 132 synchroniser flops that
+bring the FIFO write pointers, the FIFO reset acknowledges, the rx resets and
+the lane-sync and alive levels into core_clk sit behind ``u_gate_sync``, which
+halves their clock. Everything else in the register file, counters and their
+84 fine gates included, sits behind ``u_gate_regs``, whose enable is the union
+of the load conditions of those registers. In idle and in the sustained
+workload no access or event arrives, so it stays shut. The lane front ends
+have their own rx trees with no gate ahead of the capture, CRC and alignment
+flops.
 
 In idle, the datapath and crossbar gates stay shut, the slot gates open only
 to raise and drop valid, and the bank gates open only for the traffic that
@@ -1415,6 +1416,10 @@ seed 1, over its 100-crossing power window, on the RTL.
      - Yes, 126 flops behind ``u_gate_sync``. The register file keeps 20
        flops on the ungated clock, 15 of them (the alive counts) behind 3
        fine gates.
+   * - The rx-reset synchronisers of the three groups run on the half-rate
+       clock as well.
+     - 0.1 pJ
+     - Yes, 84 flop clock cycles fewer per crossing, idle or full.
    * - The lane front end has at most 46 always-clocked flops per lane, all
        RVT, and the alive divider runs in one lane per group.
      - floor

@@ -124,12 +124,13 @@ module berounka_tmux #(
 
     // rx reset into core_clk, single bit
     // An rx reset cuts the frames in its lane FIFOs, so the bank writers drop their
-    // frame tracking for the four lanes while it lasts.
+    // frame tracking for the four lanes while it lasts. The 40 ns pulse spans many
+    // edges of the half-rate clock.
     tmux_sync #(
       .WIDTH  (1),
       .STAGES (2)
     ) u_sync_rx_reset (
-      .clk (core_clk),
+      .clk (sync_clk),
       .d   (rx_rst_n[g]),
       .q   (rx_reset_n_core[g])
     );
