@@ -531,14 +531,15 @@ synthesis in the same way.
      - About 43 um. Three receive clusters, group 0 at the bottom, each
        centred on its rx_fclk pin with its 64 data pins beside it. Lane front
        ends, FIFO storage, read multiplexers and write sides, nearly half of
-       the flops. core_clk does not enter the band.
+       the flops. The FIFO read sides and their core-side synchronisers sit
+       here too, so core_clk enters the band only behind ``u_gate_sync`` and
+       ``g_bank[b].u_gate_fifo_read``.
    * - Left column
      - Banks 0, 2 and 4 (bank 2g in row g), mirrored (``MY``) so that the
        pins face the channel.
    * - Channel
      - About 48 um. Bank writers, page tables, SRAM input and lane registers,
-       FIFO read pointers and write-pointer synchronisers, sequencer,
-       crossbar, register file counters.
+       sequencer, crossbar, register file counters.
    * - Right column
      - Banks 1, 3 and 5, unmirrored (``R0``), pins facing the channel.
    * - East band
@@ -664,23 +665,68 @@ gates sit next to it, and each drives its own branch:
        request or acknowledge) or offering an entry (``read_active``)
 
 Finer gates come from enable-coded registers that synthesis turns into
-``ICGx1`` gates, four flops or more per enable. The ungated branch keeps the
-strobe register, the sequencer's counters and one commit register per bank.
+``ICGx1`` gates, four flops or more per enable. The 132 synchroniser flops
+that bring the FIFO write pointers, the FIFO reset acknowledges, the rx resets
+and the lane-sync and alive levels into core_clk sit behind ``u_gate_sync``,
+which halves their clock. The register file, with its counters and their 84
+fine gates, sits behind ``u_gate_regs``, whose enable is the union of the load
+conditions of those registers. In idle and in the sustained workload no access
+or event arrives, so it stays shut. The lane front ends have their own rx
+trees with no gate ahead of the capture, CRC and alignment flops.
+
+Only what must see every cycle, or what a gate would cost more than it saves,
+stays on the ungated branch. Synthesis leaves 41 flops and 12 fine gates
+there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Registers
+     - Flops
+     - Why ungated
+   * - Core reset and presetn synchronisers into core_clk
+     - 4
+     - They make the resets that open the gates.
+   * - ``sync_phase_q``
+     - 1
+     - Toggles in every cycle, and is the enable of ``u_gate_sync``.
+   * - Strobe pin register ``strobe_q``
+     - 1
+     - A strobe can come in any cycle.
+   * - Sequencer gap and step counters
+     - 6, and 4 behind a fine gate
+     - They count every cycle of a crossing.
+   * - Sequencer schedule: advance, read issue, read lane, rank, lane load,
+       select load and beat, beat load, first beat, window valid, new read
+       crossing, pending apply, event pulses, order check
+     - 18
+     - Decoded from the step counter in every cycle. Together they change in
+       most cycles of a crossing, and they drive the gate enables.
+   * - Sequencer crossing registers (R, window, active configuration, slot
+       select) and the bank snapshots
+     - 7 fine gates
+     - Each loads once per crossing behind its own fine gate. A root gate
+       above them would save only gate cycles.
+   * - Crossing-number pin register ``number_q``
+     - 1 fine gate
+     - Loads with the strobe.
+   * - APB request-toggle synchroniser
+     - 2
+     - The toggle must be seen at once, or the APB answer comes later.
+   * - Alive detection
+     - 3, and 15 behind 3 fine gates
+     - The idle count advances in every cycle.
+   * - Bank commit registers ``commit_q``
+     - 6
+     - Each clears in the cycle after its commit. Behind the writer gate it
+       would hold that gate open one more cycle per idle crossing for the 29
+       flops and 10 fine gates of the branch, to save 27 cycles of one flop.
+
 The bank's entry registers, valid flags and frame tracking sit behind its
-writer gate. The commit register stays outside, because it clears in the cycle
-after each commit, and behind the writer gate that would hold the gate open
-one more cycle per idle crossing for the 29 flops and 10 fine gates of the
-branch. Of the register file only the request-toggle synchroniser and the
-alive detection stay on it, because the APB toggle must be seen at once and
-the alive count must advance in every cycle. The 132 synchroniser flops that
-bring the FIFO write pointers, the FIFO reset acknowledges, the rx resets and
-the lane-sync and alive levels into core_clk sit behind ``u_gate_sync``, which
-halves their clock. Everything else in the register file, counters and their
-84 fine gates included, sits behind ``u_gate_regs``, whose enable is the union
-of the load conditions of those registers. In idle and in the sustained
-workload no access or event arrives, so it stays shut. The lane front ends
-have their own rx trees with no gate ahead of the capture, CRC and alignment
-flops.
+writer gate, the FIFO read sides behind ``g_bank[b].u_gate_fifo_read``, and
+the slot valid and crossing-number registers behind the slot's data gate, each
+with its enable widened by exactly the conditions that load them.
 
 In idle, the datapath and crossbar gates stay shut, the slot gates open only
 to raise and drop valid, and the bank gates open only for the traffic that
@@ -874,7 +920,7 @@ sinks. Distances are from the pin under the channel centre in the
      - 292 ps
      - 2 ps
    * - ``u_gate_sync``
-     - channel, row 2 (FIFO read side)
+     - west band, row 2 (FIFO synchronisers)
      - 205 um
      - 290 ps
      - 292 ps
@@ -1352,8 +1398,11 @@ budgeted design and the design as it stands in the totals above. The
 register-file root gate and the half-rate synchronisers have been added since,
 and no routed run has measured them yet. Neither has any routed run measured
 the later measures that take registers off the ungated branch. Their clock
-cycles are counted from the gate enables in the bench's ``+test=idle`` run at
-seed 1, over its 100-crossing power window, on the RTL.
+cycles come from the gate enables, counted in the bench's ``+test=idle`` and
+``+test=sustained`` runs at seed 1 over their power windows (100 and 240
+crossings), on the RTL, with a counter bound to every ``tmux_clock_gate`` in a
+Verilator build of the bench. Flop and gate counts are from the synthesised
+netlist.
 
 .. list-table::
    :header-rows: 1

@@ -84,6 +84,19 @@ and bank gate enables that stay shut for idle traffic. The bench, coverage (100%
 mutants (96.7% and 100%) and `make formal` pass on them. No routed run has built them, so
 every layout and power figure in this README is still from r18.
 
+Six more commits, for the same reason, take logic off the ungated core_clk branch, which on the
+r18 layout was a tree of 131 buffers across the die. The bank entry registers and frame
+tracking now sit behind the writer gate, the FIFO read sides behind a new root gate for each
+bank's two lanes (`g_bank[b].u_gate_fifo_read`), and the slot valid and crossing-number
+registers behind the slot data gate. The crossbar select gate stays shut in crossings without a
+candidate, the crossing-number pin register loads only with the strobe, and the rx-reset
+synchronisers run at half rate. Synthesis now leaves 41 flops and 12 fine gates on the ungated
+branch, against 171 and 51 at commit `5f3aecf`, and the specification gives the reason for each
+(Clocking, core_clk tree). The bench, coverage (100% and 100%), mutants (96.7% and 95%, see
+Status), the four-state simulation on the RTL and on the synthesised netlist, and `make formal`
+pass on them. No layout run has built them, so their timing, in particular the root-gate
+enables that now start in the receive clusters, is unchecked.
+
 ## Documents
 
 | document | contents |
@@ -193,20 +206,28 @@ an input, up to 25 ps at TT. The models are now written without it, and on a reb
 commit `1c84d41` they match the block within 0.4 ps at SS, TT and FF, except the earliest
 clock-to-output, which a Liberty model cannot carry (`doc/integration.rst`, Views read-back).
 
-One mutant survives: bit 2 of `track_written_q` stuck at 1 where bank 0 reads it for lane 1.
-The lane front end makes every frame's last entry its rank-2 entry, with the candidate flag
-equal to bit 2 of the presence mask, and the writer commits or counts a frame only at that
-entry, inside the window and off the page being read, where the entry writes rank 2 itself.
-So the stuck bit cannot reach an output, and no test can catch it. Two proofs in
+Two mutants survive. The first is bit 2 of `track_written_q` stuck at 1 where bank 0 reads it
+for lane 1. The lane front end makes every frame's last entry its rank-2 entry, with the
+candidate flag equal to bit 2 of the presence mask, and the writer commits or counts a frame
+only at that entry, inside the window and off the page being read, where the entry writes rank
+2 itself. So the stuck bit cannot reach an output, and no test can catch it. Two proofs in
 `formal/mutant24` (`make formal`, not in CI) keep this: a miter of `tmux_bank` against itself
 with exactly the sign-off command's mutation shows equal outputs under that entry rule, and
-`tmux_lane_rx` with `tmux_lane_fifo` shows that the rule holds at the FIFO read side. Both
-pass with `abc pdr`, and `make formal-faults` shows each failing on a bad input. The step
-from those units to the whole design is argued, not proved (`formal/mutant24/README.rst`).
-The front-end proof holds only if core_clk runs while an rx reset passes: with core_clk
-stopped during a one-cycle rx reset, the core side misses the acknowledge and keeps a stale
-write pointer. In operation core_clk never stops and `rx_rst_n` lasts at least 40 ns, and the
-interface document states the condition under Resets.
+`tmux_lane_rx` with `tmux_lane_fifo` shows that the rule holds at the FIFO read side. Both pass
+with `abc pdr`, and `make formal-faults` shows each failing on a bad input. The step from those
+units to the whole design is argued, not proved (`formal/mutant24/README.rst`). The front-end
+proof holds only if core_clk runs while an rx reset passes: with core_clk stopped during a
+one-cycle rx reset, the core side misses the acknowledge and keeps a stale write pointer. In
+operation core_clk never stops and `rx_rst_n` lasts at least 40 ns, and the interface document
+states the condition under Resets.
+
+The second survivor, since the crossbar select gate follows the crossing, is the reset value of
+`select_load_q` inverted. The select gate can then open during a core reset and load `select_q`
+from the snapshot of the crossing before the reset. Every crossing with a candidate reloads
+`select_q` at its first select, in the same edge as the lane registers that it masks, and a
+crossing without one loads only clear present flags, so the stale select never reaches an
+output and no test can catch it. The sign-off command proved this mutant equivalent while the
+gate opened for every crossing, and now leaves the proof undecided. This is argued, not proved.
 
 The bench takes `+seed=N` (1 by default) for every random choice and prints it at the start of
 a run. The twelve runs of `design.json` use seed 1 and start every flop at zero. Fifteen more
