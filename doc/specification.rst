@@ -150,6 +150,11 @@ the selected head entry crosses the macro column to the bank writer. A
 status-only entry leaves the 64-bit candidate field of its storage slot
 unclocked.
 
+The read pointer and the reset request run on a gated copy of core_clk. The
+top's ``g_bank[b].u_gate_fifo_read`` passes it to the read sides of lanes 2b
+and 2b+1 while either is held empty or offers an entry, which covers every
+load of both registers. In idle that is one cycle per crossing.
+
 The two core-side synchronisers, of the write pointer and of the write-side
 reset acknowledge, run on ``sync_clk``, which ``u_gate_sync`` at the top
 passes on every second core_clk edge (Clocking). Each stage therefore has a
@@ -218,11 +223,12 @@ reset, are popped and dropped without being counted.
 
 The rx reset reaches the writers through the top, which synchronises each
 ``rx_rst_n`` pin into core_clk with a two-flop synchroniser
-(``g_group[g].u_sync_rx_reset``). While it is low the writers hold the
-tracking of the group's four lanes closed. The reset empties those lanes'
-FIFOs, so without it a frame cut by the reset would leave its tracking open
-and the next frame could count the cut frame's ranks as its own. The reset
-pulse of 40 ns covers the synchroniser many times over.
+(``g_group[g].u_sync_rx_reset``) on the half-rate ``sync_clk``. While it is
+low the writers hold the tracking of the group's four lanes closed. The reset
+empties those lanes' FIFOs, so without it a frame cut by the reset would leave
+its tracking open and the next frame could count the cut frame's ranks as its
+own. The reset pulse of 40 ns covers the synchroniser many times over, since
+it spans 22 edges of ``sync_clk``.
 
 When a crossing is read while a frame for it is still open, the ranks written
 for that frame are forgotten, and the frame stays open. Its remaining entries
@@ -252,12 +258,14 @@ Crossing sequencer
 ~~~~~~~~~~~~~~~~~~
 
 The sequencer (``tmux_sequencer``) registers ``xing_strobe`` and
-``xing_number`` at the pin. Call n the core_clk edge that samples the strobe
-high and C its number. The strobe is judged in the cycle after edge n and is
-accepted if the core is out of reset, at least 28 cycles have passed since the
-previous accepted strobe, and C is below the orbit length (the staged one if an
-apply is pending). A strobe that is not accepted is ignored and counted. During
-a core reset strobes are not sampled at all.
+``xing_number`` at the pin. The number is valid only with the strobe, so its
+register loads only in a cycle with the strobe high. Call n the core_clk edge
+that samples the strobe high and C its number. The strobe is judged in the
+cycle after edge n and is accepted if the core is out of reset, at least 28
+cycles have passed since the previous accepted strobe, and C is below the
+orbit length (the staged one if an apply is pending). A strobe that is not
+accepted is ignored and counted. During a core reset strobes are not sampled
+at all.
 
 At an accepted strobe, edge n+1 does the following:
 
@@ -337,17 +345,21 @@ positions 2j and 2j+1. For each half of the beat, the crossbar
 (``tmux_crossbar``) registers a one-hot lane select a cycle ahead, so the
 cycle into the slot staging registers holds only an AND-OR over the 12 lane
 registers and the wire across the macro field. A position that names lane 12
-or above selects nothing. An absent candidate is forced to zero.
+or above selects nothing. An absent candidate is forced to zero. In a
+crossing with no candidate at all, every lane register's present flag is
+clear for all three ranks, so the select is never read and its gate stays
+shut. Each bank reports whether its snapshot holds a candidate, and the top
+ORs the six flags.
 
 Crossing R goes to slot R mod 4 (``tmux_slot_port``). The staging register is
 the output register. Each 64-bit half loads only for a present candidate and is
 cleared once for an absent one, so idle crossings send zeros without clocking
-the data flops. The slot's root gate opens only for such a beat, so in idle it
-stays shut as well. The valid flag and the crossing number are not behind that
-gate. They stay on the ungated clock (the crossing number under a fine gate of
-its own), so every crossing is labelled at its first beat whether or not any
-half loads. Only one slot is valid at a time, because 24 beats fit in
-the 28-cycle crossing.
+the data flops. The valid flag and the crossing number sit behind the slot's
+root gate with the data. The gate opens for a beat that loads or clears a
+half, for the first beat (valid rises and the crossing number loads) and for
+the cycle in which valid falls, so in idle a slot clocks twice per crossing
+of its own. Only one slot is valid at a time, because 24 beats fit in the
+28-cycle crossing.
 
 Registers and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -520,14 +532,15 @@ synthesis in the same way.
      - About 43 um. Three receive clusters, group 0 at the bottom, each
        centred on its rx_fclk pin with its 64 data pins beside it. Lane front
        ends, FIFO storage, read multiplexers and write sides, nearly half of
-       the flops. core_clk does not enter the band.
+       the flops. The FIFO read sides and their core-side synchronisers sit
+       here too, so core_clk enters the band only behind ``u_gate_sync`` and
+       ``g_bank[b].u_gate_fifo_read``.
    * - Left column
      - Banks 0, 2 and 4 (bank 2g in row g), mirrored (``MY``) so that the
        pins face the channel.
    * - Channel
      - About 48 um. Bank writers, page tables, SRAM input and lane registers,
-       FIFO read pointers and write-pointer synchronisers, sequencer,
-       crossbar, register file counters.
+       sequencer, crossbar, register file counters.
    * - Right column
      - Banks 1, 3 and 5, unmirrored (``R0``), pins facing the channel.
    * - East band
@@ -625,15 +638,18 @@ gates sit next to it, and each drives its own branch:
        flag to clear
    * - ``u_crossbar.u_gate_select``
      - 1
-     - The 24 select cycles of each crossing
+     - The 24 select cycles of a crossing whose snapshot holds a present
+       candidate in some bank
    * - ``g_slot[s].u_slot_port.u_gate_data``
      - 4
      - A beat of the slot's own crossing in which a half loads a present
-       candidate or clears a nonzero one, and reset
+       candidate or clears a nonzero one, the first beat, a change of valid,
+       and reset
    * - ``g_bank[b].u_bank.u_gate_writer``
      - 6
-     - An entry held, a read that the snapshot asks for, an SRAM access,
-       lane-0 data due, an event to send, or reset
+     - An entry held or waiting at a FIFO head, frame tracking to close or
+       expire, a read that the snapshot asks for, an SRAM access, lane-0 data
+       due, an event to send, or reset
    * - ``g_bank[b].u_bank.u_gate_page_table``
      - 6
      - A commit in the commit register, an advance, a resync, or reset
@@ -645,36 +661,88 @@ gates sit next to it, and each drives its own branch:
    * - ``u_gate_sync``
      - 1
      - Every second cycle (``sync_phase_q``), and every cycle of a core reset
+   * - ``g_bank[b].u_gate_fifo_read``
+     - 6
+     - The FIFO read side of lane 2b or 2b+1 held empty (core reset, reset
+       request or acknowledge) or offering an entry (``read_active``)
 
 Finer gates come from enable-coded registers that synthesis turns into
-``ICGx1`` gates, four flops or more per enable. The ungated branch keeps the
-strobe register, the sequencer's counters, the FIFO read pointers and reset
-requests and the rx-reset copies. Of the register file only the
-request-toggle synchroniser and the alive detection stay on it, because the
-APB toggle must be seen at once and the alive count must advance in every
-cycle. The 126 synchroniser flops that bring the FIFO write pointers, the
-FIFO reset acknowledges and the lane-sync and alive levels into core_clk sit
-behind ``u_gate_sync``, which halves their clock. Everything else in the register file,
-counters and their 84 fine gates included, sits behind ``u_gate_regs``, whose
-enable is the union of the load conditions of those registers. The apply
-request is a one-cycle pulse set by the executing write and cleared in the
-answer cycle, both of which open the gate. The pending flag and the active
-configuration are held in the sequencer, on its own clock, so an apply takes
-effect at the next accepted strobe with the register-file gate shut. The alive
-toggle of a group is bit 2 of its rx_fclk divider, so it changes every four rx
-cycles (about 8 core cycles) and each level is sampled about four times by the
-half-rate synchroniser. In idle and
-in the sustained workload no access or event arrives, so it stays shut. The
-lane front ends have their own rx trees with no gate ahead of the capture,
-CRC and alignment flops.
+``ICGx1`` gates, four flops or more per enable. The 132 synchroniser flops
+that bring the FIFO write pointers, the FIFO reset acknowledges, the rx resets
+and the lane-sync and alive levels into core_clk sit behind ``u_gate_sync``,
+which halves their clock. The register file, with its counters and their 84
+fine gates, sits behind ``u_gate_regs``, whose enable is the union of the load
+conditions of those registers. The apply request is a one-cycle pulse set by
+the executing write and cleared in the answer cycle, both of which open the
+gate. The pending flag and the active configuration are held in the
+sequencer, so an apply takes effect at the next accepted strobe with the
+register-file gate shut. The alive toggle of a group is bit 2 of its rx_fclk
+divider, so it changes every four rx cycles (about 8 core cycles) and each
+level is sampled about four times by the half-rate synchroniser. In idle and
+in the sustained workload no access or event arrives, so the gate stays shut. The lane front ends have their own rx
+trees with no gate ahead of the capture, CRC and alignment flops.
 
-In idle, the datapath and slot gates stay shut, and the bank gates open only
-for the traffic that idle frames bring. Each lane's status entry passes
-stages A to C and commits its page, which opens the writer gate for about 6
-cycles and the page-table gate for the commit. The read page is cleared at
-every advance, because an idle frame commits its page like a full one, and a
-second frame for that crossing must still find the page committed and be
-counted as corrupt.
+Only what must see every cycle, or what a gate would cost more than it saves,
+stays on the ungated branch. Synthesis leaves 41 flops and 12 fine gates
+there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Registers
+     - Flops
+     - Why ungated
+   * - Core reset and presetn synchronisers into core_clk
+     - 4
+     - They make the resets that open the gates.
+   * - ``sync_phase_q``
+     - 1
+     - Toggles in every cycle, and is the enable of ``u_gate_sync``.
+   * - Strobe pin register ``strobe_q``
+     - 1
+     - A strobe can come in any cycle.
+   * - Sequencer gap and step counters
+     - 6, and 4 behind a fine gate
+     - They count every cycle of a crossing.
+   * - Sequencer schedule: advance, read issue, read lane, rank, lane load,
+       select load and beat, beat load, first beat, window valid, new read
+       crossing, pending apply, event pulses, order check
+     - 18
+     - Decoded from the step counter in every cycle. Together they change in
+       most cycles of a crossing, and they drive the gate enables.
+   * - Sequencer crossing registers (R, window, active configuration, slot
+       select) and the bank snapshots
+     - 7 fine gates
+     - Each loads once per crossing behind its own fine gate. A root gate
+       above them would save only gate cycles.
+   * - Crossing-number pin register ``number_q``
+     - 1 fine gate
+     - Loads with the strobe.
+   * - APB request-toggle synchroniser
+     - 2
+     - The toggle must be seen at once, or the APB answer comes later.
+   * - Alive detection
+     - 3, and 15 behind 3 fine gates
+     - The idle count advances in every cycle.
+   * - Bank commit registers ``commit_q``
+     - 6
+     - Each clears in the cycle after its commit. Behind the writer gate it
+       would hold that gate open one more cycle per idle crossing for the 29
+       flops and 10 fine gates of the branch, to save 27 cycles of one flop.
+
+The bank's entry registers, valid flags and frame tracking sit behind its
+writer gate, the FIFO read sides behind ``g_bank[b].u_gate_fifo_read``, and
+the slot valid and crossing-number registers behind the slot's data gate, each
+with its enable widened by exactly the conditions that load them.
+
+In idle, the datapath and crossbar gates stay shut, the slot gates open only
+to raise and drop valid, and the bank gates open only for the traffic that
+idle frames bring. Each lane's status entry passes stages A to C and commits
+its page, which opens the writer gate for about 7 cycles and the page-table
+gate for the commit. The read page is cleared at every advance, because an
+idle frame commits its page like a full one, and a second frame for that
+crossing must still find the page committed and be counted as corrupt.
 
 Every sink of core_clk targets one latency, 292 ps at SS without derate,
 because the tree builder does not balance gated branches against each other.
@@ -860,11 +928,17 @@ sinks. Distances are from the pin under the channel centre in the
      - 292 ps
      - 2 ps
    * - ``u_gate_sync``
-     - channel, row 2 (FIFO read side)
+     - west band, row 2 (FIFO synchronisers)
      - 205 um
      - 290 ps
      - 292 ps
      - 2 ps
+   * - ``g_bank[b].u_gate_fifo_read``, bank b in row g
+     - FIFO read sides, west band
+     - 95 + 55g um
+     - 180 + 30g ps
+     - 292 ps
+     - 112 - 30g ps
    * - Ungated branch (no gate delay)
      - channel, row 2
      - 205 um
@@ -874,8 +948,10 @@ sinks. Distances are from the pin under the channel centre in the
 
 The SRAM branch has one sink, so it has no distribution level or leaf. Its
 natural latency is 10 + 25 + 39 + 0.54 D + 20 ps for the final buffer. The
-writer and page-table gates of each bank take the target and padding of
-``u_gate_datapath`` in their row.
+FIFO read-side branch has eight flops in the receive cluster of its row
+(``flow/floorplan.tcl`` holds the whole lane FIFO there) and one leaf, which
+gives 10 + 25 + 39 + 0.54 D + 55 ps. The writer and page-table gates of each
+bank take the target and padding of ``u_gate_datapath`` in their row.
 
 rx_fclk trees
 ~~~~~~~~~~~~~
@@ -1330,7 +1406,13 @@ measure today. The three that the RTL of run r18 lacked cost about 9 pJ per
 crossing in idle and in full load alike, which is the difference between the
 budgeted design and the design as it stands in the totals above. The
 register-file root gate and the half-rate synchronisers have been added since,
-and no routed run has measured them yet.
+and no routed run has measured them yet. Neither has any routed run measured
+the later measures that take registers off the ungated branch. Their clock
+cycles come from the gate enables, counted in the bench's ``+test=idle`` and
+``+test=sustained`` runs at seed 1 over their power windows (100 and 240
+crossings), on the RTL, with a counter bound to every ``tmux_clock_gate`` in a
+Verilator build of the bench. Flop and gate counts are from the synthesised
+netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1360,17 +1442,49 @@ and no routed run has measured them yet.
        with a candidate.
      - 1 pJ
      - Yes
+   * - The bank entry registers, valid flags and frame tracking sit behind
+       the writer gate, which also opens for an entry at a FIFO head and for
+       tracking to close or expire.
+     - 2.5 pJ
+     - Yes, 1,146 flop and 732 fine-gate clock cycles fewer per idle
+       crossing. The commit registers stay ungated.
+   * - The FIFO read pointers and reset requests sit behind a root gate for
+       each bank's two lanes, open while a read side is held empty or offers
+       an entry.
+     - 1.6 pJ
+     - Yes, ``g_bank[b].u_gate_fifo_read``. 1,296 flop clock cycles fewer
+       per idle crossing, for 168 cycles of the six new root gates.
+   * - The crossbar select registers load only in crossings with a
+       candidate.
+     - 0.8 pJ
+     - Yes, 576 flop clock cycles fewer per idle crossing, none at full
+       load.
+   * - The slot valid and crossing-number registers sit behind the slot's
+       data gate, which also opens for the first beat and a change of valid.
+     - 0.3 pJ
+     - Yes, 110 flop and 106 fine-gate clock cycles fewer per idle
+       crossing.
+   * - The crossing-number pin register loads only with the strobe, behind
+       a fine gate of its own.
+     - 0.4 pJ
+     - Yes, 324 flop clock cycles fewer per crossing, idle or full, for
+       28 cycles of the gate.
    * - The core-side FIFO pointer and acknowledge synchronisers, and the
        lane-sync and alive synchronisers, are clocked every second core cycle,
        which keeps two full stages at 561 MHz. The register file then has at
        most 30 flops on an ungated clock.
      - 4 pJ
-     - In part, 126 flops behind ``u_gate_sync``. The 48 FIFO read-pointer
-       and reset-request flops stay at full rate, because a pop can come in
-       any cycle, and the register file keeps 20 flops on the ungated clock,
-       15 of them (the alive counts) behind 3 fine gates. Against the budget
-       row, which takes all 144 core-side flops at half rate, that is about
-       1.1 pJ and 0.2 pJ more, so the measure saves about 2 pJ of its 4 pJ.
+     - In part, 126 flops behind ``u_gate_sync``. The register file keeps 20
+       flops on the ungated clock, 15 of them (the alive counts) behind 3
+       fine gates. The budget row takes all 144 core-side flops at half rate,
+       but the 48 FIFO read-pointer and reset-request flops stay at full rate,
+       because a pop can come in any cycle (they are now behind the FIFO
+       read gates instead). The half-rate clock alone saves about 2 pJ of the
+       4 pJ.
+   * - The rx-reset synchronisers of the three groups run on the half-rate
+       clock as well.
+     - 0.1 pJ
+     - Yes, 84 flop clock cycles fewer per crossing, idle or full.
    * - The lane front end has at most 46 always-clocked flops per lane, all
        RVT, and the alive divider runs in one lane per group.
      - floor

@@ -124,12 +124,13 @@ module berounka_tmux #(
 
     // rx reset into core_clk, single bit
     // An rx reset cuts the frames in its lane FIFOs, so the bank writers drop their
-    // frame tracking for the four lanes while it lasts.
+    // frame tracking for the four lanes while it lasts. The 40 ns pulse spans many
+    // edges of the half-rate clock.
     tmux_sync #(
       .WIDTH  (1),
       .STAGES (2)
     ) u_sync_rx_reset (
-      .clk (core_clk),
+      .clk (sync_clk),
       .d   (rx_rst_n[g]),
       .q   (rx_reset_n_core[g])
     );
@@ -138,6 +139,8 @@ module berounka_tmux #(
   end
 
   // Lane front ends and FIFOs
+  logic [BANKS-1:0] fifo_read_clk;
+  logic [LANES-1:0] fifo_read_active;
   logic [LANES-1:0] lane_in_sync;
   // Only lane 4g's divided clock is watched, the other lanes of the group share its clock.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -163,16 +166,17 @@ module berounka_tmux #(
     );
 
     tmux_lane_fifo u_lane_fifo (
-      .rx_clk     (rx_fclk[l/4]),
-      .rx_reset   (rx_reset[l/4]),
-      .push       (push),
-      .push_entry (push_entry),
-      .core_clk   (core_clk),
-      .core_reset (core_reset),
-      .sync_clk   (sync_clk),
-      .fifo_valid (fifo_valid[l]),
-      .fifo_entry (fifo_entry[ENTRY_BITS*l +: ENTRY_BITS]),
-      .fifo_pop   (fifo_pop[l])
+      .rx_clk      (rx_fclk[l/4]),
+      .rx_reset    (rx_reset[l/4]),
+      .push        (push),
+      .push_entry  (push_entry),
+      .read_clk    (fifo_read_clk[l/2]),
+      .core_reset  (core_reset),
+      .sync_clk    (sync_clk),
+      .read_active (fifo_read_active[l]),
+      .fifo_valid  (fifo_valid[l]),
+      .fifo_entry  (fifo_entry[ENTRY_BITS*l +: ENTRY_BITS]),
+      .fifo_pop    (fifo_pop[l])
     );
   end
 
@@ -300,8 +304,17 @@ module berounka_tmux #(
   // Banks
   logic [64*LANES-1:0] lane_data;
   logic [LANES-1:0] lane_present;
+  logic [BANKS-1:0] bank_crossing_present;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    // FIFO read sides of the bank's two lanes
+    tmux_clock_gate u_gate_fifo_read (
+      .clk         (core_clk),
+      .enable      (fifo_read_active[2*b +: 2] != 2'b00),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_read_clk[b])
+    );
+
     tmux_bank u_bank (
       .clk              (core_clk),
       .reset            (core_reset),
@@ -315,6 +328,7 @@ module berounka_tmux #(
       .control          (bank_control),
       .lane_data        (lane_data[128*b +: 128]),
       .lane_present     (lane_present[2*b +: 2]),
+      .crossing_present (bank_crossing_present[b]),
       .crc_error_event  (crc_error_event[2*b +: 2]),
       .corrupt_event    (corrupt_event[2*b +: 2]),
       .late_event       (late_event[2*b +: 2]),
@@ -333,15 +347,16 @@ module berounka_tmux #(
   tmux_crossbar #(
     .LANES (LANES)
   ) u_crossbar (
-    .clk          (core_clk),
-    .test_enable  (scan_en),
-    .lane_data    (lane_data),
-    .lane_present (lane_present),
-    .order        (order),
-    .select_load  (select_load),
-    .select_beat  (select_beat),
-    .beat_data    (beat_data),
-    .beat_present (beat_present)
+    .clk              (core_clk),
+    .test_enable      (scan_en),
+    .lane_data        (lane_data),
+    .lane_present     (lane_present),
+    .crossing_present (bank_crossing_present != '0),
+    .order            (order),
+    .select_load      (select_load),
+    .select_beat      (select_beat),
+    .beat_data        (beat_data),
+    .beat_present     (beat_present)
   );
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
