@@ -225,6 +225,7 @@ module berounka_tmux_tb;
   int extra_strobe_after;
   bit extra_strobe_always;
   int strobe_hold_once;
+  bit strobe_hold_same;
   int plan [longint];
   real quiet_from_ns;
   real quiet_to_ns;
@@ -248,10 +249,14 @@ module berounka_tmux_tb;
     strobe_advance_once = 0;
     plan[strobe_at] = number;
 
-    // Strobe stuck high while the crossing counter runs on
+    // Strobe stuck high while the crossing counter runs on, or with its number
+    // frozen. A frozen hold across the next tick makes that tick repeat the number,
+    // and the ticks after it count on from there.
     for (int k = 1; k <= strobe_hold_once; k++)
-      plan[strobe_at + k] = (number + k / CROSSING_CYCLES) % link_orbit;
+      plan[strobe_at + k] = strobe_hold_same ? number : (number + k / CROSSING_CYCLES) % link_orbit;
+    if (strobe_hold_same && strobe_hold_once >= CROSSING_CYCLES) strobe_number_offset--;
     strobe_hold_once = 0;
+    strobe_hold_same = 1'b0;
 
     if (extra_strobe_after > 0) begin
       plan[next_tick + extra_strobe_after] = (number + 1) % link_orbit;
@@ -1150,6 +1155,18 @@ module berounka_tmux_tb;
     $display("FIGURE idle_start_ns %0d", int'($realtime));
     wait_crossings(100);
     $display("FIGURE idle_end_ns %0d", int'($realtime));
+
+    // Both lanes of bank 1 and lane 6 disabled for six idle crossings. Their
+    // entries must still be drained, or the four left in each FIFO would be
+    // judged late after the enable.
+    write_register(ADDR_LANE_ENABLE, LANE_BITS & ~32'h004C);
+    wait_crossings(6);
+    write_register(ADDR_LANE_ENABLE, LANE_BITS);
+    wait_crossings(4);
+    check_lane_counters(2);
+    check_lane_counters(3);
+    check_lane_counters(6);
+
     foreach (one_shot[l]) one_shot[l] = 1;
     set_modes(MODE_ONE);
     wait_crossings(12);
@@ -1331,6 +1348,7 @@ module berounka_tmux_tb;
   int strobe_holds [9] = '{28, 29, 33, 40, 47, 55, 56, 57, 60};
 
   task automatic run_strobes();
+    bit [63:0] tail_order;
     stagger_lanes();
     bring_up(3, ORBIT_RESET, 1'b1);
     set_modes(MODE_FULL);
@@ -1373,6 +1391,23 @@ module berounka_tmux_tb;
       strobe_hold_once = strobe_holds[k];
       wait_crossings(5);
     end
+
+    // Lanes 3 and 7 in positions 14 and 15, then a strobe held high with its
+    // number for 33 cycles, so the next strobe repeats the number and resyncs.
+    // The last select before the resync names lanes 3 and 7, and the crossing
+    // sent empty after it must show neither.
+    tail_order = ORDER_RESET;
+    tail_order[4 * 3 +: 4] = 4'd14;
+    tail_order[4 * 7 +: 4] = 4'd15;
+    tail_order[4 * 14 +: 4] = 4'd3;
+    tail_order[4 * 15 +: 4] = 4'd7;
+    program_order(tail_order);
+    wait_crossings(3);
+    strobe_hold_same = 1'b1;
+    strobe_hold_once = 33;
+    wait_crossings(12);
+    strobe_number_offset = 0;
+    wait_crossings(4);
     for (int l = 0; l < LANES; l++) check_lane_counters(l);
     check_sequencer_field(ADDR_STROBE_COUNTS, "STROBE_COUNTS after held strobes", 6);
     hold_writers();
@@ -1867,6 +1902,7 @@ module berounka_tmux_tb;
     extra_strobe_after = 0;
     extra_strobe_always = 1'b0;
     strobe_hold_once = 0;
+    strobe_hold_same = 1'b0;
     strobe_value = 0;
     strobe_count = 0;
     accepted_count = 0;
