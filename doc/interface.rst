@@ -492,14 +492,15 @@ its minimum may leave the domains that it clears disagreeing.
        until the first accepted strobe, which resyncs.
    * - ``rx_rst_n[g]``
      - 40 ns, rx_fclk[g] and core_clk running
-     - rx_fclk[g], core_clk
+     - rx_fclk[g], core_clk at half rate
      - Puts lanes 4g to 4g+3 into hunt and empties their FIFOs, whose read
        sides stay empty until the write side is released. The bank writers
        drop the frame tracking of those lanes while the reset is seen in
-       core_clk, so a frame cut by the reset commits nothing and counts
-       nothing. LANE_SYNC falls
-       (one loss of sync per lane that was in sync), and LANE_ALIVE falls if
-       the reset holds the group's divided clock for more than 31 core cycles.
+       core_clk, which is 2 to 4 core cycles after each edge of the pin, or 6
+       after a metastable first stage. A frame cut by the reset therefore
+       commits nothing and counts nothing. LANE_SYNC falls (one loss of sync
+       per lane that was in sync), and LANE_ALIVE falls if the reset holds the
+       group's divided clock for more than 31 core cycles.
        Crossings whose frames are lost are sent with those lanes' candidates
        empty. Nothing else changes.
    * - ``presetn``
@@ -515,8 +516,9 @@ the bridge to clear its end of the toggle pair before the register file, which
 ignores the toggle for 7 core cycles after its own reset, looks at it again. A
 shorter pulse can reach core_clk and miss pclk, which would repeat the last
 APB write. For ``rx_rst_n``, 40 ns is 22 rx cycles, well above the five that
-the synchroniser and the FIFO write-side reset need and the three core cycles
-that its copy in core_clk needs. core_clk must run during an ``rx_rst_n`` pulse
+the synchroniser and the FIFO write-side reset need. Its copy in core_clk is a
+two-flop synchroniser clocked on every second core_clk edge, and the pulse
+spans 22 of its edges. core_clk must run during an ``rx_rst_n`` pulse
 too: if it stops for about five rx cycles while a one-cycle rx reset passes,
 the FIFO's read side misses the write side's acknowledge and keeps a stale
 write pointer.

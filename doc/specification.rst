@@ -219,7 +219,13 @@ by the window edge, a resync or a reset never commits a rank that it did not
 write. Tracking is cleared at every frame end, at a resync, while the lane is
 disabled, while the lane's rx reset is asserted and at core reset. Entries of
 a disabled lane, and all entries before the first accepted strobe after a core
-reset, are popped and dropped without being counted.
+reset, are popped and dropped without being counted. Such a drop loads
+nothing. The pop is combinational (a valid FIFO head and a free entry
+register), and the read pointer advances behind the FIFO read gate, which
+opens for every entry offered. The writer gate therefore opens for the FIFO
+head of an enabled lane only, and only once a strobe has been accepted. For
+example, a lane disabled in idle traffic keeps its FIFO empty however long it
+stays off, and has nothing stale to judge after it is enabled again.
 
 The rx reset reaches the writers through the top, which synchronises each
 ``rx_rst_n`` pin into core_clk with a two-flop synchroniser
@@ -287,6 +293,12 @@ flight stay in the entry registers and are judged again against the new
 window. No entry enters stage A at edges n+2 to n+4, while the window for the
 new R is not yet valid.
 
+The snapshot of a resync crossing is loaded at edge n+1, before the full
+clear, so it can still hold commits. The sequencer sets an empty flag for the
+crossing at the same edge, and every bank masks its snapshot with it. No SRAM
+read is issued, every lane register loads a clear present flag at n+5, and
+the bank reports no candidate to the crossbar.
+
 In normal running R and P therefore advance by exactly one per strobe, and
 every page is read and cleared once per 32 crossings. A pause in the strobes
 resyncs on the restart, so pages committed before the pause are never read as
@@ -348,8 +360,15 @@ registers and the wire across the macro field. A position that names lane 12
 or above selects nothing. An absent candidate is forced to zero. In a
 crossing with no candidate at all, every lane register's present flag is
 clear for all three ranks, so the select is never read and its gate stays
-shut. Each bank reports whether its snapshot holds a candidate, and the top
-ORs the six flags.
+shut. Each bank reports whether its snapshot holds a candidate and the
+crossing is not sent empty, and the top ORs the six flags. A crossing sent
+empty after a resync therefore counts as one without a candidate. Its select
+keeps the lanes of the last beat before it, and these never reach a slot,
+because every present flag is clear (Crossing sequencer). With lanes 3 and 7
+at positions 14 and 15, for example, the select of beat 23 names them, the
+strobe 28 cycles later repeats its number and resyncs, and its crossing still
+leaves as zeros. The next crossing with a candidate loads a fresh select at
+its first beat, in the same edge as its lane registers.
 
 Crossing R goes to slot R mod 4 (``tmux_slot_port``). The staging register is
 the output register. Each 64-bit half loads only for a present candidate and is
@@ -510,7 +529,7 @@ the same rule gave 158.76 x 211.68 um (r02), and the placement filled 49.4% of
 that core before the clock tree (r03).
 
 The die is not bounded by the clock at this size. The insertion budget below
-allows about 285 um (Manhattan) from the core_clk pin to the farthest core
+allows about 237 um (Manhattan) from the core_clk pin to the farthest core
 sink, and the farthest sink (slot 3 staging) is 209 um away in this core.
 
 Regions
@@ -570,20 +589,25 @@ take about 12 tracks in every 84, which leaves about 560.
      - Wires
      - Tracks free
      - Use
-   * - Left column: 4 lanes x (88 head entry + 3 read pointer + 3 write
-       pointer + request + acknowledge + sync level), alive toggle, rx reset
-     - 390
+   * - Left column: 4 lanes x (88 head entry + head valid + pop + read
+       active + sync level), 2 read-side clocks, alive toggle, rx reset
+     - 372
      - 560
-     - 70%
+     - 66%
    * - Right column: 128 beat data, 2 present flags, 4 slot selects, beat
        load, first beat, 12 crossing bits, reset and scan enable
      - 150
      - 560
      - 27%
 
-The left column is the tight one. M6 over the columns is therefore kept for
-these wires and the grid straps, and carries no other route. Had the FIFO read
-multiplexer been placed in the channel, four entries per lane would have needed
+The FIFO read sides sit with their storage in the west band, so their
+pointers, reset handshake and synchronisers stay on that side of the column.
+Only the head entry with its valid flag and the pop cross, together with each
+lane's read-active enable and the two gated clocks, which may reach the root
+gates at the south pin either over the column or down the west band. The left
+column is the tight one. M6 over the columns is therefore kept for these wires
+and the grid straps, and carries no other route. Had the FIFO read multiplexer
+been placed in the channel, four entries per lane would have needed
 1,408 wires per row, 250% of the tracks. The right column has room to take the
 beat bus across once and spread it in the east band. These figures are per
 row and do not depend on the number of rows. The gaps between the macros of a
@@ -639,7 +663,8 @@ gates sit next to it, and each drives its own branch:
    * - ``u_crossbar.u_gate_select``
      - 1
      - The 24 select cycles of a crossing whose snapshot holds a present
-       candidate in some bank
+       candidate in some bank and which is not sent empty after a resync
+       (``select_load`` and ``crossing_present``)
    * - ``g_slot[s].u_slot_port.u_gate_data``
      - 4
      - A beat of the slot's own crossing in which a half loads a present
@@ -647,9 +672,10 @@ gates sit next to it, and each drives its own branch:
        and reset
    * - ``g_bank[b].u_bank.u_gate_writer``
      - 6
-     - An entry held or waiting at a FIFO head, frame tracking to close or
-       expire, a read that the snapshot asks for, an SRAM access, lane-0 data
-       due, an event to send, or reset
+     - An entry held, a valid FIFO head of an enabled lane once a strobe has
+       been accepted, frame tracking to close or expire, a read that the
+       snapshot asks for, an SRAM access, lane-0 data due, an event to send,
+       or reset
    * - ``g_bank[b].u_bank.u_gate_page_table``
      - 6
      - A commit in the commit register, an advance, a resync, or reset
@@ -744,17 +770,16 @@ gate for the commit. The read page is cleared at every advance, because an
 idle frame commits its page like a full one, and a second frame for that
 crossing must still find the page committed and be counted as corrupt.
 
-Every sink of core_clk targets one latency, 292 ps at SS without derate,
+Every sink of core_clk targets one latency, 319 ps at SS without derate,
 because the tree builder does not balance gated branches against each other.
 Short branches are padded after their gate with placed delay cells. The root
 gates and the trunk and branch buffers are LVT. As built (``flow/cts.tcl``), the
 tree is timed at SS with the 5% derate after the builder has run, buffers and
 fine gates on branches later than 310 ps are made SLVT, and every earlier
-branch is padded to 310 ps. An RVT trunk
-(``BUFx12f_ASAP7_75t_R`` at 41 ps per 65 um stage instead of 35) would put the
-farthest sink at about 330 ps before derate and 346 ps after it, which leaves
-no room for the tree as built to come out longer than planned. The plan hung
-the SRAM clock pins on the register tree after it is built. The flow instead
+branch is padded to 310 ps. An RVT trunk (``BUFx12f_ASAP7_75t_R`` at 41 ps
+per 65 um stage instead of 35) would put the farthest sink at about 357 ps
+before derate and 375 ps after it, over the limit. The plan hung the SRAM
+clock pins on the register tree after it is built. The flow instead
 keeps each SRAM clock pin on its own ``u_gate_sram`` root gate and pads it to
 25 ps before the common target, the lead that the skew budget below allows.
 
@@ -790,9 +815,9 @@ wire per stage (19.3 ohm/um and 0.172 fF/um, Elmore).
    * - Pin and port net, ``BUFx2`` driver
      -
      - 10
-   * - Root buffer
-     - ``BUFx12f_ASAP7_75t_L``
-     - 25
+   * - Root buffer (``core_clk_gate_buffer``), 37 root gates
+     - ``BUFx16f_ASAP7_75t_L``
+     - 52
    * - Root gate driving its first buffer
      - ``ICGx1``
      - 39
@@ -807,16 +832,24 @@ wire per stage (19.3 ohm/um and 0.172 fF/um, Elmore).
      - 55
    * - Total at SS
      -
-     - 292
+     - 319
    * - With the 5% late derate
      -
-     - 307
+     - 335
    * - Insertion limit
      -
      - 350
 
-The margin is 43 ps, or about 75 um of extra distance to the farthest sink.
-At 16 lanes the farthest sink was 245 um away and the margin 23 ps.
+The root buffer drives the clock pins of the 37 root gates (2.06 fF each)
+and about 8 fF of wire in the root cluster, 84 fF in all, from the 19 to 22 ps
+slew that the pin's ``BUFx2`` driver gives. OpenSTA on the SS Liberty puts its
+rising output at 52 ps and its falling output at 50 ps. The six FIFO read gates
+add 4 ps of that. The earlier 25 ps left out the gate load. With the 31 root
+gates of run r18 the same sum gives 331 ps with the derate, against the
+333.6 ps measured there. The margin is 15 ps, or about 28 um of extra distance
+to the farthest sink. The root-gate row has not been derived again, neither
+for the slower edge at its clock pin (77 ps against 66 ps with 31 gates) nor
+for the ``ICGx4`` that the flow puts there.
 
 .. list-table::
    :header-rows: 1
@@ -870,88 +903,90 @@ sinks. Distances are from the pin under the channel centre in the
    * - ``u_gate_datapath``, banks 0 and 1
      - row 0 channel
      - 80 um
-     - 222 ps
-     - 292 ps
+     - 249 ps
+     - 319 ps
      - 70 ps
    * - ``u_gate_datapath``, banks 2 and 3
      - row 1 channel
      - 135 um
-     - 252 ps
-     - 292 ps
+     - 279 ps
+     - 319 ps
      - 40 ps
    * - ``u_gate_datapath``, banks 4 and 5
      - row 2 channel
      - 190 um
-     - 282 ps
-     - 292 ps
+     - 309 ps
+     - 319 ps
      - 10 ps
    * - ``u_gate_sram``, bank b in row g
      - SRAM clock pin
      - 89 + 55g um
-     - 142 + 30g ps
-     - 267 ps
+     - 169 + 30g ps
+     - 294 ps
      - 125 - 30g ps
    * - ``u_crossbar.u_gate_select``
      - channel centre
      - 98 um
-     - 232 ps
-     - 292 ps
+     - 259 ps
+     - 319 ps
      - 60 ps
    * - ``g_slot[0]`` ``u_gate_data``
      - east, band 0
      - 84 um
-     - 224 ps
-     - 292 ps
+     - 251 ps
+     - 319 ps
      - 68 ps
    * - ``g_slot[1]`` ``u_gate_data``
      - east, band 1
      - 126 um
-     - 247 ps
-     - 292 ps
+     - 274 ps
+     - 319 ps
      - 45 ps
    * - ``g_slot[2]`` ``u_gate_data``
      - east, band 2
      - 167 um
-     - 269 ps
-     - 292 ps
+     - 296 ps
+     - 319 ps
      - 23 ps
    * - ``g_slot[3]`` ``u_gate_data``
      - east, band 3
      - 209 um
-     - 292 ps
-     - 292 ps
+     - 319 ps
+     - 319 ps
      - 0
    * - ``u_regs.u_gate_regs``
      - channel, row 2 (lane counters)
      - 205 um
-     - 290 ps
-     - 292 ps
+     - 317 ps
+     - 319 ps
      - 2 ps
    * - ``u_gate_sync``
      - west band, row 2 (FIFO synchronisers)
      - 205 um
-     - 290 ps
-     - 292 ps
+     - 317 ps
+     - 319 ps
      - 2 ps
    * - ``g_bank[b].u_gate_fifo_read``, bank b in row g
      - FIFO read sides, west band
      - 95 + 55g um
-     - 180 + 30g ps
-     - 292 ps
+     - 207 + 30g ps
+     - 319 ps
      - 112 - 30g ps
    * - Ungated branch (no gate delay)
      - channel, row 2
      - 205 um
      - 251 ps
-     - 292 ps
-     - 41 ps
+     - 319 ps
+     - 68 ps
 
 The SRAM branch has one sink, so it has no distribution level or leaf. Its
-natural latency is 10 + 25 + 39 + 0.54 D + 20 ps for the final buffer. The
+natural latency is 10 + 52 + 39 + 0.54 D + 20 ps for the final buffer. The
 FIFO read-side branch has eight flops in the receive cluster of its row
 (``flow/floorplan.tcl`` holds the whole lane FIFO there) and one leaf, which
-gives 10 + 25 + 39 + 0.54 D + 55 ps. The writer and page-table gates of each
-bank take the target and padding of ``u_gate_datapath`` in their row.
+gives 10 + 52 + 39 + 0.54 D + 55 ps. The ungated branch has a trunk buffer of
+its own (``core_clk_free_buffer``) with a light load, taken at 25 ps. The
+writer and page-table gates of each bank take the target and padding of
+``u_gate_datapath`` in their row.
 
 rx_fclk trees
 ~~~~~~~~~~~~~
@@ -1195,6 +1230,21 @@ candidates sent. The trunk row is scaled for three rx trees, six banks and the
 shorter trunk. The flop total agrees with the flop count of the 12-lane
 synthesis (r01) to within 0.3%.
 
+Three rows count the measures that took registers off the ungated branch,
+with the cycle counts given with each measure below and the per-event energies
+above (1.42 fJ a flop cycle, 1.13 fJ a cycle of a gate). The FIFO read-side
+row takes the 96 synchronisers at half rate and the 48 read-pointer and
+reset-request flops behind their read gates, open one cycle per crossing in
+idle and three at full load, and pays for the six gates. The sequencer row,
+which also books the rx-reset copies, loses the 12 strobe-number flops from
+the always-clocked ones and clocks the rx-reset copies at half rate. The
+crossbar and slot row no longer clocks the select in idle, and the slot valid
+flags and crossing numbers only when the slot gate opens. Together they take
+2.3 pJ off the idle clock energy and 1.3 pJ off the full-load one. The
+bank-writer row already took the writer's registers as gated, since it has no
+always-clocked flop, so moving them behind the writer gate brought the RTL to
+that row and did not lower it.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 8 9 11 11 8 8 8 9
@@ -1246,11 +1296,11 @@ synthesis (r01) to within 0.3%.
      - 0.2
    * - FIFO read sides, synchronisers (core)
      - 144
-     - 144
-     - 2,016
-     - 2,016
-     - 3.2
-     - 3.2
+     - 96
+     - 1,392
+     - 1,488
+     - 2.5
+     - 2.6
      - 0.1
      - 0.2
    * - Bank writers
@@ -1282,20 +1332,20 @@ synthesis (r01) to within 0.3%.
      - 10.8
    * - Sequencer
      - 227
-     - 40
-     - 1,310
-     - 1,310
-     - 2.1
-     - 2.1
+     - 28
+     - 902
+     - 902
+     - 1.6
+     - 1.6
      - 0.5
      - 0.5
    * - Crossbar select, slot staging
      - 596
-     - 4
-     - 702
-     - 3,390
-     - 2.9
-     - 6.8
+     - 0
+     - 16
+     - 3,300
+     - 1.8
+     - 6.6
      - 0.1
      - 17.8
    * - Register file, counters
@@ -1327,11 +1377,11 @@ synthesis (r01) to within 0.3%.
      -
    * - Total
      - 12,704
-     - 1,041
-     - 18,268
-     - 37,636
-     - 41.4
-     - 74.4
+     - 977
+     - 16,550
+     - 36,610
+     - 39.1
+     - 73.1
      - 9.1
      - 69.7
 
@@ -1352,25 +1402,25 @@ totals are then:
      - Full load
      - Ratio
    * - Budgeted design, leakage 110 uW
-     - 53 pJ (2.1 mW)
-     - 147 pJ (5.9 mW)
-     - 36%
+     - 51 pJ (2.0 mW)
+     - 146 pJ (5.8 mW)
+     - 35%
    * - Budgeted design, LVT flops in the core, leakage 250 uW
-     - 57 pJ
-     - 150 pJ
-     - 38%
+     - 54 pJ
+     - 149 pJ
+     - 37%
    * - Design as it stands (below), leakage 110 uW
-     - 63 pJ
-     - 156 pJ
-     - 40%
+     - 53 pJ
+     - 148 pJ
+     - 36%
    * - Design as it stands, leakage of the synthesised netlist, 450 uW
-     - 71 pJ (2.8 mW)
-     - 165 pJ (6.6 mW)
-     - 43%
+     - 61 pJ (2.5 mW)
+     - 156 pJ (6.2 mW)
+     - 39%
    * - Page tables clocked every cycle, no register-file gate
-     - 124 pJ
-     - 218 pJ
-     - 57%
+     - 115 pJ
+     - 210 pJ
+     - 55%
 
 The 15% limit is not reached with this architecture by our numbers, and we do
 not see a way to reach it by gating. The receive side sets the floor. The
@@ -1379,9 +1429,9 @@ storage gates and rx synchronisers of 12 lanes) take about 26 pJ per crossing
 in idle, clock and data together, which is 17% of the full-load energy on their
 own. The 16 capture and 16 CRC flops of a lane must see every word at 561 MHz
 to keep alignment, and the CRC register changes state on every idle word as it
-does on a real one. The core side and the clock trunks take about 25 pJ, and
-all of those together leave idle at about 36%. Reaching 15% would need
-full-load energy above 350 pJ per crossing, more than twice this estimate.
+does on a real one. The core side and the clock trunks take about 22 pJ, and
+all of those together leave idle at about 35%. Reaching 15% would need
+full-load energy above 340 pJ per crossing, more than twice this estimate.
 Going from 16 to 12 lanes does not help, because the full load shrinks with
 the idle floor, and the fixed costs (sequencer, slot ports, trunks) weigh a
 little more.
@@ -1390,9 +1440,10 @@ The estimate rests on the per-event energies above, on wire lengths taken from
 the floorplan, and on an activity of one half for random candidate bits. Data
 switching at full load is the least certain part, because it depends on the
 routed wire and on glitches, which the sign-off power run does not count.
-Even 50% more full-load data energy gives 29%. The measured ratio of
-``+test=idle`` against ``+test=sustained`` on the routed netlist decides, and
-it has not been run yet. Note that the ratio would come out near 16% if the
+Even 50% more full-load data energy gives 28%. The measured ratio of
+``+test=idle`` against ``+test=sustained`` on the routed netlist decides. Run
+r18 measured 61.8%, before the measures added since. Note that the ratio would
+come out near 15% if the
 six SRAMs were counted in full load at the fakeram model's 2.69 pJ per access,
 but that model is a typical-only placeholder, so the limit is read on standard
 cells at both ends.
@@ -1402,17 +1453,17 @@ Measures that the budget assumes
 
 These are required of the RTL and the flow. The saving in idle energy per
 crossing is given for each at 12 lanes, with whether the design has the
-measure today. The three that the RTL of run r18 lacked cost about 9 pJ per
-crossing in idle and in full load alike, which is the difference between the
-budgeted design and the design as it stands in the totals above. The
-register-file root gate and the half-rate synchronisers have been added since,
-and no routed run has measured them yet. Neither has any routed run measured
-the later measures that take registers off the ungated branch. Their clock
-cycles come from the gate enables, counted in the bench's ``+test=idle`` and
-``+test=sustained`` runs at seed 1 over their power windows (100 and 240
-crossings), on the RTL, with a counter bound to every ``tmux_clock_gate`` in a
-Verilator build of the bench. Flop and gate counts are from the synthesised
-netlist.
+measure today. The RTL of run r18 lacked three of them, about 9 pJ per
+crossing in idle and in full load alike. The register-file root gate and the
+half-rate synchronisers have been added since, so the design as it stands
+lacks only the front-end measure, about 2 pJ, which is the difference between
+the budgeted design and the design as it stands in the totals above. No routed
+run has measured the added measures, nor the later ones that take registers
+off the ungated branch. Their clock cycles come from the gate enables, counted
+in the bench's ``+test=idle`` and ``+test=sustained`` runs at seed 1 over their
+power windows (100 and 240 crossings), on the RTL, with a counter bound to
+every ``tmux_clock_gate`` in a Verilator build of the bench. Flop and gate
+counts are from the synthesised netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1443,17 +1494,19 @@ netlist.
      - 1 pJ
      - Yes
    * - The bank entry registers, valid flags and frame tracking sit behind
-       the writer gate, which also opens for an entry at a FIFO head and for
-       tracking to close or expire.
+       the writer gate, which also opens for the FIFO head of an enabled lane
+       once a strobe has been accepted, and for tracking to close or expire.
      - 2.5 pJ
      - Yes, 1,146 flop and 732 fine-gate clock cycles fewer per idle
-       crossing. The commit registers stay ungated.
+       crossing. The commit registers stay ungated. The bank-writer row of
+       the budget already counted these registers as gated.
    * - The FIFO read pointers and reset requests sit behind a root gate for
        each bank's two lanes, open while a read side is held empty or offers
        an entry.
      - 1.6 pJ
      - Yes, ``g_bank[b].u_gate_fifo_read``. 1,296 flop clock cycles fewer
-       per idle crossing, for 168 cycles of the six new root gates.
+       per idle crossing, for 168 cycles of the six new root gates. Against
+       the budget row, which took these flops at half rate, 0.7 pJ.
    * - The crossbar select registers load only in crossings with a
        candidate.
      - 0.8 pJ
@@ -1474,13 +1527,12 @@ netlist.
        which keeps two full stages at 561 MHz. The register file then has at
        most 30 flops on an ungated clock.
      - 4 pJ
-     - In part, 126 flops behind ``u_gate_sync``. The register file keeps 20
-       flops on the ungated clock, 15 of them (the alive counts) behind 3
-       fine gates. The budget row takes all 144 core-side flops at half rate,
-       but the 48 FIFO read-pointer and reset-request flops stay at full rate,
-       because a pop can come in any cycle (they are now behind the FIFO
-       read gates instead). The half-rate clock alone saves about 2 pJ of the
-       4 pJ.
+     - Yes, 132 flops behind ``u_gate_sync``, the rx-reset copies included.
+       The register file keeps 20 flops on the ungated clock, 15 of them (the
+       alive counts) behind 3 fine gates. The 48 FIFO read-pointer and
+       reset-request flops stay off the half-rate clock, because a pop can
+       come in any cycle, and sit behind the FIFO read gates, where the budget
+       row now counts them.
    * - The rx-reset synchronisers of the three groups run on the half-rate
        clock as well.
      - 0.1 pJ

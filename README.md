@@ -178,8 +178,9 @@ checks, and each stands in `signoff/pending`:
   place of 62 to 68 ps, and the insertion 123.8 to 128.6 ps.
 - the idle-to-full power ratio, 61.8% against 15% (`runs/power_ratio.txt`). On the r18
   layout the clock pins and clock cells take 55.8% of idle power and leakage 19.8%, and the
-  budget of the specification already predicted about 43% for this design. The gating
-  changes since r18 (see RTL freeze) have not been measured on a routed design.
+  budget of the specification already predicted about 43% for that RTL. With the gating
+  changes since r18 (see RTL freeze) the budget predicts about 39%, which has not been
+  measured on a routed design.
 
 The ECO stage routes only the nets that a round changed and the nets of the cells beside
 them, so sign-off hold is the margin that repair left (+3.0 ps against +0.4 ps in r14;
