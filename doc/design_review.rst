@@ -13,6 +13,14 @@ review of the idle-power change (register-file and half-rate synchroniser root
 gates, slot and bank gates kept shut for traffic that loads nothing), which was
 given only the requirements and the changed specification. Its eight faults
 were in the specification, and the RTL already behaved as the fixes state.
+Rows C1 to C6 are from the review of the regrouping change (bank entry and
+tracking registers behind the writer gate, FIFO read-side root gates, the
+crossbar select and slot flags kept shut for crossings without a candidate,
+the strobe number loaded with the strobe, and the rx-reset synchronisers at
+half rate), which was likewise given only the requirements and the changed
+specification. Its six faults were in the specification and the interface
+document, and the RTL already behaved as the fixes state. Two of them gained
+bench steps, each seen to fail on a bad input kept in ``tests/faults``.
 
 Bench runs are ``+test=NAME`` of ``tb/berounka_tmux_tb.sv``. The two Murphi
 models under ``make model`` check the page-ownership protocol and the bank
@@ -250,9 +258,11 @@ fixes depends on the lane count.
        clocked. Behind that gate, an idle crossing would keep the crossing
        number of the crossing four before it while valid is high.
      - serious
-     - The specification (Read crossbar and slot ports) states that valid and
-       the crossing number stay on the ungated clock, the number under a fine
-       gate of its own.
+     - The specification (Read crossbar and slot ports) states where both are
+       clocked. At first they stayed on the ungated clock, the number under a
+       fine gate of its own. Since the regrouping they sit behind the slot
+       data gate, which also opens for the first beat, where valid rises and
+       the number loads, and for the cycle in which valid falls.
      - ``+test=idle`` and every other run (slot valid and crossing number
        checked at every beat)
    * - P2
@@ -270,7 +280,8 @@ fixes depends on the lane count.
        at full rate, about 1.3 pJ per crossing more in idle and full load.
      - minor
      - The measures table says that the synchroniser measure is in part and
-       saves about 2 pJ of its 4 pJ.
+       saves about 2 pJ of its 4 pJ. Since the regrouping the 48 flops sit
+       behind the FIFO read gates, where the budget row counts them (C1).
      - The power ratio of the routed run
    * - P4
      - The FIFO paragraph and the delivery window disagreed on when an entry
@@ -313,3 +324,96 @@ fixes depends on the lane count.
        level.
      - ``+test=rx_stop`` (LANE_ALIVE read with a stopped clock and after the
        restart)
+   * - C1
+     - The idle budget still counted the clock cycles that the regrouping
+       removes. The crossbar and slot row had 702 idle flop cycles (576 of
+       the select, 112 of the slot valid flags, about 14 of crossing-number
+       loads), the FIFO read-side row all 144 flops at half rate (2,016
+       cycles, against 1,392 as built), and the sequencer row the 12
+       strobe-number flops among its 40 always-clocked ones. The totals still
+       read 41.4 pJ of idle clock and 36%.
+     - minor
+     - The three rows are recounted with the specification's own energies
+       (1.42 fJ a flop cycle, 1.13 fJ a gate cycle), the rx-reset copies
+       booked with the sequencer. Idle clock is 39.1 pJ with 977
+       always-clocked flops, and the budget gives 51 pJ idle against 146 pJ
+       at full load, 35%. The design as it stands gives 36%, and 39% with
+       the synthesised netlist's leakage. The bank-writer row already counted
+       the writer's registers as gated and is unchanged.
+     - The power ratio of the next routed run
+   * - C2
+     - Full traffic with lanes 3 and 7 at positions 14 and 15. The select of
+       beat 23 names them, and a strobe held high is accepted 28 cycles later
+       with the same number, so its crossing resyncs and must leave empty.
+       The specification kept the select gate shut only for a crossing
+       without a candidate, while the snapshot of a resync crossing is loaded
+       before the full clear and still holds commits. Had its reads and lane
+       loads gone ahead, the stale select would have sent lanes 3 and 7. The
+       reset order hides this, because positions 14 and 15 name lanes that
+       the block does not have.
+     - serious
+     - The specification (Crossing sequencer, Read crossbar and slot ports)
+       states that every bank masks its snapshot with the crossing's empty
+       flag, so a resync crossing issues no read, loads clear present flags
+       and reports no candidate. The gate table gives the enable as
+       ``select_load`` and ``crossing_present``.
+     - ``+test=strobes`` (lanes 3 and 7 at positions 14 and 15, a strobe
+       held 33 cycles with its number, every beat checked against the
+       model). It fails on ``resync_present_unmasked.patch``, which the
+       earlier bench passed.
+   * - C3
+     - ``rx_rst_n`` falls just after a ``sync_clk`` edge. The copy in
+       core_clk samples it two core cycles later and passes it on two cycles
+       after that, so the writers see the reset after 4 core cycles, or 6
+       after a metastable first stage. The interface document still gave
+       three cycles, and a bench that took its undecided window from it
+       would mispredict entries popped 3 to 6 cycles after the pin.
+     - minor
+     - The interface document (Resets) gives 2 to 4 core cycles after each
+       edge of the pin, 6 after a metastable first stage, and says that the
+       copy runs on every second core_clk edge.
+     - ``+test=resets``, ``+test=rx_stop`` and ``+test=apb_reset``, whose
+       model lets the cut fall up to three rx cycles (six core cycles) after
+       the pin
+   * - C4
+     - The gate table opened the writer gate for an entry waiting at a FIFO
+       head, while the change opens it only for a valid head of an enabled
+       lane once a strobe has been accepted. With that enable, a disabled
+       lane whose drop went through the entry register would never open the
+       gate, its FIFO would fill in four idle crossings, and after the enable
+       its four stale entries would be judged late, although nothing may be
+       counted for a disabled lane. Entries before the first accepted strobe
+       after a core reset would meet the same.
+     - minor
+     - The gate table gives the enable as built. The specification (Bank
+       writers and page tables) states that a drop loads nothing, because
+       the pop is combinational and the read pointer sits behind the FIFO
+       read gate.
+     - ``+test=idle`` (lanes 2, 3 and 6 disabled for six idle crossings,
+       then enabled and their counters checked), which fails on
+       ``disabled_lane_not_popped.patch`` while the earlier idle run passed
+       it, and ``+test=core_reset`` (entries before the first strobe)
+   * - C5
+     - With the FIFO read sides in the west band, their pointers, reset
+       request and acknowledge no longer cross the left macro column, and the
+       head valid flag and the pop do. The track table still gave 390 wires,
+       70% of the M6 tracks.
+     - minor
+     - The table counts 4 lanes x (88 head entry, head valid, pop, read
+       active, sync level), two read-side clocks, the alive toggle and the
+       rx reset, 372 wires on 560 tracks (66%).
+     - Global route of the next layout run over the macro columns
+   * - C6
+     - The core_clk root buffer now drives 37 root gates instead of 31, about
+       12 fF more, but its 25 ps row in the insertion table was not derived
+       again.
+     - minor
+     - Derived with OpenSTA on the SS Liberty. The ``BUFx16f_ASAP7_75t_L``
+       that the flow puts there, with 37 gate pins and the cluster wire
+       (84 fF), takes 52 ps, of which the new gates add 4 ps. The earlier
+       25 ps had left out the gate load. The farthest sink comes to 319 ps at
+       SS and 335 ps with the derate, against 350, and the padding of every
+       branch is unchanged.
+     - core_clk insertion at SS on the routed design
+       (``scripts/clock_report.tcl``). With 31 root gates r18 measured
+       333.6 ps, against 331 ps by the same sum. No run has built 37.
