@@ -146,12 +146,15 @@ picture: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 model:
 	$(MAKE) -C formal/murphi
 
-# Proofs that the surviving mutant reaches no output, and their bad inputs
+# Proofs that the surviving mutants reach no output, and their bad inputs. Every folder runs
+# even when an earlier one failed.
+FORMAL := formal/mutant24 formal/mutant106
+
 formal:
-	$(MAKE) -C formal/mutant24
+	@status=0; for proof in $(FORMAL); do $(MAKE) -C $$proof || status=1; done; exit $$status
 
 formal-faults:
-	$(MAKE) -C formal/mutant24 faults
+	@status=0; for proof in $(FORMAL); do $(MAKE) -C $$proof faults || status=1; done; exit $$status
 
 clean:
 	rm -rf $(BUILD)
