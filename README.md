@@ -108,7 +108,8 @@ enables that now start in the receive clusters, is unchecked.
 | `runs/README.rst` | the table of runs and a record of each run that decided something |
 | `runs/power_ratio.txt` | the idle-to-full power ratio report: standard-cell power at SS in idle and at full load, by unit and by kind, written by `make power-table` |
 | `formal/murphi/README.rst` | the protocol models run by `make model` |
-| `formal/mutant24/README.rst` | the proofs run by `make formal` |
+| `formal/mutant24/README.rst` | the proofs for the first surviving mutant, run by `make formal` |
+| `formal/mutant106/README.rst` | the proof for the second surviving mutant, run by `make formal` |
 
 ## Building
 
@@ -129,7 +130,7 @@ stage, driven by make. Stages are redone when the content of their inputs change
 | `make picture` | redraws `runs/layout.png` and `runs/route.png` from the final design |
 | `make power-report` | idle and full-load power at SS by unit, kind, threshold voltage, root gate, hold buffers and clock padding, from the activity of `scripts/power_ratio.tcl`; `make power-table` also writes `runs/power_ratio.txt` |
 | `make model` | the Murphi protocol models (not in CI) |
-| `make formal`, `make formal-faults` | the proofs that mutant 24 reaches no output, and their bad inputs (not in CI) |
+| `make formal`, `make formal-faults` | the proofs that the two surviving mutants reach no output, and their bad inputs (not in CI) |
 
 `build/` holds every output and is never committed.
 
@@ -221,13 +222,21 @@ one-cycle rx reset, the core side misses the acknowledge and keeps a stale write
 operation core_clk never stops and `rx_rst_n` lasts at least 40 ns, and the interface document
 states the condition under Resets.
 
-The second survivor, since the crossbar select gate follows the crossing, is the reset value of
-`select_load_q` inverted. The select gate can then open during a core reset and load `select_q`
-from the snapshot of the crossing before the reset. Every crossing with a candidate reloads
-`select_q` at its first select, in the same edge as the lane registers that it masks, and a
-crossing without one loads only clear present flags, so the stale select never reaches an
+The second survivor, mutant 106 of the draw, is the reset value of `select_load_q` inverted,
+which survives since the crossbar select gate follows the crossing. The select gate can then
+open during a core reset, whenever the snapshot of the crossing before the reset holds a
+candidate, and load a select that the original does not. Every crossing with a candidate
+reloads `select_q` at its first select, in the same edge as the lane registers that it masks,
+and a crossing without one loads only clear present flags, so the stale select never reaches an
 output and no test can catch it. The sign-off command proved this mutant equivalent while the
-gate opened for every crossing, and now leaves the proof undecided. This is argued, not proved.
+gate opened for every crossing, and now leaves its bounded proof undecided. A proof in
+`formal/mutant106` (`make formal`, not in CI) keeps the argument. A miter of the sequencer,
+crossbar and slot ports against the same units with exactly the sign-off command's mutation,
+around the six banks at 12 lanes, shows equal slot outputs and equal sequencer outputs from any
+equal start state, with every input (the core reset among them) free at each core_clk edge. It
+passes with `abc pdr` in 217 s, and `make formal-faults` shows it failing on three bad inputs,
+one of which gives the crossbar free present flags in place of the banks' own. The step from
+that unit to the whole block is argued, not proved (`formal/mutant106/README.rst`).
 
 The bench takes `+seed=N` (1 by default) for every random choice and prints it at the start of
 a run. The twelve runs of `design.json` use seed 1 and start every flop at zero. Fifteen more
