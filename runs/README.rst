@@ -181,7 +181,30 @@ the figure was not reached.
      - 0
      - 0 (router)
      - --
-
+   * - r21 (12 lanes)
+     - ECO, stopped with 37 router violations, make signoff in a clean clone
+     - +15.6 (routed, extracted, SS)
+     - 0
+     - +5.0 (routed, extracted, FF)
+     - 0
+     - 37 (router, ECO round)
+     - --
+   * - r22 (12 lanes)
+     - make signoff in a clean clone, from an empty build
+     - +2.8 (sign-off, SS)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0 (router and DRC)
+     - 8,805 (50,709 cells)
+   * - r23 (12 lanes)
+     - ECO, first round routed again in full (record written during it), make signoff in a clean clone
+     - +0.1 (ECO repair estimate, SS)
+     - 0
+     - +3.2 (ECO repair estimate, FF)
+     - 0
+     - 574 (router, ECO round, before the full route)
+     - --
 Records
 -------
 
@@ -213,3 +236,11 @@ Records
   timing allows, on the final database, with the power before and after.
 - ``r20_rx_roots.rst`` tries three rx_fclk roots a group through detailed route and
   extraction.
+- ``r21_eco_route.rst`` covers an ECO round whose every route ended with the same 37 router
+  violations, and the ECO route's new fallback.
+- ``r22_rtl_gating_signoff.rst`` takes the RTL gating measures (power attempt b) with the
+  leakage stage, three rx roots and the 15 ps SRAM clock lead through ``make signoff``:
+  SIGNOFF PASS, with every own check passing except the power ratio (55.7%).
+- ``r23_regroup_trial.rst`` measures the regrouping under root gates (power attempt c) on the
+  routed design before the ECO, against r22 at the same point, and covers the late branches
+  that it makes.

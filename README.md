@@ -9,7 +9,7 @@ at 1.122 GHz (core_clk 891 ps) as the level `berounka_tmux`.
 
 ![layout](runs/layout.png)
 
-The final design of run r18, drawn by `make picture` (`scripts/layout_boxes.tcl` and
+The final design of run r22, drawn by `make picture` (`scripts/layout_boxes.tcl` and
 `scripts/layout_picture.py`): lane front ends and FIFOs in blue at the west pins, the six SRAMs
 in dark grey, bank logic in orange in the channel, the sequencer and register file in green in
 the south, slot staging in red at the east pins, and other cells in grey.
@@ -21,33 +21,32 @@ format does not depend on it: every crossing leaves as 24 beats of 128 bits.
 
 ## Targets and results
 
-Run r18 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clone of commit `23e538e`
-(`runs/r18_incremental_eco_signoff.rst`). It reused that commit's synthesis to scan-stitch
-results, whose stage inputs had not changed, and ran from the clock tree on. Timing is at SS,
+Run r22 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit
+`5f3aecf`, from an empty build folder (`runs/r22_rtl_gating_signoff.rst`). Timing is at SS,
 0.63 V, 100 C and FF with 5% OCV on the extracted layout, as the sign-off command reads it.
 SRAM timing rests on its typical-only view with a 10% derate and is an estimate. Later
-commits change the flow (rx tree roots, leakage stage, SRAM clock lead), which no full run
-has built yet (see Status).
+commits change the RTL again (the regrouping under root gates, see RTL freeze) and the ECO
+route's fallback, which no full run has built yet (see Status).
 
-| target | limit | measured (r18) | by |
+| target | limit | measured (r22) | by |
 |---|---|---|---|
 | throughput | one crossing per 28 core cycles | 28 cycles | sign-off, `bench_crossing_cycles` |
-| setup, both modes, SS, TT, FF | met | +21.4 ps (core_clk, func, SS) | sign-off, slack |
-| hold, both modes, SS, TT, FF | met | +3.0 ps (FF) | sign-off, slack |
-| core_clk skew, insertion, every corner | 80 ps, 350 ps | 81.2 ps (**miss**) and 333.6 ps at SS, 73.5 and 255.1 at TT, 70.9 and 213.9 at FF | `scripts/clock_report.tcl` |
-| per-lane capture spread | 40 ps | at most 7.9 ps | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
-| rx_fclk insertion, from the port | 150 ps | 153.9 to 157.6 ps at SS (**miss**), 117.7 to 122.4 at TT, 98.8 to 103.9 at FF | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
-| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 41.7 ps, 47.2 ps (rx_fclk0, limit 89.1) | sign-off, clocks |
-| signal slew | 320 ps | none over (300.3 ps worst at SS) | sign-off, electrical |
-| placed instances | about 48,000 (ceiling 96,000) | 50,039 | `scripts/area_report.tcl` |
-| utilisation | 54% within one point | 53.4% | `scripts/area_report.tcl` |
+| setup, both modes, SS, TT, FF | met | +2.8 ps (core_clk, func, SS) | sign-off, slack |
+| hold, both modes, SS, TT, FF | met | +4.0 ps (FF) | sign-off, slack |
+| core_clk skew, insertion, every corner | 80 ps, 350 ps | 58.1 and 339.9 ps at SS, 48.4 and 259.5 at TT, 51.8 and 217.5 at FF | `scripts/clock_report.tcl` |
+| per-lane capture spread | 40 ps | at most 14.8 ps | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
+| rx_fclk insertion, from the port | 150 ps | 124.7 to 127.7 ps at SS, 97.2 to 100.0 at TT, 83.2 to 85.9 at FF | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
+| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 42.8 ps, 22.0 ps (rx_fclk0, limit 89.1) | sign-off, clocks |
+| signal slew | 320 ps | none over (289.9 ps worst at SS) | sign-off, electrical |
+| placed instances | about 48,000 (ceiling 96,000) | 50,709 | `scripts/area_report.tcl` |
+| utilisation | 54% within one point | 53.7% | `scripts/area_report.tcl` |
 | outline | 3:4, taller than wide, at most 25,881 um2 | 139.32 x 185.76 um die, 25,880 um2 | sign-off, goals |
-| 6.8% share | at most 28% of cells | 6.8% | `scripts/area_report.tcl` |
-| idle-to-full power, standard cells | at most 15% | 61.8% (**miss**) | `scripts/power_ratio.tcl`, `runs/power_ratio.txt` |
-| static IR drop | 2.5% per rail, 2.0 mW per SRAM | 1.88% (power 30.6 mW) | sign-off, ir |
+| SLVT share | at most 28% of cells | 1.5% | `scripts/area_report.tcl` |
+| idle-to-full power, standard cells | at most 15% | 55.7% (**miss**) | `scripts/power_ratio.tcl`, `runs/power_ratio.txt` |
+| static IR drop | 2.5% per rail, 2.0 mW per SRAM | 1.88% (power 29.1 mW) | sign-off, ir |
 | signals on M1 to M7, power on M8 and M9 | as stated | met, no router violation | sign-off, routing |
 | DRC, LVS | clean | clean | sign-off, drc and lvs |
-| scan shift through every chain | every bit out after its chain length | 8 chains, 12,679 flops | `scripts/scan_shift_sim.tcl` |
+| scan shift through every chain | every bit out after its chain length | 8 chains, 12,680 flops | `scripts/scan_shift_sim.tcl` |
 | no control output unknown after reset | none | none in 33,834 checks | `scripts/xprop_sim.tcl` |
 | views read back in a two-copy top | match the block | pass at SS, TT and FF | `make views-check` |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off, coverage |
@@ -57,16 +56,18 @@ Every miss stands in `signoff/pending` with its figure.
 
 ![routed metal](runs/route.png)
 
-M2 to M7 of the r18 GDS, drawn by `make picture` (`scripts/route_picture.py`).
+M2 to M7 of the r22 GDS, drawn by `make picture` (`scripts/route_picture.py`).
 
 ## Release
 
-No release has been made. Release 1.0 is to come from one `make signoff` in a clean checkout
-of its commit, with its record in `runs/`, once the flow changes after r18 (three rx roots a
-group, the leakage stage and the 15 ps SRAM clock lead) have been through such a run. Until
-every own check passes, the README will say that the block is not signed off, and the
-pending rows above give each miss with its best figure and cause. Every timing figure that
-touches an SRAM rests on the typical-only SRAM view and is an estimate.
+No release has been made. Run r22 is the first `make signoff` from a clean checkout and an
+empty build folder in which the sign-off command passes and every own check but the power
+ratio passes, but its commit is not the head of the repository: the regrouping of the
+ungated core_clk branch (attempt c of the power work) and the ECO route's new fallback came
+after it. Release 1.0 is to come from one `make signoff` in a clean checkout of its own
+commit, with its record in `runs/`. The block is not signed off, because the idle-to-full
+power ratio misses (`signoff/pending`). Every timing figure that touches an SRAM rests on
+the typical-only SRAM view and is an estimate.
 
 ## RTL freeze
 
@@ -81,8 +82,7 @@ The power breakdown of r18 gave four such reasons, and four later commits change
 the clock gating for idle power: a root gate for the register file (`u_regs.u_gate_regs`),
 the core-side synchronisers at half rate behind a new root gate (`u_gate_sync`), and slot
 and bank gate enables that stay shut for idle traffic. The bench, coverage (100% and 100%),
-mutants (96.7% and 100%) and `make formal` pass on them. No routed run has built them, so
-every layout and power figure in this README is still from r18.
+mutants (96.7% and 100%) and `make formal` pass on them, and run r22 built them.
 
 Six more commits, for the same reason, take logic off the ungated core_clk branch, which on the
 r18 layout was a tree of 131 buffers across the die. The bank entry registers and frame
@@ -94,8 +94,7 @@ synchronisers run at half rate. Synthesis now leaves 41 flops and 12 fine gates 
 branch, against 171 and 51 at commit `5f3aecf`, and the specification gives the reason for each
 (Clocking, core_clk tree). The bench, coverage (100% and 100%), mutants (96.7% and 95%, see
 Status), the four-state simulation on the RTL and on the synthesised netlist, and `make formal`
-pass on them. No layout run has built them, so their timing, in particular the root-gate
-enables that now start in the receive clusters, is unchecked.
+pass on them. Trial r23 built them (see Status).
 
 ## Documents
 
@@ -163,40 +162,57 @@ check was shown to fail on a wrong aspect ratio and on a pin moved to the wrong 
 
 ## Status
 
-`make signoff` from a clone (r18, `runs/r18_incremental_eco_signoff.rst`) ends with
-`SIGNOFF PASS berounka_tmux: 28 passed` (not applicable: frozen, antenna, rebuilt, levels,
-faults, record), with setup at +21.4 ps and hold at +3.0 ps. The block is not signed off,
-because three targets that the sign-off command does not judge miss in the project's own
-checks, and each stands in `signoff/pending`:
+`make signoff` from a clean clone of commit `5f3aecf` (r22, `runs/r22_rtl_gating_signoff.rst`)
+ends with `SIGNOFF PASS berounka_tmux: 28 passed` (not applicable: frozen, antenna, rebuilt,
+levels, faults, record), with setup at +2.8 ps and hold at +4.0 ps. Scan shift, the four-state
+simulation, the clock report, the area report and the views read-back pass. The block is not
+signed off, because one target that the sign-off command does not judge misses in the
+project's own checks, and it stands in `signoff/pending`:
 
-- core_clk skew, 81.2 ps at SS against 80. The 25 ps SRAM clock lead of r18 made the SRAM
-  clocks the earliest sinks. The lead is now 15 ps, which no run has built yet.
-- rx_fclk insertion, 153.9 to 157.6 ps at SS against 150, counted from the port (the
-  specification's definition since r15). The scripted rx trees (`flow/rx_tree.tcl`) read
-  about 130 ps on the routed extraction, but the ECO stage's slew mend put an LVT repeater
-  between each root and part of its branches. The trees now have three roots a group, and
-  in trial r20 (routed, before the ECO) the branch inputs read 41 to 44 ps of slew at SS in
-  place of 62 to 68 ps, and the insertion 123.8 to 128.6 ps.
-- the idle-to-full power ratio, 61.8% against 15% (`runs/power_ratio.txt`). On the r18
-  layout the clock pins and clock cells take 55.8% of idle power and leakage 19.8%, and the
-  budget of the specification already predicted about 43% for that RTL. With the gating
-  changes since r18 (see RTL freeze) the budget predicts about 39%, which has not been
-  measured on a routed design.
+- the idle-to-full power ratio, 55.7% against 15% (`runs/power_ratio.txt`, 5.07 mW idle
+  against 9.11 mW at full load). The receive side alone, whose capture, CRC and alignment
+  flops must see every word, takes 2.45 mW in idle and at full load alike, 27% of the full
+  load, so the limit cannot be met without changing what the lane front ends clock. The
+  specification's own budget predicts about 36% for the design.
 
-The ECO stage routes only the nets that a round changed and the nets of the cells beside
-them, so sign-off hold is the margin that repair left (+3.0 ps against +0.4 ps in r14;
-`runs/r16_incremental_eco.rst`). The tree stage's hold buffers fell from 2,322 to 1,664 with
-the SRAM clock lead (`runs/r17_hold_classes.rst`).
+Three attempts at the power ratio have been made, each judged on its measured breakdown:
 
-A leakage stage (`flow/leakage.tcl`), now between the ECO and final stages, raises LVT and
-SLVT cells, clock-tree cells included, to RVT or LVT wherever the timing, the slew limits and
-the core_clk skew and insertion limits allow, on the routed design, with no new route. Tried
-by hand on the final database of the `1c84d41` rebuild (`runs/r19_leakage_trial.rst`), it
-swapped 12,595 cells, cut idle leakage at SS from 1.095 to 0.223 mW and moved the power ratio
-from 59.7% to 56.6%, with setup at +8.9 ps and hold at +8.5 ps. No full run has built it.
+- (a) in the flow, the leakage stage (`flow/leakage.tcl`) between the ECO and final stages,
+  which raises cells, clock cells included, to a higher threshold voltage wherever timing and
+  the clock limits allow. Tried on the r14 layout (r19) it moved the ratio from 59.7% to
+  56.6%. In r22 it took idle leakage from 1.31 mW (r18) to 0.46 mW and the SLVT share from
+  6.8% to 1.5%.
+- (b) in the RTL, the register file behind its own root gate, the core-side synchronisers at
+  half rate and slot and bank gates that stay shut for idle traffic (commit `5f3aecf`,
+  reviewed as rows P1 to P8 of `doc/design_review.rst`). With (a) in r22, idle fell from
+  6.61 to 5.07 mW and full load from 10.69 to 9.11 mW, so the ratio moved from 61.8% to
+  55.7%.
+- (c) in the clock structure, the logic left on the ungated core_clk branch regrouped by idle
+  activity under root gates at the pin (commit `811823d`, rows C1 to C6), which leaves 41
+  flops and 12 fine gates ungated in place of 171 and 51. In trial r23
+  (`runs/r23_regroup_trial.rst`), measured on the routed design before the ECO and the
+  leakage stage against r22 at the same point, it took idle power from 6.08 to 5.56 mW and
+  the ratio from 58.7% to 54.4%, most of it in the core_clk trunk above the gates (0.55 to
+  0.17 mW). With the leakage stage this design should come to about 50%, an estimate. The
+  same trial showed that the regrouping puts the slot crossing-number registers and the bank
+  entry registers two gate levels from the pin, with sinks up to 344.8 ps before routing
+  (r22: 322.1 ps), which the 350 ps insertion limit cannot take, and that the new root-gate
+  enables from the FIFO read sides cost setup. Those branches must be rebuilt before the
+  head of the repository can sign off.
+
+The r21 attempt at the flow before (b) stopped in the ECO stage, where every route of the
+first round ended with the same 37 router violations (`runs/r21_eco_route.rst`). The ECO
+stage now stops retrying once the count does not fall and, as its last resort, routes the
+whole design again from a new global route.
+
+rx_fclk insertion (124.7 to 127.7 ps at SS) and core_clk skew (58.1 ps at SS) now meet their
+limits, with three rx roots a group and a 15 ps SRAM clock lead. The ECO stage's slew mend
+left the rx trees alone. Setup at SS (+2.8 ps) rests on one class of path, the FIFO read
+pointer into the enable of a bank entry gate, whose clock arrives about 130 ps before the
+flops' own. Tree repair added 2,194 hold buffers (r18: 1,664).
 
 The per-lane skew report (`make lane-report`, `runs/lane_skew.rst`) and the idle-to-full
-power report (`make power-table`, `runs/power_ratio.txt`) are from the r18 layout.
+power report (`make power-table`, `runs/power_ratio.txt`) are from the r22 layout.
 
 Clock slew is mended twice (`flow/clock_slew.tcl`), in the tree stage on placement parasitics
 and in the ECO stage on the extracted wires, and the ECO stage runs a second round that repairs
