@@ -198,12 +198,12 @@ the figure was not reached.
      - 0 (router and DRC)
      - 8,805 (50,709 cells)
    * - r23 (12 lanes)
-     - ECO, first round routed again in full (record written during it), make signoff in a clean clone
+     - ECO, stopped with 574 router violations after every route, the full route included, make signoff in a clean clone
      - +0.1 (ECO repair estimate, SS)
      - 0
      - +3.2 (ECO repair estimate, FF)
      - 0
-     - 574 (router, ECO round, before the full route)
+     - 574 (router, ECO round)
      - --
 Records
 -------

@@ -71,8 +71,23 @@ come to about 50%. That is an estimate from the two figures, not a measurement.
 The ECO's first round
 ---------------------
 
-The first round's route stopped on a pin without access point (DRT-1231) 17 um from a changed
-cell, and the next two attempts ended with 574 violations each. Under ``b3a00af`` the stage
-then stopped retrying and routed the whole design again from a new global route, the first
-use of that path. This record was written while that route ran. The ECO result, the leakage
-stage, sign-off and the own checks of r23 are not in it.
+The first round's repair reached +0.1 ps of setup at SS on its estimate. Its route stopped on
+a pin without access point (DRT-1231) 17 um from a changed cell, and the next two attempts
+ended with 574 violations each. Under ``b3a00af`` the stage then stopped retrying and routed
+the whole design again from a new global route, the first use of that path, and that route
+too ended with exactly 574 violations::
+
+    ECO route 1: stopped after 373 s, pin g_bank\[2\].u_bank.holding_q\[19\]$_DFF_P_/SE without access point, 17.28 um from a new or moved cell; 5 nets of its cell taken up
+    ECO route 2: 574 violations after 580 s
+    ECO route 3: 574 violations after 587 s
+    ECO: wires of 51266 nets taken up
+    ECO route: full reroute after the incremental route failed after 4 detailed routes, 2792 s since repair began
+    Error: ECO left 574 router violations
+
+The same count after a route of every net from new guides shows that a second
+``detailed_route`` in one session does not start afresh: it keeps the router's state of the
+first, which had stopped on the pin. r21 showed the same, with 37. The stage was therefore
+changed so that a failed route writes the design with the failing nets taken up and make runs
+the round again in a new session, which only routes (``ECO_ATTEMPT``), with the full route as
+the last attempt. The ECO result, the leakage stage, sign-off and the own checks of r23 are
+not in this record.
