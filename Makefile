@@ -198,8 +198,18 @@ $(BUILD)/eco/inputs.sha: flow/extract.tcl flow/eco.tcl flow/clock_slew.tcl flow/
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(OPENROAD_RUN) -log $(BUILD)/eco/extract.log flow/extract.tcl
-	ECO_ROUND=1 $(OPENROAD_RUN) -log $(BUILD)/eco/eco.log flow/eco.tcl
-	ECO_ROUND=2 $(OPENROAD_RUN) -log $(BUILD)/eco/eco2.log flow/eco.tcl
+	@for round in 1 2; do \
+		attempt=1; \
+		while :; do \
+			log=$(BUILD)/eco/eco$$( [ $$round -eq 1 ] || echo $$round )$$( [ $$attempt -eq 1 ] || echo _attempt$$attempt ).log; \
+			echo "ECO_ROUND=$$round ECO_ATTEMPT=$$attempt $(OPENROAD_RUN) -log $$log flow/eco.tcl"; \
+			ECO_ROUND=$$round ECO_ATTEMPT=$$attempt $(OPENROAD_RUN) -log $$log flow/eco.tcl; \
+			status=$$?; \
+			[ $$status -eq 3 ] && [ $$attempt -lt 4 ] || break; \
+			attempt=$$((attempt + 1)); \
+		done; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
 
 # Leakage recovery on the routed, repaired design
 $(BUILD)/leakage/inputs.sha: flow/leakage.tcl flow/timing.tcl flow/clock_slew.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/eco/$(DESIGN).odb FORCE

@@ -28,6 +28,18 @@ if {$round == 1} {
     set label round1
 }
 
+# Route attempts after the first
+# A second detailed_route in one session starts from the router's state of the first, so in r21
+# and r23 every later attempt, the full route included, ended with the violations of the one
+# before (37 and 574). A failed route therefore writes the design with the failing nets taken
+# up, and make runs the round again in a new session (ECO_ATTEMPT 2 and on), which only routes.
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+set resume_db $out_dir/resume$round.odb
+set resume_log $out_dir/resume$round.txt
+if {$attempt > 1} {
+    set input_db $resume_db
+}
+
 read_db $input_db
 set block [ord::get_db_block]
 load_timing
@@ -43,8 +55,10 @@ proc read_parasitics {file} {
         read_spef -corner $corner $file
     }
 }
-read_parasitics $input_spef
-timing_summary $label $out_dir/timing.rpt
+if {$attempt == 1} {
+    read_parasitics $input_spef
+    timing_summary $label $out_dir/timing.rpt
+}
 
 proc timing_violations {hold_margin} {
     set count 0
@@ -183,12 +197,13 @@ proc detailed_route_once {} {
 }
 
 # Every signal wire taken up, and the whole design routed again from a new global route
-# In r21 a route on the incremental guides ended with the same 37 violations as the incremental
-# attempts before it, so this path routes globally from scratch, as the global route stage does.
+# It routes globally from scratch, as the global route stage does, and runs only as the first
+# route of a session.
 proc route_full {} {
     set block [ord::get_db_block]
     set destroyed [destroy_wires [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]]
     puts "ECO: wires of $destroyed nets taken up"
+    set_global_routing_layer_adjustment $::min_signal_layer-$::max_signal_layer 0.25
     global_route -congestion_iterations 50 -congestion_report_file $::out_dir/congestion_full.rpt
     lassign [detailed_route_once] failed message
     if {$failed} {
@@ -196,56 +211,83 @@ proc route_full {} {
     }
 }
 
-# Routing only the nets whose wires were taken up
+# One route attempt in this session
 # When the router stops on a pin without access point (DRT-1231), the nets of that pin's cell
-# are taken up as well. When it ends with violations, the nets in them are taken up. It then
-# routes again, up to route_attempts times, and only after that is the whole design routed
-# again. In r11 a route of the touched nets alone stopped on such pins and, once their cells'
-# nets were taken up, ended with 52 shorts. Returns the path taken and the number of routes.
-proc route_incremental {moved} {
-    global route_attempts out_dir
-    if {$::env(ECO_ROUTE) eq "full"} {
+# are taken up. When it ends with violations, the nets in them are taken up. Either way the
+# design is written for the next attempt, and the stage exits with status 3. The last attempt,
+# or one whose violation count did not fall, routes the whole design again from a new global
+# route. In r11 a route of the touched nets alone stopped on such pins and, once their cells'
+# nets were taken up, ended with 52 shorts.
+proc route_attempt {moved} {
+    global attempt route_attempts out_dir resume_db resume_log
+    set full [expr {$::env(ECO_ROUTE) eq "full" || $attempt >= $route_attempts}]
+    set previous ""
+    if {$attempt > 1 && [file exists $resume_log]} {
+        set channel [open $resume_log]
+        lassign [read $channel] previous previous_full
+        close $channel
+        set full [expr {$full || $previous_full}]
+    }
+    if {$full} {
         route_full
-        return [list "full reroute, as set by ECO_ROUTE" 1]
+        return "full reroute at attempt $attempt"
     }
     set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
-        set start [clock seconds]
-        lassign [detailed_route_once] failed message text
-        set elapsed [expr {[clock seconds] - $start}]
-        if {$failed} {
-            if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
-                error "ECO detailed route: $message"
-            }
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                error "ECO detailed route: no instance $inst_name"
-            }
-            set count [destroy_wires [signal_nets_of $inst]]
-            puts [format "ECO route %d: stopped after %d s, pin %s/%s without access point, %.2f um from a new or moved cell; %d nets of its cell taken up" \
-                $attempt $elapsed $inst_name $pin_name [gap_to $inst $moved] $count]
-            continue
+    set start [clock seconds]
+    lassign [detailed_route_once] failed message text
+    set elapsed [expr {[clock seconds] - $start}]
+    if {$failed} {
+        if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+            error "ECO detailed route: $message"
         }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "ECO detailed route: no instance $inst_name"
+        }
+        set count [destroy_wires [signal_nets_of $inst]]
+        puts [format "ECO route %d: stopped after %d s, pin %s/%s without access point, %.2f um from a new or moved cell; %d nets of its cell taken up" \
+            $attempt $elapsed $inst_name $pin_name [gap_to $inst $moved] $count]
+        set violations ""
+    } else {
         set violations [detailed_route_num_drvs]
         puts "ECO route $attempt: $violations violations after $elapsed s"
         if {!$violations} {
-            return [list "incremental route" $attempt]
+            return "incremental route at attempt $attempt"
         }
-        # A count that does not fall is not worth another attempt: in r21 the second to
-        # fourth attempts each ended with the same 37 violations.
-        if {[info exists last_violations] && $violations >= $last_violations} {
-            break
-        }
-        set last_violations $violations
         set nets [drc_nets $out_dir/drc.rpt]
-        if {![llength $nets]} {
-            break
-        }
         puts "ECO route $attempt: [destroy_wires $nets] nets in violations taken up"
     }
-    puts "ECO route: the incremental route did not end clean, so the whole design is routed again"
-    route_full
-    list "full reroute after the incremental route failed" [expr {$attempt + 1}]
+    # A count that does not fall is not worth another incremental attempt.
+    set next_full [expr {$violations ne "" && $previous ne "" && $violations >= $previous}]
+    set channel [open $resume_log w]
+    puts $channel [list [expr {$violations eq "" ? 1000000 : $violations}] $next_full]
+    close $channel
+    write_db $resume_db
+    puts "ECO route $attempt: design written for attempt [expr {$attempt + 1}] in a new session"
+    exit 3
+}
+
+# The routed round written, extracted and timed
+proc finish_round {} {
+    global output_db output_spef rc_rules round out_dir
+    set router_violations [detailed_route_num_drvs]
+    global_connect
+    check_placement -verbose
+    write_db $output_db
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $output_spef
+    read_parasitics $output_spef
+    timing_summary "repaired $round" $out_dir/timing.rpt
+    lassign [clock_slew_summary [all_clock_nets]] clock_slew clock_pins clock_where
+    set line [format "repaired $round: worst clock slew %.1f ps at SS over %d clock-tree pins, at %s" $clock_slew $clock_pins $clock_where]
+    puts $line
+    set report [open $out_dir/timing.rpt a]
+    puts $report $line
+    close $report
+    timing_reports $out_dir
+    if {$router_violations} {
+        error "ECO left $router_violations router violations"
+    }
 }
 
 # Repair round
@@ -268,6 +310,14 @@ if {![info exists ::env(ECO_ROUTE)]} {
     set ::env(ECO_ROUTE) incremental
 }
 set router_violations 0
+if {$attempt > 1} {
+    puts "ECO round $round, attempt $attempt: routing only, from [file tail $input_db]"
+    set_routing_layers -signal $min_signal_layer-$max_signal_layer
+    set route_path [route_attempt {}]
+    puts "ECO route: $route_path"
+    finish_round
+    exit
+}
 set slew_ratio [sta::max_slew_check_slack_limit]
 set timing_count [timing_violations $hold_margin]
 puts [format "%s: worst slew slack %.1f%% of the limit, %d setup and hold endpoints to repair" \
@@ -379,27 +429,11 @@ if {$eco_repair} {
         [llength $moved] $touched [llength $neighbours] [dict size $reroute]]
     destroy_wires [dict values $reroute]
     set_routing_layers -signal $min_signal_layer-$max_signal_layer
-    lassign [route_incremental $moved] route_path attempts
-    puts "ECO route: $route_path after $attempts detailed routes, [expr {[clock seconds] - $round_start}] s since repair began"
-    set router_violations [detailed_route_num_drvs]
-    global_connect
-    check_placement -verbose
-    write_db $output_db
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef $output_spef
-    read_parasitics $output_spef
-    timing_summary "repaired $round" $out_dir/timing.rpt
-    lassign [clock_slew_summary [all_clock_nets]] clock_slew clock_pins clock_where
-    set line [format "repaired $round: worst clock slew %.1f ps at SS over %d clock-tree pins, at %s" $clock_slew $clock_pins $clock_where]
-    puts $line
-    set report [open $out_dir/timing.rpt a]
-    puts $report $line
-    close $report
+    set route_path [route_attempt $moved]
+    puts "ECO route: $route_path, [expr {[clock seconds] - $round_start}] s since repair began"
+    finish_round
 } else {
     file copy -force $input_db $output_db
     file copy -force $input_spef $output_spef
-}
-timing_reports $out_dir
-if {$router_violations} {
-    error "ECO left $router_violations router violations"
+    timing_reports $out_dir
 }
