@@ -201,9 +201,13 @@ Three attempts at the power ratio have been made, each judged on its measured br
   head of the repository can sign off.
 
 The r21 attempt at the flow before (b) stopped in the ECO stage, where every route of the
-first round ended with the same 37 router violations (`runs/r21_eco_route.rst`). The ECO
-stage now stops retrying once the count does not fall and, as its last resort, routes the
-whole design again from a new global route.
+first round ended with the same 37 router violations (`runs/r21_eco_route.rst`), and r23 did
+the same with 574, even after a route of the whole design from new guides. A second
+`detailed_route` in one session keeps the router's state of the first. The ECO stage now
+writes the design after a failed route, with the failing nets taken up, and make runs the
+round again in a new session that only routes (`ECO_ATTEMPT` 2 to 4, the last a full route
+from a new global route). On r23's database the second attempt, in a new session, routed
+clean in 563 s.
 
 rx_fclk insertion (124.7 to 127.7 ps at SS) and core_clk skew (58.1 ps at SS) now meet their
 limits, with three rx roots a group and a 15 ps SRAM clock lead. The ECO stage's slew mend
