@@ -45,5 +45,10 @@ The run was stopped there, to give its cores to r23, and the new fallback has no
 exercised. r22, cloned before the fix, routed both of its ECO rounds clean at the first
 attempt on a different layout.
 
+r23 then used that fallback and ended with the same violations as its incremental attempts,
+574 (``runs/r23_regroup_trial.rst``). The cause is that a second ``detailed_route`` in one
+session keeps the state of the first. Commit ``d1c9097`` runs every attempt after the first in
+a new session, and on r23's database the second attempt then routed clean.
+
 Not reached: the ECO's second round, the leakage stage, sign-off and the project's own
 checks. r21 gives no figure for the power ratio or the clock report.
