@@ -152,8 +152,8 @@ target `ci-function`), the flow through placement (failing on an unconstrained e
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and `scripts/check_floorplan.tcl`, which holds the placed
 design and the flow settings to the floorplan and scan targets. It ends with a line `N passed, M
-failed`. `.ci/run` in a clean clone of commit `a3c8d7f`, with an empty HOME, `THREADS=4` and a
-layout run beside it, gave 4 passed, 0 failed in 9 min 54 s. Coverage and mutants also run the fifteen extra
+failed`. `.ci/run` in a clean clone of commit `d9a8006`, with an empty HOME, `THREADS=4` and a
+layout run beside it, gave 4 passed, 0 failed in 9 min 33 s. Coverage and mutants also run the fifteen extra
 seeds of the bench (see Status), which need a second bench build. With `-j 4` beside a layout
 run, the function step took 4 min 33 s at commit `fc9ec24` and 6 min 25 s with the extra seeds.
 `make flow-faults` shows the stage checks failing on bad inputs (an unconstrained endpoint, an
