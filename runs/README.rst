@@ -198,12 +198,12 @@ the figure was not reached.
      - 0 (router and DRC)
      - 8,805 (50,709 cells)
    * - r23 (12 lanes)
-     - ECO, stopped with 574 router violations after every route, the full route included, make signoff in a clean clone
-     - +0.1 (ECO repair estimate, SS)
+     - ECO stopped with 574 router violations in make signoff in a clean clone; ECO, leakage and final stages then run again with the ECO retry in a new session
+     - -32.1 (ECO, extracted, SS)
+     - -68.2
+     - +3.3 (ECO, extracted, FF)
      - 0
-     - +3.2 (ECO repair estimate, FF)
-     - 0
-     - 574 (router, ECO round)
+     - 0 (router, after the retry)
      - --
 Records
 -------
@@ -241,6 +241,6 @@ Records
 - ``r22_rtl_gating_signoff.rst`` takes the RTL gating measures (power attempt b) with the
   leakage stage, three rx roots and the 15 ps SRAM clock lead through ``make signoff``:
   SIGNOFF PASS, with every own check passing except the power ratio (55.7%).
-- ``r23_regroup_trial.rst`` measures the regrouping under root gates (power attempt c) on the
-  routed design before the ECO, against r22 at the same point, and covers the late branches
-  that it makes.
+- ``r23_regroup_trial.rst`` measures the regrouping under root gates (power attempt c), 50.4%
+  on its final database, covers the late branches and setup misses that it makes, and the
+  ECO route's retry in a new session.

@@ -1,5 +1,5 @@
-r23: regrouping under root gates, power before the ECO
-======================================================
+r23: regrouping under root gates
+================================
 
 r23 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of commit
 ``811823d``, from an empty build folder, run at a lower priority beside r22. It carries power
@@ -65,8 +65,8 @@ same on r22's database at the same point, so that both lack the leakage stage::
      - 0.811
 
 The regrouping takes 0.52 mW off idle and 0.13 mW off full load, 4.3 points of the ratio. With
-the leakage stage, which took 0.91 mW off r22's idle power, the ratio of this design would
-come to about 50%. That is an estimate from the two figures, not a measurement.
+the leakage stage, which took 0.91 mW off r22's idle power, the ratio of this design was
+expected near 50%, and the final stage below measured 50.4%.
 
 The ECO's first round
 ---------------------
@@ -89,5 +89,33 @@ The same count after a route of every net from new guides shows that a second
 first, which had stopped on the pin. r21 showed the same, with 37. The stage was therefore
 changed so that a failed route writes the design with the failing nets taken up and make runs
 the round again in a new session, which only routes (``ECO_ATTEMPT``), with the full route as
-the last attempt. The ECO result, the leakage stage, sign-off and the own checks of r23 are
-not in this record.
+the last attempt.
+
+The ECO stage was then run again on r23's routed database with that change (commit
+``d1c9097``, copied into the clone), followed by the leakage and final stages. The first
+round's route stopped on the same pin, and its second attempt, in a new session, routed clean::
+
+    ECO route 1: design written for attempt 2 in a new session
+    ECO round 1, attempt 2: routing only, from resume1.odb
+    ECO route 2: 0 violations after 563 s
+    ECO route: incremental route at attempt 1, 620 s since repair began      (second round)
+    repaired 2 SS  core_clk    setup WNS    -32.1 ps, TNS      -68.2 ps, failing     4; hold WNS     11.4 ps, failing     0
+    repaired 2 FF  core_clk    setup WNS    276.2 ps, TNS        0.0 ps, failing     0; hold WNS      3.3 ps, failing     0
+    core_clk at SS: skew 111.7 ps before, 90.0 ps after; insertion 377.5 ps before, 376.7 ps after
+
+The last line is the leakage stage's own measure. Setup misses by 32.1 ps at SS on the enables
+of the bank writer gates, whose widened terms now start at the core reset synchroniser and
+the FIFO read sides and end at root gates clocked about 60 ps after the edge. core_clk skew
+(90.0 ps) and insertion (376.7 ps) miss their limits through the two-level branches above.
+Sign-off was not run.
+
+Power after the leakage stage
+-----------------------------
+
+On the final database and its extraction (``CHECK_SPEF=build/flow/final/berounka_tmux.spef
+tclsh scripts/power_ratio.tcl``)::
+
+    standard cells at SS with build/flow/final/berounka_tmux.spef, SRAMs left out: idle 4.439 mW, full load 8.815 mW, ratio 50.4%, limit 15%
+
+That is the best measured ratio so far, against r22's 55.7%, on a design that does not yet meet
+its timing and clock limits.

@@ -193,12 +193,12 @@ Three attempts at the power ratio have been made, each judged on its measured br
   (`runs/r23_regroup_trial.rst`), measured on the routed design before the ECO and the
   leakage stage against r22 at the same point, it took idle power from 6.08 to 5.56 mW and
   the ratio from 58.7% to 54.4%, most of it in the core_clk trunk above the gates (0.55 to
-  0.17 mW). With the leakage stage this design should come to about 50%, an estimate. The
-  same trial showed that the regrouping puts the slot crossing-number registers and the bank
-  entry registers two gate levels from the pin, with sinks up to 344.8 ps before routing
-  (r22: 322.1 ps), which the 350 ps insertion limit cannot take, and that the new root-gate
-  enables from the FIFO read sides cost setup. Those branches must be rebuilt before the
-  head of the repository can sign off.
+  0.17 mW). Through the ECO, leakage and final stages r23 measured 50.4% (4.44 against
+  8.82 mW), the best ratio so far. The same trial showed that the regrouping puts the slot
+  crossing-number registers and the bank entry registers two gate levels from the pin, so
+  that core_clk skew (90.0 ps) and insertion (376.7 ps) miss their limits, and that the
+  widened writer-gate enables miss setup by 32.1 ps at SS. Those branches and enables must be
+  rebuilt before the head of the repository can sign off.
 
 The r21 attempt at the flow before (b) stopped in the ECO stage, where every route of the
 first round ended with the same 37 router violations (`runs/r21_eco_route.rst`), and r23 did
