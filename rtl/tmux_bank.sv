@@ -34,8 +34,8 @@ module tmux_bank
 );
 
   // Entry registers
-  // Packed, so that synthesis makes no memory of them. A memory read port on the writer clock
-  // would take in the lane select register and leave a copy of it behind.
+  // Packed, so that synthesis makes no memory of them. A memory read port would take in the
+  // lane select register and leave a copy of it behind.
   logic [1:0][63:0] entry_candidate_q;
   logic [1:0][11:0] entry_crossing_q;
   logic [1:0][3:0] entry_sector_q;
@@ -113,29 +113,24 @@ module tmux_bank
   // a read that the snapshot asks for rather than for every read-issue cycle, and the datapath
   // gate opens only for a candidate, SRAM data or a present flag that changes. Either enable is
   // the union of the load conditions of the registers behind it. The entry registers and the
-  // frame tracking sit behind the writer gate, which also opens for an entry at a FIFO head
-  // and for tracking to be closed or expired.
+  // frame tracking stay on the ungated clock, each behind its own fine gate, so that no
+  // register sits two gate levels from the clock pin.
   logic writer_clk;
   logic table_clk;
   logic datapath_clk;
   logic sram_clk;
   logic events_pending;
-  logic entry_arriving;
-  logic [1:0] track_closing;
-  logic [1:0] track_expiring;
   logic [1:0] present;
   logic read_access;
   logic head_has_candidate;
   logic lane_flags_change;
 
   assign events_pending = (crc_error_q | corrupt_q | late_q | early_q | incomplete_q | incomplete_owed_q) != 2'b00;
-  assign entry_arriving = control.running && (fifo_valid & lane_enable) != 2'b00;
   assign lane_flags_change = (present | lane_present_q) != 2'b00;
 
   tmux_clock_gate u_gate_writer (
     .clk         (clk),
-    .enable      (reset || (entry_valid_q != 2'b00) || entry_arriving || track_closing != 2'b00
-                  || track_expiring != 2'b00 || read_access || ce_q || read_lane0_q || events_pending),
+    .enable      (reset || (entry_valid_q != 2'b00) || read_access || ce_q || read_lane0_q || events_pending),
     .test_enable (test_enable),
     .gated_clk   (writer_clk)
   );
@@ -172,7 +167,7 @@ module tmux_bank
     // popped and dropped without being judged.
     assign entry_load[l] = fifo_pop[l] && control.running && lane_enable[l];
 
-    always_ff @(posedge writer_clk) begin
+    always_ff @(posedge clk) begin
       if (entry_load[l]) begin
         entry_mask_q[l] <= incoming.mask;
         entry_sector_q[l] <= incoming.sector;
@@ -184,13 +179,13 @@ module tmux_bank
       end
     end
 
-    always_ff @(posedge writer_clk) begin
+    always_ff @(posedge clk) begin
       if (entry_load[l] && incoming.has_candidate) begin
         entry_candidate_q[l] <= incoming.candidate;
       end
     end
 
-    always_ff @(posedge writer_clk) begin
+    always_ff @(posedge clk) begin
       if (reset) begin
         entry_valid_q[l] <= 1'b0;
       end else if (entry_load[l]) begin
@@ -347,14 +342,8 @@ module tmux_bank
     // frame with the same number one orbit later cannot complete on them.
     assign expire = control.read_crossing_new && track_crossing_q[l] == control.read_crossing;
     assign track_kept[l] = expire ? 3'b000 : track_written_q[l];
-    assign track_closing[l] = track_open_q[l] && (control.resync || !lane_enable[l] || lane_reset[l]);
 
-    // The ranks of a closed frame are never read, and the next frame loads its own, so the gate
-    // opens for an expiry only while the frame is open. An unreset tracking flop then never
-    // makes the enable unknown.
-    assign track_expiring[l] = expire && track_open_q[l];
-
-    always_ff @(posedge writer_clk) begin
+    always_ff @(posedge clk) begin
       if (reset || control.resync || !lane_enable[l] || lane_reset[l]) begin
         track_open_q[l] <= 1'b0;
       end else if (acted) begin
@@ -362,7 +351,7 @@ module tmux_bank
       end
     end
 
-    always_ff @(posedge writer_clk) begin
+    always_ff @(posedge clk) begin
       if (acted && !head_last) begin
         track_crossing_q[l] <= head_crossing;
         track_written_q[l] <= written;

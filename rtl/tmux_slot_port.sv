@@ -27,14 +27,12 @@ module tmux_slot_port (
   assign load = selected && beat_load;
 
   // An idle crossing would only load zeros into halves that already hold zeros, so the gate
-  // opens only for a beat in which a half loads a candidate or clears one. The valid flag and
-  // the crossing number sit behind it too, and it opens for a change of valid and for the
-  // first beat.
+  // opens only for a beat in which a half loads a candidate or clears one.
   assign data_load = load && (beat_present | nonzero_q) != 2'b00;
 
   tmux_clock_gate u_gate_data (
     .clk         (clk),
-    .enable      (data_load || load != valid_q || (load && first_beat) || reset),
+    .enable      (data_load || reset),
     .test_enable (test_enable),
     .gated_clk   (data_clk)
   );
@@ -52,7 +50,7 @@ module tmux_slot_port (
     end
   end
 
-  always_ff @(posedge data_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       valid_q <= 1'b0;
       xing_q <= 12'd0;
