@@ -222,10 +222,11 @@ a disabled lane, and all entries before the first accepted strobe after a core
 reset, are popped and dropped without being counted. Such a drop loads
 nothing. The pop is combinational (a valid FIFO head and a free entry
 register), and the read pointer advances behind the FIFO read gate, which
-opens for every entry offered. The writer gate therefore opens for the FIFO
-head of an enabled lane only, and only once a strobe has been accepted. For
-example, a lane disabled in idle traffic keeps its FIFO empty however long it
-stays off, and has nothing stale to judge after it is enabled again.
+opens for every entry offered. The entry registers load only for an enabled
+lane once a strobe has been accepted, behind fine gates of their own on the
+ungated clock (Clocking). For example, a lane disabled in idle traffic keeps
+its FIFO empty however long it stays off, and has nothing stale to judge after
+it is enabled again.
 
 The rx reset reaches the writers through the top, which synchronises each
 ``rx_rst_n`` pin into core_clk with a two-flop synchroniser
@@ -373,11 +374,11 @@ its first beat, in the same edge as its lane registers.
 Crossing R goes to slot R mod 4 (``tmux_slot_port``). The staging register is
 the output register. Each 64-bit half loads only for a present candidate and is
 cleared once for an absent one, so idle crossings send zeros without clocking
-the data flops. The valid flag and the crossing number sit behind the slot's
-root gate with the data. The gate opens for a beat that loads or clears a
-half, for the first beat (valid rises and the crossing number loads) and for
-the cycle in which valid falls, so in idle a slot clocks twice per crossing
-of its own. Only one slot is valid at a time, because 24 beats fit in the
+the data flops. The slot's root gate opens only for such a beat, so in idle it
+stays shut as well. The valid flag and the crossing number are not behind that
+gate. They stay on the ungated clock (the crossing number under a fine gate of
+its own), so every crossing is labelled at its first beat whether or not any
+half loads. Only one slot is valid at a time, because 24 beats fit in the
 28-cycle crossing.
 
 Registers and resets
@@ -668,14 +669,11 @@ gates sit next to it, and each drives its own branch:
    * - ``g_slot[s].u_slot_port.u_gate_data``
      - 4
      - A beat of the slot's own crossing in which a half loads a present
-       candidate or clears a nonzero one, the first beat, a change of valid,
-       and reset
+       candidate or clears a nonzero one, and reset
    * - ``g_bank[b].u_bank.u_gate_writer``
      - 6
-     - An entry held, a valid FIFO head of an enabled lane once a strobe has
-       been accepted, frame tracking to close or expire, a read that the
-       snapshot asks for, an SRAM access, lane-0 data due, an event to send,
-       or reset
+     - An entry held, a read that the snapshot asks for, an SRAM access,
+       lane-0 data due, an event to send, or reset
    * - ``g_bank[b].u_bank.u_gate_page_table``
      - 6
      - A commit in the commit register, an advance, a resync, or reset
@@ -708,9 +706,10 @@ level is sampled about four times by the half-rate synchroniser. In idle and
 in the sustained workload no access or event arrives, so the gate stays shut. The lane front ends have their own rx
 trees with no gate ahead of the capture, CRC and alignment flops.
 
-Only what must see every cycle, or what a gate would cost more than it saves,
-stays on the ungated branch. Synthesis leaves 41 flops and 12 fine gates
-there:
+Only what must see every cycle, what a gate would cost more than it saves, or
+what would end too late on the tree below a root gate stays on the ungated
+branch. Counted from the enables of the RTL with the four-flop rule above,
+rather than by a synthesis run, that is 105 flops and 52 fine gates:
 
 .. list-table::
    :header-rows: 1
@@ -754,21 +753,29 @@ there:
    * - Bank commit registers ``commit_q``
      - 6
      - Each clears in the cycle after its commit. Behind the writer gate it
-       would hold that gate open one more cycle per idle crossing for the 29
-       flops and 10 fine gates of the branch, to save 27 cycles of one flop.
+       would hold that gate open one more cycle per idle crossing for the 19
+       flops, 4 fine gates and the buffers of the branch, to save 27 cycles of
+       one flop.
+   * - Bank entry registers, entry valid flags ``entry_valid_q`` and frame
+       tracking (``track_open_q``, ``track_written_q``, ``track_crossing_q``)
+     - 60, and 1,200 behind 36 fine gates
+     - Below the writer gate they sat two gate levels from the pin and ended
+       last on the tree (Measures that the budget assumes).
+   * - Slot valid flags ``valid_q`` and crossing numbers ``xing_q``
+     - 4, and 48 behind 4 fine gates
+     - Below the slot gate they sat two gate levels from the pin, and slot 3's
+       crossing number ended last on the tree (same section).
 
-The bank's entry registers, valid flags and frame tracking sit behind its
-writer gate, the FIFO read sides behind ``g_bank[b].u_gate_fifo_read``, and
-the slot valid and crossing-number registers behind the slot's data gate, each
-with its enable widened by exactly the conditions that load them.
+The FIFO read sides sit behind ``g_bank[b].u_gate_fifo_read``, whose enable is
+exactly the conditions that load them.
 
-In idle, the datapath and crossbar gates stay shut, the slot gates open only
-to raise and drop valid, and the bank gates open only for the traffic that
-idle frames bring. Each lane's status entry passes stages A to C and commits
-its page, which opens the writer gate for about 7 cycles and the page-table
-gate for the commit. The read page is cleared at every advance, because an
-idle frame commits its page like a full one, and a second frame for that
-crossing must still find the page committed and be counted as corrupt.
+In idle, the datapath, crossbar and slot gates stay shut, and the bank gates
+open only for the traffic that idle frames bring. Each lane's status entry
+passes stages A to C and commits its page. The two entries of a bank open its
+writer gate for about 6 cycles per crossing, and its page-table gate for the
+commits. The read page is cleared at every advance, because an idle frame
+commits its page like a full one, and a second frame for that crossing must
+still find the page committed and be counted as corrupt.
 
 Every sink of core_clk targets one latency, 319 ps at SS without derate,
 because the tree builder does not balance gated branches against each other.
@@ -973,11 +980,11 @@ sinks. Distances are from the pin under the channel centre in the
      - 319 ps
      - 112 - 30g ps
    * - Ungated branch (no gate delay)
-     - channel, row 2
-     - 205 um
-     - 251 ps
+     - east, band 3 (slot valid flag)
+     - 209 um
+     - 253 ps
      - 319 ps
-     - 68 ps
+     - 66 ps
 
 The SRAM branch has one sink, so it has no distribution level or leaf. Its
 natural latency is 10 + 52 + 39 + 0.54 D + 20 ps for the final buffer. The
@@ -1230,7 +1237,7 @@ candidates sent. The trunk row is scaled for three rx trees, six banks and the
 shorter trunk. The flop total agrees with the flop count of the 12-lane
 synthesis (r01) to within 0.3%.
 
-Three rows count the measures that took registers off the ungated branch,
+Three rows count the measures that take registers off the ungated branch,
 with the cycle counts given with each measure below and the per-event energies
 above (1.42 fJ a flop cycle, 1.13 fJ a cycle of a gate). The FIFO read-side
 row takes the 96 synchronisers at half rate and the 48 read-pointer and
@@ -1238,12 +1245,15 @@ reset-request flops behind their read gates, open one cycle per crossing in
 idle and three at full load, and pays for the six gates. The sequencer row,
 which also books the rx-reset copies, loses the 12 strobe-number flops from
 the always-clocked ones and clocks the rx-reset copies at half rate. The
-crossbar and slot row no longer clocks the select in idle, and the slot valid
-flags and crossing numbers only when the slot gate opens. Together they take
-2.3 pJ off the idle clock energy and 1.3 pJ off the full-load one. The
-bank-writer row already took the writer's registers as gated, since it has no
-always-clocked flop, so moving them behind the writer gate brought the RTL to
-that row and did not lower it.
+crossbar and slot row no longer clocks the select in idle, and clocks the slot
+valid flags and crossing numbers only when the slot gate opens. Together they
+take 2.3 pJ off the idle clock energy and 1.3 pJ off the full-load one. The
+bank-writer row takes the writer's registers as gated, since it has no
+always-clocked flop. The design does not meet two of these assumptions. The
+moves of the slot valid flags and crossing numbers behind the slot gate (0.3
+pJ of the 2.3) and of the bank entry registers, valid flags and frame tracking
+behind the writer gate were withdrawn, and these registers are back on the
+ungated clock (Measures that the budget assumes).
 
 .. list-table::
    :header-rows: 1
@@ -1410,17 +1420,17 @@ totals are then:
      - 149 pJ
      - 37%
    * - Design as it stands (below), leakage 110 uW
-     - 53 pJ
+     - 56 pJ
      - 148 pJ
-     - 36%
+     - 38%
    * - Design as it stands, leakage of the synthesised netlist, 450 uW
-     - 61 pJ (2.5 mW)
+     - 64 pJ (2.6 mW)
      - 156 pJ (6.2 mW)
-     - 39%
+     - 41%
    * - Page tables clocked every cycle, no register-file gate
-     - 115 pJ
+     - 118 pJ
      - 210 pJ
-     - 55%
+     - 56%
 
 The 15% limit is not reached with this architecture by our numbers, and we do
 not see a way to reach it by gating. The receive side sets the floor. The
@@ -1455,15 +1465,21 @@ These are required of the RTL and the flow. The saving in idle energy per
 crossing is given for each at 12 lanes, with whether the design has the
 measure today. The RTL of run r18 lacked three of them, about 9 pJ per
 crossing in idle and in full load alike. The register-file root gate and the
-half-rate synchronisers have been added since, so the design as it stands
-lacks only the front-end measure, about 2 pJ, which is the difference between
-the budgeted design and the design as it stands in the totals above. No routed
-run has measured the added measures, nor the later ones that take registers
-off the ungated branch. Their clock cycles come from the gate enables, counted
-in the bench's ``+test=idle`` and ``+test=sustained`` runs at seed 1 over their
-power windows (100 and 240 crossings), on the RTL, with a counter bound to
-every ``tmux_clock_gate`` in a Verilator build of the bench. Flop and gate
-counts are from the synthesised netlist.
+half-rate synchronisers have been added since. The design as it stands lacks
+the front-end measure, about 2 pJ, and the two withdrawn moves of bank and
+slot registers below root gates, 2.8 pJ in idle. Together they make the
+difference between the budgeted design and the design as it stands in the
+totals above. Those totals are the budget's estimate, not a measurement. The
+withdrawn moves enter them at their idle figures only. They saved less
+at full load, and that share is left out, so the ratios of the design as it
+stands come out slightly high. Run r22 built the register-file gate and the
+half-rate synchronisers. Trial r23 built the later measures together with the
+two that were withdrawn, and no run has built the design as it stands. The
+clock cycles of the later measures come from the gate enables, counted in the
+bench's ``+test=idle`` and ``+test=sustained`` runs at seed 1 over their power
+windows (100 and 240 crossings), on the RTL, with a counter bound to every
+``tmux_clock_gate`` in a Verilator build of the bench. Flop and gate counts are
+from the synthesised netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1485,8 +1501,8 @@ counts are from the synthesised netlist.
      - Yes, ``u_regs.u_gate_regs``. In the synthesis of the change, 84 fine
        gates and 20 directly clocked flops moved behind it, against the 90
        fine gates that the budget assumed
-   * - The bank writer's valid flags, event pulses and SRAM controls sit behind
-       the bank's writer gate.
+   * - The bank writer's stage valid flags, event pulses and SRAM controls sit
+       behind the bank's writer gate.
      - 5 pJ
      - Yes
    * - The bank entry register loads its candidate field only for an entry
@@ -1497,9 +1513,13 @@ counts are from the synthesised netlist.
        the writer gate, which also opens for the FIFO head of an enabled lane
        once a strobe has been accepted, and for tracking to close or expire.
      - 2.5 pJ
-     - Yes, 1,146 flop and 732 fine-gate clock cycles fewer per idle
-       crossing. The commit registers stay ungated. The bank-writer row of
-       the budget already counted these registers as gated.
+     - No, withdrawn. Two gate levels from the pin put these registers last
+       on the core_clk tree, over the insertion and skew limits, and the
+       widened writer enable missed setup (run record "r23: regrouping under
+       root gates"). Back on the ungated clock behind fine gates of their
+       own, they take 1,146 flop and 732 fine-gate clock cycles per idle
+       crossing more than the bank-writer row of the budget, which counts
+       them as gated.
    * - The FIFO read pointers and reset requests sit behind a root gate for
        each bank's two lanes, open while a read side is held empty or offers
        an entry.
@@ -1515,8 +1535,10 @@ counts are from the synthesised netlist.
    * - The slot valid and crossing-number registers sit behind the slot's
        data gate, which also opens for the first beat and a change of valid.
      - 0.3 pJ
-     - Yes, 110 flop and 106 fine-gate clock cycles fewer per idle
-       crossing.
+     - No, withdrawn. Two gate levels from the pin made slot 3's crossing
+       number the latest core_clk sink, over the insertion and skew limits
+       (same run record). Back on the ungated clock, they take 110 flop and
+       106 fine-gate clock cycles per idle crossing more than the budget.
    * - The crossing-number pin register loads only with the strobe, behind
        a fine gate of its own.
      - 0.4 pJ
