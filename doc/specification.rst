@@ -709,7 +709,8 @@ trees with no gate ahead of the capture, CRC and alignment flops.
 Only what must see every cycle, what a gate would cost more than it saves, or
 what would end too late on the tree below a root gate stays on the ungated
 branch. Counted from the enables of the RTL with the four-flop rule above,
-rather than by a synthesis run, that is 105 flops and 52 fine gates:
+that is 105 flops and 52 fine gates, and the synthesis of commit ``4f01607``
+gives the same counts on core_clk, beside its 37 root gates:
 
 .. list-table::
    :header-rows: 1
