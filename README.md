@@ -84,17 +84,19 @@ the core-side synchronisers at half rate behind a new root gate (`u_gate_sync`),
 and bank gate enables that stay shut for idle traffic. The bench, coverage (100% and 100%),
 mutants (96.7% and 100%) and `make formal` pass on them, and run r22 built them.
 
-Six more commits, for the same reason, take logic off the ungated core_clk branch, which on the
-r18 layout was a tree of 131 buffers across the die. The bank entry registers and frame
-tracking now sit behind the writer gate, the FIFO read sides behind a new root gate for each
-bank's two lanes (`g_bank[b].u_gate_fifo_read`), and the slot valid and crossing-number
-registers behind the slot data gate. The crossbar select gate stays shut in crossings without a
-candidate, the crossing-number pin register loads only with the strobe, and the rx-reset
-synchronisers run at half rate. Synthesis now leaves 41 flops and 12 fine gates on the ungated
-branch, against 171 and 51 at commit `5f3aecf`, and the specification gives the reason for each
-(Clocking, core_clk tree). The bench, coverage (100% and 100%), mutants (96.7% and 95%, see
-Status), the four-state simulation on the RTL and on the synthesised netlist, and `make formal`
-pass on them. Trial r23 built them (see Status).
+Six more commits, for the same reason, took logic off the ungated core_clk branch, which on the
+r18 layout was a tree of 131 buffers across the die (attempt c, trial r23). Two of those moves
+are withdrawn at commit `4f01607`: the bank entry registers and frame tracking behind the
+writer gate, and the slot valid and crossing-number registers behind the slot data gate. Each
+put its registers behind a fine gate below a root gate, two gate levels from the pin, where r23
+ended them last on the tree and over the core_clk insertion and skew limits, and the writer
+gate's widened enable missed setup (`runs/r23_regroup_trial.rst`). They are back on the ungated
+branch behind their own fine gates, as r22 built them. The rest stays: the FIFO read sides sit
+behind a root gate for each bank's two lanes (`g_bank[b].u_gate_fifo_read`), the crossbar select
+gate stays shut in crossings without a candidate, the crossing-number pin register loads only
+with the strobe, and the rx-reset synchronisers run at half rate. Synthesis of `4f01607` leaves
+105 flops and 52 fine gates on the ungated branch beside 37 root gates, against 171 and 51 at
+commit `5f3aecf`, and the specification gives the reason for each (Clocking, core_clk tree).
 
 ## Documents
 
@@ -228,34 +230,36 @@ an input, up to 25 ps at TT. The models are now written without it, and on a reb
 commit `1c84d41` they match the block within 0.4 ps at SS, TT and FF, except the earliest
 clock-to-output, which a Liberty model cannot carry (`doc/integration.rst`, Views read-back).
 
-Two mutants survive. The first is bit 2 of `track_written_q` stuck at 1 where bank 0 reads it
-for lane 1. The lane front end makes every frame's last entry its rank-2 entry, with the
+One mutant survives the draw of commit `4f01607`, number 22: bit 2 of `track_written_q` stuck
+at 1 where bank 0 reads it for lane 1, the mutation that earlier draws numbered 24. The lane
+front end makes every frame's last entry its rank-2 entry, with the
 candidate flag equal to bit 2 of the presence mask, and the writer commits or counts a frame
 only at that entry, inside the window and off the page being read, where the entry writes rank
 2 itself. So the stuck bit cannot reach an output, and no test can catch it. Two proofs in
 `formal/mutant24` (`make formal`, not in CI) keep this: a miter of `tmux_bank` against itself
 with exactly the sign-off command's mutation shows equal outputs under that entry rule, and
 `tmux_lane_rx` with `tmux_lane_fifo` shows that the rule holds at the FIFO read side. Both pass
-with `abc pdr`, and `make formal-faults` shows each failing on a bad input. The step from those
+with `abc pdr` at commit `4f01607` (735 s and 63 s), and `make formal-faults` shows each failing on a bad input. The step from those
 units to the whole design is argued, not proved (`formal/mutant24/README.rst`). The front-end
 proof holds only if core_clk runs while an rx reset passes: with core_clk stopped during a
 one-cycle rx reset, the core side misses the acknowledge and keeps a stale write pointer. In
 operation core_clk never stops and `rx_rst_n` lasts at least 40 ns, and the interface document
 states the condition under Resets.
 
-The second survivor, mutant 106 of the draw, is the reset value of `select_load_q` inverted,
-which survives since the crossbar select gate follows the crossing. The select gate can then
+Mutant 106 of the draw of commit `811823d`, the reset value of `select_load_q` inverted,
+survived there because the crossbar select gate follows the crossing. In the draw of
+`4f01607` the sign-off command proves it equivalent (number 105). The select gate can then
 open during a core reset, whenever the snapshot of the crossing before the reset holds a
 candidate, and load a select that the original does not. Every crossing with a candidate
 reloads `select_q` at its first select, in the same edge as the lane registers that it masks,
 and a crossing without one loads only clear present flags, so the stale select never reaches an
-output and no test can catch it. The sign-off command proved this mutant equivalent while the
-gate opened for every crossing, and now leaves its bounded proof undecided. A proof in
+output and no test can catch it. The sign-off command left its bounded proof undecided at
+`811823d`. A proof in
 `formal/mutant106` (`make formal`, not in CI) keeps the argument. A miter of the sequencer,
 crossbar and slot ports against the same units with exactly the sign-off command's mutation,
 around the six banks at 12 lanes, shows equal slot outputs and equal sequencer outputs from any
 equal start state, with every input (the core reset among them) free at each core_clk edge. It
-passes with `abc pdr` in 217 s, and `make formal-faults` shows it failing on three bad inputs,
+passes with `abc pdr` (217 s at `811823d`, 230 s at `4f01607`), and `make formal-faults` shows it failing on three bad inputs,
 one of which gives the crossbar free present flags in place of the banks' own. The step from
 that unit to the whole block is argued, not proved (`formal/mutant106/README.rst`).
 
