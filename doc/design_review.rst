@@ -21,6 +21,11 @@ half rate), which was likewise given only the requirements and the changed
 specification. Its six faults were in the specification and the interface
 document, and the RTL already behaved as the fixes state. Two of them gained
 bench steps, each seen to fail on a bad input kept in ``tests/faults``.
+Two moves of that change were later withdrawn, which put the bank entry and
+tracking registers and the slot valid and crossing-number registers back on
+the ungated clock. A review of the withdrawal, given only the requirements and
+the changed specification, found no fault. Rows P1, C1 and C4 are brought up
+to date with it.
 
 Bench runs are ``+test=NAME`` of ``tb/berounka_tmux_tb.sv``. The two Murphi
 models under ``make model`` check the page-ownership protocol and the bank
@@ -260,9 +265,11 @@ fixes depends on the lane count.
      - serious
      - The specification (Read crossbar and slot ports) states where both are
        clocked. At first they stayed on the ungated clock, the number under a
-       fine gate of its own. Since the regrouping they sit behind the slot
-       data gate, which also opens for the first beat, where valid rises and
-       the number loads, and for the cycle in which valid falls.
+       fine gate of its own. The regrouping moved them behind the slot data
+       gate, which then also opened for the first beat and for the cycle in
+       which valid falls. That move was withdrawn, so they are back on the
+       ungated clock and the slot data gate opens only for a beat that loads
+       or clears a half.
      - ``+test=idle`` and every other run (slot valid and crossing number
        checked at every beat)
    * - P2
@@ -337,9 +344,11 @@ fixes depends on the lane count.
        (1.42 fJ a flop cycle, 1.13 fJ a gate cycle), the rx-reset copies
        booked with the sequencer. Idle clock is 39.1 pJ with 977
        always-clocked flops, and the budget gives 51 pJ idle against 146 pJ
-       at full load, 35%. The design as it stands gives 36%, and 39% with
+       at full load, 35%. The design as it stands gave 36%, and 39% with
        the synthesised netlist's leakage. The bank-writer row already counted
-       the writer's registers as gated and is unchanged.
+       the writer's registers as gated and is unchanged. With the bank and
+       slot moves withdrawn, the design as it stands gives 38%, and 41% with
+       that leakage.
      - The power ratio of the next routed run
    * - C2
      - Full traffic with lanes 3 and 7 at positions 14 and 15. The select of
@@ -388,7 +397,9 @@ fixes depends on the lane count.
      - The gate table gives the enable as built. The specification (Bank
        writers and page tables) states that a drop loads nothing, because
        the pop is combinational and the read pointer sits behind the FIFO
-       read gate.
+       read gate. Since the entry registers went back on the ungated clock,
+       their own fine gates load only for an enabled lane once a strobe has
+       been accepted, and the writer gate no longer opens for a FIFO head.
      - ``+test=idle`` (lanes 2, 3 and 6 disabled for six idle crossings,
        then enabled and their counters checked), which fails on
        ``disabled_lane_not_popped.patch`` while the earlier idle run passed
