@@ -13,9 +13,9 @@ Berounka-TMUX interface document.
 Figures marked *baseline* come from the layout built from commit ``1c84d41``,
 which rebuilds the layout of run r14, with its views written by ``make views``
 and read back by ``make views-check`` as they now stand. Power, IR-drop
-and the core_clk and rx_fclk latency figures of run r22 are given where they
-are named. The read-back of r22's views (``make views-check`` in that run)
-passed at SS, TT and FF as well.
+and the core_clk and rx_fclk latency figures of run r24, the run of release
+1.0, are given where they are named. The read-back of r24's views (``make
+views-check`` in that run) passed at SS, TT and FF as well.
 
 Hand-off views
 --------------
@@ -166,13 +166,13 @@ from the baseline views without derate. The mean is the arrival that the port
 budgets count from, and the chip balances core_clk to the two copies and the
 merger with it. The specification limits core_clk insertion to 350 ps and
 rx_fclk insertion to 150 ps, both at SS with the 5% derate. The baseline's
-rx_fclk trees missed that limit at SS. The trees of run r22 meet both limits.
+rx_fclk trees missed that limit at SS. The trees of run r24 meet both limits.
 Its clock report (``scripts/clock_report.tcl``, with the derate, on the
 extracted final layout) gives the earliest and latest core_clk register
 arrivals, counted from the clock's edge at the driving cell, and the latest
 rx_fclk arrival counted from the clock's arrival at the port:
 
-.. list-table:: Clock arrivals of run r22, ps
+.. list-table:: Clock arrivals of run r24, ps
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -181,16 +181,16 @@ rx_fclk arrival counted from the clock's arrival at the port:
      - TT
      - FF
    * - ``core_clk``, earliest and latest
-     - 281.8, 339.9
-     - 211.1, 259.5
-     - 165.7, 217.5
+     - 282.0, 340.0
+     - 206.8, 260.1
+     - 164.2, 218.2
    * - ``rx_fclk[0]`` to ``rx_fclk[2]``, latest
-     - 124.7 to 127.7
-     - 97.2 to 100.0
-     - 83.2 to 85.9
+     - 127.9 to 129.7
+     - 99.6 to 101.4
+     - 85.0 to 86.8
 
 The table below, with the mean arrival that the port budgets count from, is
-from the baseline views and has not been renewed for r22.
+from the baseline views and has not been renewed for r24.
 
 .. list-table:: Insertion delay, baseline, ps: earliest, mean and latest clocked cell
    :header-rows: 1
@@ -386,7 +386,7 @@ every clock pin, so the longest chain loads in 1,965 cycles (19.7 us).
 Power and IR drop
 -----------------
 
-Run r22 gave these figures at sign-off's power corner (SS, 0.63 V, 100 C) with
+Run r24 gave these figures at sign-off's power corner (SS, 0.63 V, 100 C) with
 the sustained bench workload. They rest on the assumed 2.0 mW per SRAM and are
 estimates where the SRAMs count.
 
@@ -395,11 +395,11 @@ estimates where the SRAMs count.
    :widths: 50 50
 
    * - Per copy
-     - r22
+     - r24
    * - Full load, standard cells and six SRAMs at 2.0 mW each
-     - 29.1 mW
+     - 29.0 mW
    * - Idle (links sending idle frames), standard cells
-     - 55.7% of their full-load power (5.07 against 9.11 mW), against the
+     - 53.4% of their full-load power (4.82 against 9.02 mW), against the
        specification's 15%. No SRAM is accessed.
    * - Static IR drop per rail, 2.0 mW per SRAM
      - 1.88% of 0.63 V, against the block's share of 2.5%

@@ -205,6 +205,15 @@ the figure was not reached.
      - 0
      - 0 (router, after the retry)
      - --
+   * - r24 (12 lanes)
+     - make signoff in a clean clone of the release 1.0 commit, from an empty build
+     - +4.8 (sign-off, SS)
+     - 0
+     - +2.7 (sign-off, FF)
+     - 0
+     - 0 (router and DRC)
+     - 8,821 (50,787 cells)
+
 Records
 -------
 
@@ -244,3 +253,6 @@ Records
 - ``r23_regroup_trial.rst`` measures the regrouping under root gates (power attempt c), 50.4%
   on its final database, covers the late branches and setup misses that it makes, and the
   ECO route's retry in a new session.
+- ``r24_release_signoff.rst`` is the run of release 1.0, with the bank and slot register moves of
+  attempt (c) withdrawn: SIGNOFF PASS, with every own check passing except the power ratio
+  (53.4%), and the hold buffers by class.

@@ -4,16 +4,16 @@ berounka_tmux,bench_idle_end_ns,2835
 berounka_tmux,bench_idle_start_ns,340
 berounka_tmux,bench_sustained_end_ns,6528
 berounka_tmux,bench_sustained_start_ns,540
-berounka_tmux,cell_area_um2,8804.69
+berounka_tmux,cell_area_um2,8820.48
 berounka_tmux,core_area_um2,24494.4
 berounka_tmux,die_area_um2,25880.1
 berounka_tmux,excepted_endpoints,5088
 berounka_tmux,exceptions,24
-berounka_tmux,hold_slack_ns,0.003981
+berounka_tmux,hold_slack_ns,0.002689
 berounka_tmux,max_delays_ns,0.891
 berounka_tmux,period_ns,0.891
-berounka_tmux,power_mw,29.0836
-berounka_tmux,setup_slack_ns,0.002826
+berounka_tmux,power_mw,28.9574
+berounka_tmux,setup_slack_ns,0.004751
 berounka_tmux,synth_cells,44326
-berounka_tmux,timed_endpoints,54323
-berounka_tmux,wire_length_um,355158
+berounka_tmux,timed_endpoints,54337
+berounka_tmux,wire_length_um,355000

@@ -9,10 +9,11 @@ at 1.122 GHz (core_clk 891 ps) as the level `berounka_tmux`.
 
 ![layout](runs/layout.png)
 
-The final design of run r22, drawn by `make picture` (`scripts/layout_boxes.tcl` and
-`scripts/layout_picture.py`): lane front ends and FIFOs in blue at the west pins, the six SRAMs
-in dark grey, bank logic in orange in the channel, the sequencer and register file in green in
-the south, slot staging in red at the east pins, and other cells in grey.
+The final design of run r24, the run of release 1.0, drawn by `make picture`
+(`scripts/layout_boxes.tcl` and `scripts/layout_picture.py`): lane front ends and FIFOs in blue
+at the west pins, the six SRAMs in dark grey, bank logic in orange in the channel, the sequencer
+and register file in green in the south, slot staging in red at the east pins, and other cells
+in grey.
 
 The lane count is the parameter `LANES` (12 or 16). The first synthesis put 16 lanes at about
 62,500 placed instances against the planned 48,000, and 12 lanes at about 48,000, so the block is
@@ -21,29 +22,28 @@ format does not depend on it: every crossing leaves as 24 beats of 128 bits.
 
 ## Targets and results
 
-Run r22 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit
-`5f3aecf`, from an empty build folder (`runs/r22_rtl_gating_signoff.rst`). Timing is at SS,
-0.63 V, 100 C and FF with 5% OCV on the extracted layout, as the sign-off command reads it.
-SRAM timing rests on its typical-only view with a 10% derate and is an estimate. Later
-commits change the RTL again (the regrouping under root gates, see RTL freeze) and the ECO
-route's fallback, which no full run has built yet (see Status).
+Run r24 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit
+`9b25eac`, the commit of release 1.0, from an empty build folder
+(`runs/r24_release_signoff.rst`). Timing is at SS, 0.63 V, 100 C and FF with 5% OCV on the
+extracted layout, as the sign-off command reads it. SRAM timing rests on its typical-only view
+with a 10% derate and is an estimate.
 
-| target | limit | measured (r22) | by |
+| target | limit | measured (r24) | by |
 |---|---|---|---|
 | throughput | one crossing per 28 core cycles | 28 cycles | sign-off, `bench_crossing_cycles` |
-| setup, both modes, SS, TT, FF | met | +2.8 ps (core_clk, func, SS) | sign-off, slack |
-| hold, both modes, SS, TT, FF | met | +4.0 ps (FF) | sign-off, slack |
-| core_clk skew, insertion, every corner | 80 ps, 350 ps | 58.1 and 339.9 ps at SS, 48.4 and 259.5 at TT, 51.8 and 217.5 at FF | `scripts/clock_report.tcl` |
-| per-lane capture spread | 40 ps | at most 14.8 ps | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
-| rx_fclk insertion, from the port | 150 ps | 124.7 to 127.7 ps at SS, 97.2 to 100.0 at TT, 83.2 to 85.9 at FF | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
-| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 42.8 ps, 22.0 ps (rx_fclk0, limit 89.1) | sign-off, clocks |
-| signal slew | 320 ps | none over (289.9 ps worst at SS) | sign-off, electrical |
-| placed instances | about 48,000 (ceiling 96,000) | 50,709 | `scripts/area_report.tcl` |
+| setup, both modes, SS, TT, FF | met | +4.8 ps (core_clk, func, SS) | sign-off, slack |
+| hold, both modes, SS, TT, FF | met | +2.7 ps (FF) | sign-off, slack |
+| core_clk skew, insertion, every corner | 80 ps, 350 ps | 58.0 and 340.0 ps at SS, 53.3 and 260.1 at TT, 54.0 and 218.2 at FF | `scripts/clock_report.tcl` |
+| per-lane capture spread | 40 ps | at most 12.9 ps | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
+| rx_fclk insertion, from the port | 150 ps | 127.9 to 129.7 ps at SS, 99.6 to 101.4 at TT, 85.0 to 86.8 at FF | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
+| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 51.1 ps, 20.0 ps (core_clk, limit 44.6) | sign-off, clocks |
+| signal slew | 320 ps | none over (292.6 ps worst at SS) | sign-off, electrical |
+| placed instances | about 48,000 (ceiling 96,000) | 50,787 | `scripts/area_report.tcl` |
 | utilisation | 54% within one point | 53.7% | `scripts/area_report.tcl` |
 | outline | 3:4, taller than wide, at most 25,881 um2 | 139.32 x 185.76 um die, 25,880 um2 | sign-off, goals |
-| SLVT share | at most 28% of cells | 1.5% | `scripts/area_report.tcl` |
-| idle-to-full power, standard cells | at most 15% | 55.7% (**miss**) | `scripts/power_ratio.tcl`, `runs/power_ratio.txt` |
-| static IR drop | 2.5% per rail, 2.0 mW per SRAM | 1.88% (power 29.1 mW) | sign-off, ir |
+| SLVT share | at most 28% of cells | 1.6% | `scripts/area_report.tcl` |
+| idle-to-full power, standard cells | at most 15% | 53.4% (**miss**) | `scripts/power_ratio.tcl`, `runs/power_ratio.txt` |
+| static IR drop | 2.5% per rail, 2.0 mW per SRAM | 1.88% (power 29.0 mW) | sign-off, ir |
 | signals on M1 to M7, power on M8 and M9 | as stated | met, no router violation | sign-off, routing |
 | DRC, LVS | clean | clean | sign-off, drc and lvs |
 | scan shift through every chain | every bit out after its chain length | 8 chains, 12,680 flops | `scripts/scan_shift_sim.tcl` |
@@ -56,18 +56,29 @@ Every miss stands in `signoff/pending` with its figure.
 
 ![routed metal](runs/route.png)
 
-M2 to M7 of the r22 GDS, drawn by `make picture` (`scripts/route_picture.py`).
+M2 to M7 of the r24 GDS, drawn by `make picture` (`scripts/route_picture.py`).
 
 ## Release
 
-No release has been made. Run r22 is the first `make signoff` from a clean checkout and an
-empty build folder in which the sign-off command passes and every own check but the power
-ratio passes, but its commit is not the head of the repository: the regrouping of the
-ungated core_clk branch (attempt c of the power work) and the ECO route's new fallback came
-after it. Release 1.0 is to come from one `make signoff` in a clean checkout of its own
-commit, with its record in `runs/`. The block is not signed off, because the idle-to-full
-power ratio misses (`signoff/pending`). Every timing figure that touches an SRAM rests on
-the typical-only SRAM view and is an estimate.
+Release 1.0 is commit `9b25eac` (tag `v1.0`). Run r24 is one `make signoff` from a clean
+checkout of that commit and an empty build folder (`runs/r24_release_signoff.rst`). The
+sign-off command passes (`SIGNOFF PASS berounka_tmux: 28 passed`), and every own check passes
+but one: the idle-to-full power ratio misses, at 53.4% against 15%. The block is therefore not
+signed off. CI passed on the release commit.
+
+Closed in 1.0: timing in both modes at SS, TT and FF, core_clk skew and insertion, rx_fclk
+insertion, lane spread, clock and signal slew, port-register skew, area, utilisation, outline,
+SLVT share, IR drop, routing, DRC and LVS as the sign-off command reads them, scan shift, the
+four-state check, the views read-back, coverage and mutants.
+
+Open in 1.0, each a row of `signoff/pending`:
+
+- the idle-to-full power ratio, 53.4% in r24 against 15%, after three attempts. The best
+  figure, 50.4%, is from trial r23, which missed setup and the core_clk limits. The receive
+  side takes 2.45 mW in idle and at full load alike, 27% of the full load, and sets the floor.
+
+Every figure that touches an SRAM rests on the typical-only SRAM view and is an estimate. Later
+commits change only documents and run records.
 
 ## RTL freeze
 
@@ -97,6 +108,8 @@ gate stays shut in crossings without a candidate, the crossing-number pin regist
 with the strobe, and the rx-reset synchronisers run at half rate. Synthesis of `4f01607` leaves
 105 flops and 52 fine gates on the ungated branch beside 37 root gates, against 171 and 51 at
 commit `5f3aecf`, and the specification gives the reason for each (Clocking, core_clk tree).
+The bench, coverage (100% and 100%), mutants (96.7% and 100%) and `make formal` pass at
+`4f01607`, and run r24 built it.
 
 ## Documents
 
@@ -154,9 +167,9 @@ target `ci-function`), the flow through placement (failing on an unconstrained e
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and `scripts/check_floorplan.tcl`, which holds the placed
 design and the flow settings to the floorplan and scan targets. It ends with a line `N passed, M
-failed`. `.ci/run` in a clean clone of commit `d9a8006`, with an empty HOME, `THREADS=4` and a
-layout run beside it, gave 4 passed, 0 failed in 9 min 33 s. Coverage and mutants also run the fifteen extra
-seeds of the bench (see Status), which need a second bench build. With `-j 4` beside a layout
+failed`. `.ci/run` in a clean clone of the release commit `9b25eac`, with an empty HOME,
+`THREADS=4` and the release run r24 beside it, gave 4 passed, 0 failed in 11 min 26 s. Coverage
+and mutants also run the fifteen extra seeds of the bench (see Status), which need a second bench build. With `-j 4` beside a layout
 run, the function step took 4 min 33 s at commit `fc9ec24` and 6 min 25 s with the extra seeds.
 `make flow-faults` shows the stage checks failing on bad inputs (an unconstrained endpoint, an
 SDC name that matches nothing, a macro off the grid, an open supply pin), and the floorplan
@@ -164,18 +177,18 @@ check was shown to fail on a wrong aspect ratio and on a pin moved to the wrong 
 
 ## Status
 
-`make signoff` from a clean clone of commit `5f3aecf` (r22, `runs/r22_rtl_gating_signoff.rst`)
+Run r24 (`runs/r24_release_signoff.rst`), from a clean clone of the release commit `9b25eac`,
 ends with `SIGNOFF PASS berounka_tmux: 28 passed` (not applicable: frozen, antenna, rebuilt,
-levels, faults, record), with setup at +2.8 ps and hold at +4.0 ps. Scan shift, the four-state
+levels, faults, record), with setup at +4.8 ps and hold at +2.7 ps. Scan shift, the four-state
 simulation, the clock report, the area report and the views read-back pass. The block is not
 signed off, because one target that the sign-off command does not judge misses in the
 project's own checks, and it stands in `signoff/pending`:
 
-- the idle-to-full power ratio, 55.7% against 15% (`runs/power_ratio.txt`, 5.07 mW idle
-  against 9.11 mW at full load). The receive side alone, whose capture, CRC and alignment
+- the idle-to-full power ratio, 53.4% against 15% (`runs/power_ratio.txt`, 4.82 mW idle
+  against 9.02 mW at full load). The receive side alone, whose capture, CRC and alignment
   flops must see every word, takes 2.45 mW in idle and at full load alike, 27% of the full
   load, so the limit cannot be met without changing what the lane front ends clock. The
-  specification's own budget predicts about 36% for the design.
+  specification's own budget predicts about 38% for the design as it stands.
 
 Three attempts at the power ratio have been made, each judged on its measured breakdown:
 
@@ -190,35 +203,36 @@ Three attempts at the power ratio have been made, each judged on its measured br
   6.61 to 5.07 mW and full load from 10.69 to 9.11 mW, so the ratio moved from 61.8% to
   55.7%.
 - (c) in the clock structure, the logic left on the ungated core_clk branch regrouped by idle
-  activity under root gates at the pin (commit `811823d`, rows C1 to C6), which leaves 41
-  flops and 12 fine gates ungated in place of 171 and 51. In trial r23
-  (`runs/r23_regroup_trial.rst`), measured on the routed design before the ECO and the
-  leakage stage against r22 at the same point, it took idle power from 6.08 to 5.56 mW and
-  the ratio from 58.7% to 54.4%, most of it in the core_clk trunk above the gates (0.55 to
-  0.17 mW). Through the ECO, leakage and final stages r23 measured 50.4% (4.44 against
-  8.82 mW), the best ratio so far. The same trial showed that the regrouping puts the slot
-  crossing-number registers and the bank entry registers two gate levels from the pin, so
-  that core_clk skew (90.0 ps) and insertion (376.7 ps) miss their limits, and that the
-  widened writer-gate enables miss setup by 32.1 ps at SS. Those branches and enables must be
-  rebuilt before the head of the repository can sign off.
+  activity under root gates at the pin (commit `811823d`, rows C1 to C6). Trial r23
+  (`runs/r23_regroup_trial.rst`) measured 50.4% (4.44 against 8.82 mW) on its final database,
+  the best ratio so far, but the bank entry and slot crossing-number registers ended two gate
+  levels from the pin and last on the tree, so that core_clk skew (90.0 ps) and insertion
+  (376.7 ps) missed their limits, and the writer gates' widened enables missed setup by
+  32.1 ps at SS. Commit `4f01607` withdraws those two moves and keeps the rest (see RTL
+  freeze). In r24 that part of (c) took idle from 5.07 to 4.82 mW against r22, in the clock
+  tree, the crossbar, the sequencer and the FIFO read sides, and the ratio to 53.4%.
 
-The r21 attempt at the flow before (b) stopped in the ECO stage, where every route of the
-first round ended with the same 37 router violations (`runs/r21_eco_route.rst`), and r23 did
-the same with 574, even after a route of the whole design from new guides. A second
-`detailed_route` in one session keeps the router's state of the first. The ECO stage now
-writes the design after a failed route, with the failing nets taken up, and make runs the
-round again in a new session that only routes (`ECO_ATTEMPT` 2 to 4, the last a full route
-from a new global route). On r23's database the second attempt, in a new session, routed
-clean in 563 s.
+r24's ECO rounds both routed at their first attempt. The r21 attempt at the flow before (b)
+stopped in the ECO stage, where every route of the first round ended with the same 37 router
+violations (`runs/r21_eco_route.rst`), and r23 did the same with 574, even after a route of
+the whole design from new guides. A second `detailed_route` in one session keeps the router's
+state of the first. The ECO stage therefore writes the design after a failed route, with the
+failing nets taken up, and make runs the round again in a new session that only routes
+(`ECO_ATTEMPT` 2 to 4, the last a full route from a new global route). On r23's database the
+second attempt, in a new session, routed clean in 563 s.
 
-rx_fclk insertion (124.7 to 127.7 ps at SS) and core_clk skew (58.1 ps at SS) now meet their
-limits, with three rx roots a group and a 15 ps SRAM clock lead. The ECO stage's slew mend
-left the rx trees alone. Setup at SS (+2.8 ps) rests on one class of path, the FIFO read
-pointer into the enable of a bank entry gate, whose clock arrives about 130 ps before the
-flops' own. Tree repair added 2,194 hold buffers (r18: 1,664).
+rx_fclk insertion (127.9 to 129.7 ps at SS) and core_clk skew (58.0 ps at SS) meet their
+limits, with three rx roots a group and a 15 ps SRAM clock lead. core_clk insertion, 340.0 ps
+at SS against 350, is set by slot 3's data branch, which lies farthest from the pin. Setup at
+SS (+4.8 ps) ends at a bank writer gate's enable. Global route reached +0.3 ps after repair,
+against r22's -31.9 ps, because the bank entry gates' enables are clocked from the ungated
+branch again. The hold buffers (3,055 in r24, 2,278 of them from tree repair) are counted by
+class in the r24 record: scan shift (1,185) and the SRAM inputs (1,059) are the two largest
+classes, and neither was reduced at its cause. The SRAM class is one buffer string an input,
+set by the 50 ps hold of the typical-only SRAM view.
 
 The per-lane skew report (`make lane-report`, `runs/lane_skew.rst`) and the idle-to-full
-power report (`make power-table`, `runs/power_ratio.txt`) are from the r22 layout.
+power report (`make power-table`, `runs/power_ratio.txt`) are from the r24 layout.
 
 Clock slew is mended twice (`flow/clock_slew.tcl`), in the tree stage on placement parasitics
 and in the ECO stage on the extracted wires, and the ECO stage runs a second round that repairs
