@@ -1453,7 +1453,8 @@ switching at full load is the least certain part, because it depends on the
 routed wire and on glitches, which the sign-off power run does not count.
 Even 50% more full-load data energy gives 28%. The measured ratio of
 ``+test=idle`` against ``+test=sustained`` on the routed netlist decides. Run
-r18 measured 61.8%, before the measures added since. Note that the ratio would
+r18 measured 61.8%, before the measures added since, and run r24, which built
+the design as it stands, 53.4%. Note that the ratio would
 come out near 15% if the
 six SRAMs were counted in full load at the fakeram model's 2.69 pJ per access,
 but that model is a typical-only placeholder, so the limit is read on standard
@@ -1475,7 +1476,7 @@ withdrawn moves enter them at their idle figures only. They saved less
 at full load, and that share is left out, so the ratios of the design as it
 stands come out slightly high. Run r22 built the register-file gate and the
 half-rate synchronisers. Trial r23 built the later measures together with the
-two that were withdrawn, and no run has built the design as it stands. The
+two that were withdrawn, and run r24 built the design as it stands. The
 clock cycles of the later measures come from the gate enables, counted in the
 bench's ``+test=idle`` and ``+test=sustained`` runs at seed 1 over their power
 windows (100 and 240 crossings), on the RTL, with a counter bound to every
