@@ -144,7 +144,7 @@ stage, driven by make. Stages are redone when the content of their inputs change
 | `make picture` | redraws `runs/layout.png` and `runs/route.png` from the final design |
 | `make power-report` | idle and full-load power at SS by unit, kind, threshold voltage, root gate, hold buffers and clock padding, from the activity of `scripts/power_ratio.tcl`; `make power-table` also writes `runs/power_ratio.txt` |
 | `make model` | the Murphi protocol models (not in CI) |
-| `make formal`, `make formal-faults` | the proofs that the two surviving mutants reach no output, and their bad inputs (not in CI) |
+| `make formal`, `make formal-faults` | the proofs that two mutants which survived a draw reach no output, and their bad inputs (not in CI) |
 
 `build/` holds every output and is never committed.
 
@@ -253,7 +253,7 @@ only at that entry, inside the window and off the page being read, where the ent
 `formal/mutant24` (`make formal`, not in CI) keep this: a miter of `tmux_bank` against itself
 with exactly the sign-off command's mutation shows equal outputs under that entry rule, and
 `tmux_lane_rx` with `tmux_lane_fifo` shows that the rule holds at the FIFO read side. Both pass
-with `abc pdr` at commit `4f01607` (735 s and 63 s), and `make formal-faults` shows each failing on a bad input. The step from those
+with `abc pdr` at commit `4f01607` (735 s and 63 s), and `make formal-faults` shows each failing on a bad input (at `4f01607` too). The step from those
 units to the whole design is argued, not proved (`formal/mutant24/README.rst`). The front-end
 proof holds only if core_clk runs while an rx reset passes: with core_clk stopped during a
 one-cycle rx reset, the core side misses the acknowledge and keeps a stale write pointer. In
@@ -273,7 +273,7 @@ output and no test can catch it. The sign-off command left its bounded proof und
 crossbar and slot ports against the same units with exactly the sign-off command's mutation,
 around the six banks at 12 lanes, shows equal slot outputs and equal sequencer outputs from any
 equal start state, with every input (the core reset among them) free at each core_clk edge. It
-passes with `abc pdr` (217 s at `811823d`, 230 s at `4f01607`), and `make formal-faults` shows it failing on three bad inputs,
+passes with `abc pdr` (217 s at `811823d`, 230 s at `4f01607`), and `make formal-faults` shows it failing on three bad inputs (at `4f01607` too),
 one of which gives the crossbar free present flags in place of the banks' own. The step from
 that unit to the whole block is argued, not proved (`formal/mutant106/README.rst`).
 
