@@ -213,6 +213,14 @@ the figure was not reached.
      - 0
      - 0 (router and DRC)
      - 8,821 (50,787 cells)
+   * - r25 (12 lanes)
+     - global route, scan reorder by hold skew at FF, on r24's stitched design
+     - -28.7 (global route, SS)
+     - -59.8
+     - +11.6 (global route, FF)
+     - 0
+     - --
+     - --
 
 Records
 -------
@@ -256,3 +264,7 @@ Records
 - ``r24_release_signoff.rst`` is the run of release 1.0, with the bank and slot register moves of
   attempt (c) withdrawn: SIGNOFF PASS, with every own check passing except the power ratio
   (53.4%), and the hold buffers by class.
+- ``r25_scan_hold_trial.rst`` traces the scan-shift hold buffers to the derate on leaf changes
+  whose clock paths part near the root, and tries a reorder that weighs it: scan hold buffers
+  through global route fall from 1,185 to 555, but setup after global route misses by 28.7 ps,
+  so the change is not kept.
