@@ -97,8 +97,10 @@ stage prints counts, in its middle column, the leaf changes with over 2 ps of th
 
 On the reorder alone, without repair, 1 and 5 um per ps gave 919 and 848 leaf changes with
 over 5 ps of hold skew, for 31.2 and 35.0 mm of chain wire, against 876 and 32.8 mm at 2 um per
-ps, so the cost stayed at 2 um per ps. Since the trial is not kept, the change is described
-here and not committed.
+ps, so the cost stayed at 2 um per ps. Since the trial is not kept, the change is not in the
+flow. It is kept as ``runs/r25/scan_reorder.patch`` against ``flow/scan_reorder.tcl``, and the
+trial rebuilds with ``git apply runs/r25/scan_reorder.patch`` and ``make groute THREADS=8`` on
+r24's stages up to stitching. Two figures in the patch's comments were corrected after the run.
 
 Results
 -------
@@ -234,4 +236,8 @@ trial, so the extracted hold and setup, the buffer count after the ECO and the s
 margin are not known, nor whether the ECO stage would have repaired the three setup misses as
 it repaired r24's routed -3.8 ps. The scan shift simulation was not run, since it needs a final
 netlist. Only one cost per ps of hold skew was taken through the flow. The per-link timing and
-buffer counts above came from sessions run for this record and kept outside the repository.
+buffer counts above came from the probe scripts in ``runs/r25`` (``links.tcl`` and
+``common.tcl`` in OpenROAD with ``LINKS_DB``, ``LINKS_CHAINS`` and ``LINKS_OUT`` set,
+``bufcount.tcl`` with ``COUNT_DB``, and the Python summaries on their tables). The replays of
+the reorder at 1, 2 and 5 um per ps, the probes of clock-to-output and parting points, and the
+setup repair probe were one-off sessions with fixed paths, and are not kept.
