@@ -228,8 +228,14 @@ SS (+4.8 ps) ends at a bank writer gate's enable. Global route reached +0.3 ps a
 against r22's -31.9 ps, because the bank entry gates' enables are clocked from the ungated
 branch again. The hold buffers (3,055 in r24, 2,278 of them from tree repair) are counted by
 class in the r24 record: scan shift (1,185) and the SRAM inputs (1,059) are the two largest
-classes, and neither was reduced at its cause. The SRAM class is one buffer string an input,
-set by the 50 ps hold of the typical-only SRAM view.
+classes, and neither is reduced at its cause in release 1.0. The SRAM class is one buffer
+string an input, set by the 50 ps hold of the typical-only SRAM view. Trial r25
+(`runs/r25_scan_hold_trial.rst`) found the cause of the scan class on r24's databases. Every
+scan buffer sits on a change of leaf, where the hold check at FF derates the two clock paths
+below the point where they part, and the scan reorder weighed only the arrival at SS. Weighing
+that skew in the reorder halved the scan buffers through global route (1,185 to 555), but
+setup after global route then missed by 28.7 ps on three FIFO read gate enables, so the change
+is kept as a patch beside the record and is not in the flow.
 
 The per-lane skew report (`make lane-report`, `runs/lane_skew.rst`) and the idle-to-full
 power report (`make power-table`, `runs/power_ratio.txt`) are from the r24 layout.
