@@ -221,6 +221,14 @@ the figure was not reached.
      - 0
      - --
      - --
+   * - r26 (12 lanes)
+     - global route, r25 with a last setup repair after mirroring
+     - -29.5 (global route, SS)
+     - -62.1
+     - +6.8 (global route, FF)
+     - 0
+     - --
+     - --
 
 Records
 -------
@@ -267,4 +275,5 @@ Records
 - ``r25_scan_hold_trial.rst`` traces the scan-shift hold buffers to the derate on leaf changes
   whose clock paths part near the root, and tries a reorder that weighs it: scan hold buffers
   through global route fall from 1,185 to 555, but setup after global route misses by 28.7 ps,
-  so the change is not kept.
+  so the change is not kept. Its r26 section adds a last setup repair at global route, and
+  finds that the stage reads its timing on wires from before the mirroring of cells.

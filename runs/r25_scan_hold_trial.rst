@@ -228,6 +228,27 @@ with little margin, which any change to the netlist before global route can move
 cannot show that. The trial misses a figure that r24 met at the same point, so the change is
 not taken into the flow.
 
+r26: a last setup repair at global route
+-----------------------------------------
+
+r26 takes the same reorder with one more step in the global-route stage
+(``runs/r25/groute_setup.patch``): after the mirroring of cells, setup is repaired again and
+the changed nets routed again. The reorder's comments differ from r25's, so the tree stage ran
+again and gave r25's figures. The repair reached +0.6 ps on its own estimate with 6 threshold
+voltage swaps and one pin swap, but the stage's summary after the incremental route read::
+
+    repaired   SS  core_clk    setup WNS    -29.5 ps, TNS      -62.1 ps, failing     3; hold WNS     24.0 ps, failing     0
+    repaired   FF  core_clk    setup WNS    279.0 ps, TNS        0.0 ps, failing     0; hold WNS      6.8 ps, failing     0
+
+A probe session on the saved database routed it globally afresh and read -15.6 ps, and
+``repair_timing -setup`` then reached +1.1 ps with 3 swaps, with a new estimate agreeing at
++1.1 ps. The gap lies in the stage, not in the repair. ``optimize_mirroring`` moves pins after
+the last global route, so the summary and the repair read wires from before the mirroring, and
+the incremental route after the new repair reroutes the moved nets. That holds for r24 as
+well: its +0.3 ps at global route was read on those wires, and its detailed route came out at
+-3.8 ps. Neither the reorder nor the extra repair is in the flow. The next step is to mirror
+before the stage's last route and repair, and to judge the reorder again on that stage.
+
 Not run
 -------
 

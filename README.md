@@ -235,7 +235,9 @@ scan buffer sits on a change of leaf, where the hold check at FF derates the two
 below the point where they part, and the scan reorder weighed only the arrival at SS. Weighing
 that skew in the reorder halved the scan buffers through global route (1,185 to 555), but
 setup after global route then missed by 28.7 ps on three FIFO read gate enables, so the change
-is kept as a patch beside the record and is not in the flow.
+is kept as a patch beside the record and is not in the flow. Its r26 section shows that the
+global-route stage reads its timing on wires from before the mirroring of cells, which r24's
++0.3 ps at global route rests on too.
 
 The per-lane skew report (`make lane-report`, `runs/lane_skew.rst`) and the idle-to-full
 power report (`make power-table`, `runs/power_ratio.txt`) are from the r24 layout.
