@@ -350,4 +350,4 @@ power-report:
 	@grep -q "^power breakdown: every section printed" $(POWER_LOG)
 
 power-table:
-	POWER_TABLE=runs/power_ratio.txt $(MAKE) --no-print-directory power-report
+	POWER_TABLE=runs/power_ratio.txt POWER_BREAKDOWN=runs/power_breakdown.txt $(MAKE) --no-print-directory power-report

@@ -4,7 +4,8 @@ set design_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build
 set spef_folder [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "build/signoff/berounka_tmux/parasitics"}]
 set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/berounka_tmux.func.sdc"}]
 set table_file [expr {[info exists ::env(POWER_TABLE)] ? $::env(POWER_TABLE) : ""}]
-set work build/checks/power
+set breakdown_file [expr {[info exists ::env(POWER_BREAKDOWN)] ? $::env(POWER_BREAKDOWN) : ""}]
+set work [expr {[info exists ::env(POWER_WORK)] ? $::env(POWER_WORK) : "build/checks/power"}]
 set scope berounka_tmux_tb/dut
 set crossing_ns [expr {28 * 0.891}]
 set annotated_minimum 95.0
@@ -439,6 +440,16 @@ foreach run $runs {
         set clock_out [lindex [get_property [dict get $gate_pins($gate) GCLK] activity] 0]
         set passed($run,$gate) [expr {$clock_in > 0 ? $clock_out / $clock_in : 0.0}]
     }
+    foreach gate $clock_cells {
+        if {$cell_kind($gate) ne "gate"} continue
+        set pins [pins_of $gate]
+        set clock_in [lindex [get_property [dict get $pins CLK] activity] 0]
+        set clock_out [lindex [get_property [dict get $pins GCLK] activity] 0]
+        set gate_passed($run,$gate) [expr {$clock_in > 0 ? $clock_out / $clock_in : 0.0}]
+    }
+    foreach inst $flops {
+        set clock_density($run,$inst) [lindex [get_property [dict get [pins_of $inst] CLK] activity] 0]
+    }
 
     # Clock pin share
     # Reading an activity after a change propagates them all again, so every pin is read first.
@@ -484,11 +495,16 @@ proc row {widths values} {
 
 # Lines go to the log, and the first sections to the table as well
 set table_text ""
+set breakdown_text ""
 set in_table 1
+set in_breakdown 0
 proc say {line} {
     puts $line
     if {$::in_table} {
         append ::table_text "$line\n"
+    }
+    if {$::in_breakdown} {
+        append ::breakdown_text "$line\n"
     }
 }
 
@@ -807,6 +823,345 @@ foreach {key title} {hold "Hold buffers by unit and by the pin that the chain en
     say ""
 }
 
+# Breakdown beside the idle budget
+# The sections from here on also go to the breakdown file when one is named. Each register
+# takes the budget row of its unit, clock and gate, its logic the row of its unit, and a clock
+# cell the row of the registers below it, or the trunk row where it serves several rows.
+set in_breakdown 1
+proc budget_row {inst} {
+    set domain [regsub {\d+$} $::clock_domain($inst) {}]
+    set gated [llength $::gates_above($inst)]
+    set unit $::unit($inst)
+    if {$domain eq "pclk"} {
+        return apb
+    }
+    if {$domain eq "rx_fclk"} {
+        if {$unit eq "rx"} {
+            return [expr {$gated ? "frame" : "capture"}]
+        }
+        if {$unit eq "fifo"} {
+            return [expr {$gated ? "storage" : "write"}]
+        }
+        return write
+    }
+    if {$unit eq "writer"} {
+        set root [lindex $::gates_above($inst) 0]
+        return [expr {$root ne "" && [string match *u_gate_page_table* [$root getName]] ? "page" : "writer"}]
+    }
+    return [dict get {fifo read datapath datapath sequencer sequencer crossbar crossbar slot crossbar regs regs other other rx capture} $unit]
+}
+set row_order {capture frame storage write read writer page datapath sequencer crossbar regs apb trunk other}
+set row_names {
+    capture   "Lane capture, CRC, alignment (rx)"
+    frame     "Lane frame registers (rx)"
+    storage   "FIFO storage, read bus (rx)"
+    write     "FIFO write control, synchronisers (rx)"
+    read      "FIFO read sides, synchronisers (core)"
+    writer    "Bank writers"
+    page      "Page tables"
+    datapath  "Bank datapath, SRAM clock branches"
+    sequencer "Sequencer"
+    crossbar  "Crossbar select, slot staging"
+    regs      "Register file, counters"
+    apb       "APB bridge (pclk)"
+    trunk     "Trunks, root gates, rx tree tops"
+    other     "Resets, scan, ports (no budget row)"
+}
+foreach inst $flops {
+    set row($inst) [budget_row $inst]
+    set parent $clock_parent($inst)
+    while {$parent ne ""} {
+        dict set rows_below($parent) $row($inst) 1
+        set parent $clock_parent($parent)
+    }
+}
+foreach inst $clock_cells {
+    set below [expr {[info exists rows_below($inst)] ? [dict keys $rows_below($inst)] : {}}]
+    set row($inst) [expr {[llength $below] == 1 ? [lindex $below 0] : "trunk"}]
+    if {[regexp {^rx\d+_(root|branch)_\d+$} [plain [$inst getName]]]} {
+        set row($inst) trunk
+    }
+}
+foreach inst $cells {
+    if {[info exists row($inst)]} continue
+    set row($inst) [dict get {rx capture fifo storage writer writer datapath datapath sequencer sequencer crossbar crossbar slot crossbar regs regs other other clock trunk} $unit($inst)]
+}
+
+# Reference clock rate of each clock: its fastest register clock pin
+foreach run $runs {
+    foreach inst $flops {
+        set domain $clock_domain($inst)
+        if {![info exists top_density($run,$domain)] || $clock_density($run,$inst) > $top_density($run,$domain)} {
+            set top_density($run,$domain) $clock_density($run,$inst)
+        }
+    }
+}
+proc every_edge {run inst} {
+    set top $::top_density($run,$::clock_domain($inst))
+    expr {$top > 0 && $::clock_density($run,$inst) >= 0.99 * $top}
+}
+
+foreach inst $cells {
+    set key $row($inst)
+    add row_sum count,$key 1
+    if {$cell_kind($inst) eq "flop"} {
+        add row_sum flops,$key 1
+        if {[every_edge idle $inst]} {
+            add row_sum free,$key 1
+        }
+    }
+    foreach run $runs {
+        lassign $power($run,$inst) internal switching leakage
+        add row_sum clock,$run,$key $clock_share($run,$inst)
+        add row_sum data,$run,$key [expr {$internal + $switching - $clock_share($run,$inst)}]
+        add row_sum leakage,$run,$key $leakage
+    }
+}
+say "== Energy per crossing by row of the idle budget (pJ; clock is clock cells and register clock pins)"
+row {-40 7 7 8 8 8 8 8 8 8} {row cells flops "every" clock "" data "" leakage ""}
+row {-40 7 7 8 8 8 8 8 8 8} {"" "" "" "edge" idle full idle full idle full}
+foreach key $row_order {
+    set values [list [format %.0f [sum_of row_sum count,$key]] [format %.0f [sum_of row_sum flops,$key]] [format %.0f [sum_of row_sum free,$key]]]
+    foreach part {clock data leakage} {
+        foreach run $runs {
+            lappend values [pj [sum_of row_sum $part,$run,$key]]
+        }
+    }
+    row {-40 7 7 8 8 8 8 8 8 8} [concat [list [dict get $row_names $key]] $values]
+}
+set values [list [llength $cells] [llength $flops] [format %.0f [tcl::mathop::+ 0 {*}[lmap key $row_order {sum_of row_sum free,$key}]]]]
+foreach part {clock data leakage} {
+    foreach run $runs {
+        lappend values [pj [tcl::mathop::+ 0.0 {*}[lmap key $row_order {sum_of row_sum $part,$run,$key}]]]
+    }
+}
+row {-40 7 7 8 8 8 8 8 8 8} [concat total $values]
+say ""
+
+# rx_fclk networks
+# Tree cells are named by flow/rx_tree.tcl. A gate counts as open in a run when it passes more
+# than nine edges in ten, and closed when it passes fewer than one in a hundred.
+foreach inst [concat $clock_cells $flops] {
+    set domain $clock_domain($inst)
+    if {![string match rx_fclk* $domain]} continue
+    set name [plain [$inst getName]]
+    if {$cell_kind($inst) eq "flop"} {
+        set place [expr {[llength $gates_above($inst)] ? "register pins, gated" : "register pins, always clocked"}]
+    } elseif {[regexp {^rx\d+_(root|branch|leaf|gate_leaf)_\d+$} $name -> tree_role]} {
+        set place [dict get {root roots branch branches leaf "leaves of free registers" gate_leaf "leaves below gates"} $tree_role]
+    } elseif {$cell_kind($inst) eq "gate"} {
+        set place gates
+        if {$gate_passed(idle,$inst) > 0.9} {
+            add rx_sum open,idle,$domain 1
+        } elseif {$gate_passed(idle,$inst) < 0.01} {
+            add rx_sum closed,idle,$domain 1
+        }
+        if {$gate_passed(full,$inst) > 0.9} {
+            add rx_sum open,full,$domain 1
+        } elseif {$gate_passed(full,$inst) < 0.01} {
+            add rx_sum closed,full,$domain 1
+        }
+        foreach run $runs {
+            add rx_sum passed,$run,$domain $gate_passed($run,$inst)
+        }
+    } else {
+        set place "other clock cells"
+    }
+    add rx_sum count,$domain,$place 1
+    if {$cell_kind($inst) eq "flop" && [every_edge idle $inst]} {
+        add rx_sum every,$domain 1
+    }
+    foreach run $runs {
+        add rx_sum $run,$domain,$place $clock_share($run,$inst)
+        add rx_sum leakage,$run,$domain,$place [lindex $power($run,$inst) 2]
+    }
+}
+set rx_domains [lsort -dictionary [lsort -unique [lmap inst $flops {expr {[string match rx_fclk* $clock_domain($inst)] ? $clock_domain($inst) : [continue]}}]]]
+say "== rx_fclk networks by place (mW; dynamic power, and leakage in idle)"
+row {-40 7 9 9 9 9} {place cells idle full "idle pJ" leakage}
+foreach domain $rx_domains {
+    foreach place {roots branches "leaves of free registers" gates "leaves below gates" "other clock cells" "register pins, always clocked" "register pins, gated"} {
+        if {![sum_of rx_sum count,$domain,$place]} continue
+        row {-40 7 9 9 9 9} [list "$domain $place" [format %.0f [sum_of rx_sum count,$domain,$place]] \
+            [mw [sum_of rx_sum idle,$domain,$place]] [mw [sum_of rx_sum full,$domain,$place]] \
+            [pj [sum_of rx_sum idle,$domain,$place]] [mw [sum_of rx_sum leakage,idle,$domain,$place]]]
+    }
+    set gates [sum_of rx_sum count,$domain,gates]
+    say [format "%s: %.0f registers clocked on every edge in idle; %.0f gates, open %.0f and closed %.0f in idle, open %.0f and closed %.0f at full load; mean share of edges passed %.3f idle, %.3f full" \
+        $domain [sum_of rx_sum every,$domain] $gates [sum_of rx_sum open,idle,$domain] [sum_of rx_sum closed,idle,$domain] \
+        [sum_of rx_sum open,full,$domain] [sum_of rx_sum closed,full,$domain] \
+        [expr {$gates ? [sum_of rx_sum passed,idle,$domain] / $gates : 0}] [expr {$gates ? [sum_of rx_sum passed,full,$domain] / $gates : 0}]]
+}
+say ""
+
+# Lane front-end data power by register group
+# Logic is walked back from each register's inputs and belongs to the first group that reaches
+# it, in the order of the list. Port buffers and hold chains on the rx data inputs are a group
+# of their own.
+set rx_groups {
+    capture    {u_lane_rx\.push_entry\[([0-9]|1[0-5])\]}
+    crc        {u_lane_rx\.crc_q}
+    received   {u_lane_rx\.received_crc_q}
+    alignment  {u_lane_rx\.(word_q|position|in_sync|presync_q|frame_count_q|present_q)}
+    alive      {u_lane_rx\.(divider_q|alive_toggle)}
+    frame      {u_lane_rx\.}
+    fifo_write {u_lane_fifo\.}
+}
+set rx_group_names {
+    capture "capture (16 a lane)" crc "CRC" received "received CRC" alignment "alignment, presence"
+    alive "alive divider" frame "frame registers" fifo_write "FIFO write side" ports "input buffers, hold chains"
+}
+proc rx_group_of {name} {
+    foreach {group pattern} $::rx_groups {
+        if {[regexp $pattern $name]} {
+            return $group
+        }
+    }
+    return ""
+}
+foreach inst $flops {
+    if {![string match rx_fclk* $clock_domain($inst)]} continue
+    set group [rx_group_of [plain [$inst getName]]]
+    if {$group eq ""} continue
+    set rx_group($inst) $group
+}
+foreach {group pattern} $rx_groups {
+    foreach inst $flops {
+        if {![info exists rx_group($inst)] || $rx_group($inst) ne $group} continue
+        set pending [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" ? $iterm : [continue]}}]
+        while {[llength $pending]} {
+            set pending [lassign $pending iterm]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set cell [$driver getInst]
+            if {[info exists rx_group($cell)] || ![info exists cell_kind($cell)]} continue
+            if {$cell_kind($cell) ni {logic buffer} || [info exists clock_domain($cell)]} continue
+            if {$unit($cell) ni {rx fifo}} continue
+            set rx_group($cell) [expr {[regexp {^g_lane} [plain [$cell getName]]] ? $group : "ports"}]
+            foreach input [$cell getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend pending $input
+                }
+            }
+        }
+    }
+}
+foreach inst $cells {
+    if {![info exists rx_group($inst)]} continue
+    set group $rx_group($inst)
+    set part [expr {$cell_kind($inst) eq "flop" ? "flop" : "logic"}]
+    add group_sum count,$group,$part 1
+    if {$part eq "flop" && [every_edge idle $inst]} {
+        add group_sum every,$group 1
+    }
+    foreach run $runs {
+        lassign $power($run,$inst) internal switching leakage
+        if {$part eq "flop"} {
+            add group_sum edge,$run,$group $clock_share($run,$inst)
+            add group_sum internal,$run,$group [expr {$internal - $clock_share($run,$inst)}]
+            add group_sum switching,$run,$group $switching
+        } else {
+            add group_sum logic_internal,$run,$group $internal
+            add group_sum logic_switching,$run,$group $switching
+        }
+    }
+}
+say "== Lane front ends and FIFO write sides by register group (mW): registers' internal power at clock edges with data still, their other internal power, their output nets, and their input logic"
+row {-30 6 6 6 8 8 8 8 8 8} {group flops every logic "clock" "register" "output" "logic" "logic" "total"}
+row {-30 6 6 6 8 8 8 8 8 8} {"" "" edge cells edges internal nets internal nets ""}
+foreach run $runs {
+    say "$run"
+    foreach group {capture crc received alignment alive frame fifo_write ports} {
+        set values [list [format %.0f [sum_of group_sum count,$group,flop]] [format %.0f [sum_of group_sum every,$group]] \
+            [format %.0f [sum_of group_sum count,$group,logic]]]
+        set total 0.0
+        foreach part {edge internal switching logic_internal logic_switching} {
+            set value [sum_of group_sum $part,$run,$group]
+            lappend values [mw $value]
+            set total [expr {$total + $value}]
+        }
+        lappend values [mw $total]
+        row {-30 6 6 6 8 8 8 8 8 8} [concat [list "  [dict get $rx_group_names $group]"] $values]
+    }
+}
+say ""
+
+# core_clk by branch
+# The trunk is every buffer above a root gate. The ungated branch is everything that no root
+# gate drives: its tree, its padding, the fine gates on it and their cells and registers.
+foreach gate $root_gates {
+    set parent $clock_parent($gate)
+    while {$parent ne ""} {
+        set trunk_cell($parent) 1
+        set parent $clock_parent($parent)
+    }
+}
+foreach inst [concat $clock_cells $flops] {
+    if {$clock_domain($inst) ne "core_clk"} continue
+    set gates $gates_above($inst)
+    set pad [regexp {^clkpad_} [$inst getName]]
+    if {[lsearch -exact $root_gates $inst] >= 0} {
+        set place "root gates"
+    } elseif {[info exists trunk_cell($inst)]} {
+        set place "trunk to the root gates"
+    } elseif {[llength $gates] && [lsearch -exact $root_gates [lindex $gates 0]] >= 0} {
+        set state [expr {$passed(idle,[lindex $gates 0]) >= 0.01 ? "open" : "closed"}]
+        set place "branches of root gates $state in idle"
+    } elseif {$cell_kind($inst) eq "flop"} {
+        set place [expr {[llength $gates] ? "ungated branch, registers below fine gates" : "ungated branch, registers"}]
+    } elseif {$cell_kind($inst) eq "gate"} {
+        set place "ungated branch, fine gates"
+    } elseif {[llength $gates]} {
+        set place "ungated branch, cells below fine gates"
+    } else {
+        set place [expr {$pad ? "ungated branch, padding" : "ungated branch, tree"}]
+    }
+    add core_sum count,$place 1
+    if {$pad} {
+        add core_sum pads,$place 1
+    }
+    foreach run $runs {
+        add core_sum $run,$place $clock_share($run,$inst)
+        add core_sum leakage,$run,$place [lindex $power($run,$inst) 2]
+    }
+}
+say "== core_clk by branch (mW; dynamic power, and leakage in idle)"
+row {-48 7 6 9 9 9 9} {place cells pads idle full "idle pJ" leakage}
+foreach place {"trunk to the root gates" "root gates" "ungated branch, tree" "ungated branch, padding" "ungated branch, registers" \
+        "ungated branch, fine gates" "ungated branch, cells below fine gates" "ungated branch, registers below fine gates" \
+        "branches of root gates open in idle" "branches of root gates closed in idle"} {
+    row {-48 7 6 9 9 9 9} [list $place [format %.0f [sum_of core_sum count,$place]] [format %.0f [sum_of core_sum pads,$place]] \
+        [mw [sum_of core_sum idle,$place]] [mw [sum_of core_sum full,$place]] [pj [sum_of core_sum idle,$place]] \
+        [mw [sum_of core_sum leakage,idle,$place]]]
+}
+say ""
+
+# Leakage of the clock cells by type and threshold voltage
+foreach inst $clock_cells {
+    set domain [regsub {\d+$} $clock_domain($inst) {}]
+    set key "$domain [[$inst getMaster] getName]"
+    add leak_sum count,$key 1
+    add leak_sum idle,$key [lindex $power(idle,$inst) 2]
+    add leak_sum total,$domain [lindex $power(idle,$inst) 2]
+    add leak_sum cells,$domain 1
+}
+say "== Leakage of the clock cells in idle by clock, type and threshold voltage (uW)"
+row {-40 7 9} {"" cells idle}
+foreach domain {core_clk rx_fclk pclk} {
+    row {-40 7 9} [list "$domain, all" [format %.0f [sum_of leak_sum cells,$domain]] [format %.1f [expr {1e6 * [sum_of leak_sum total,$domain]}]]]
+    set keys [lmap key [array names leak_sum "count,$domain *"] {string range $key 6 end}]
+    foreach key [lsort -decreasing -command {apply {{a b} {
+            set x [sum_of ::leak_sum idle,$a]
+            set y [sum_of ::leak_sum idle,$b]
+            expr {$x < $y ? -1 : ($x > $y ? 1 : [string compare $b $a])}}}} $keys] {
+        row {-40 7 9} [list "  [lindex $key 1]" [format %.0f [sum_of leak_sum count,$key]] [format %.1f [expr {1e6 * [sum_of leak_sum idle,$key]}]]]
+    }
+}
+say ""
+set in_breakdown 0
+
 # Every cell with its unit and power, for a closer look
 set channel [open $work/cells.tsv w]
 puts $channel [join {cell master unit role clock served gate idle_internal idle_switching idle_leakage idle_clock full_internal full_switching full_leakage full_clock} \t]
@@ -824,22 +1179,26 @@ foreach inst $cells {
 }
 close $channel
 
-# Table for the run record
-if {$table_file ne ""} {
-    if {$spef_folder eq "placement"} {
-        error "the power ratio table is written only from extracted parasitics"
-    }
+# Tables for the run record
+proc write_generated {file text} {
     set commit [exec git rev-parse --short=12 HEAD]
     if {[exec git status --porcelain --untracked-files=no] ne ""} {
         append commit " with local changes"
     }
-    set digest [string range [lindex [exec sha256sum $design_file] 0] 0 15]
-    set channel [open $table_file w]
+    set digest [string range [lindex [exec sha256sum $::design_file] 0] 0 15]
+    set channel [open $file w]
     puts $channel "Generated by scripts/power_units.tcl (make power-table) at commit $commit from\
-        $design_file (sha256 $digest) and $spef_file, with the activity of scripts/power_ratio.tcl."
+        $::design_file (sha256 $digest) and $::spef_file, with the activity of scripts/power_ratio.tcl."
     puts $channel ""
-    puts -nonewline $channel $table_text
+    puts -nonewline $channel $text
     close $channel
-    puts "power ratio table written to $table_file"
+    puts "written: $file"
+}
+foreach {file text} [list $table_file $table_text $breakdown_file $breakdown_text] {
+    if {$file eq ""} continue
+    if {$spef_folder eq "placement"} {
+        error "the power tables are written only from extracted parasitics"
+    }
+    write_generated $file $text
 }
 puts "power breakdown: every section printed"
