@@ -35,9 +35,12 @@ proc corner_libs {corner} {
 set rvt_modules {tmux_lane_rx tmux_lane_fifo}
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_min_flops 4
-# The capture, CRC and alignment registers of every lane stay on the free-running rx clock.
+# The capture register, the running CRC and the word count of every lane must see every word,
+# so they stay on the free-running rx clock. The alignment state changes only at a frame end, but
+# its enables cover one or two flops each, below the four that a gate needs here. The received
+# CRC loads on word 1 alone, and its 16 flops go behind a gate.
 set ungated_registers {
-    tmux_lane_rx {data_q crc_q received_crc_q word_q in_sync_q presync_q frame_count_q}
+    tmux_lane_rx {data_q crc_q word_q in_sync_q presync_q frame_count_q}
 }
 set flop_cell DFFHQNx1
 set scan_flop_cell SDFHx1
