@@ -193,8 +193,8 @@ proc driver_pins {inst} {
 
 # Clock network
 # Cells that pass core_clk or pclk on, each with the register, SRAM and gate instances below
-# it. The rx_fclk trees are left as they are, because their insertion is over the
-# specification's limit already.
+# it. The rx_fclk trees keep the threshold voltages that flow/rx_tree.tcl gives them, which
+# are chosen there against the insertion limit.
 proc below_clock {net} {
     set found {}
     foreach iterm [$net getITerms] {

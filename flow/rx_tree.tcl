@@ -4,15 +4,20 @@
 # the FIFO gates, so the port net and those levels cost about 130 ps at SS (r14). Here root
 # buffers sit at the pin, one branch level reaches every FIFO gate and every leaf of the free
 # flops, and each gate drives its flops itself or through one leaf for each 16 flops.
-# Every cell of these trees is SLVT. On placement parasitics an LVT tree of the same shape put
-# the latest sinks 20 to 28 ps later, and the group's 178 clock cells are far inside the SLVT
-# ceiling. A gate with more than 16 flops is an ICGx8DC, which took 15 ps off the gate and its
-# leaf against an ICGx4, and the branches hold at most six loads.
+#
+# Roots and branches are SLVT, since they carry every sink's latency. The gates and the leaves
+# below them are LVT: they are closed in idle, so their leakage is most of what they cost, and an
+# SLVT leaf leaks six times an LVT one. The leaves of the free flops toggle on every edge, and
+# their flops landed 30 ps before the gated ones with SLVT leaves, so they are RVT BUFx6f, with
+# under half the internal energy of an SLVT BUFx12f. A BUFx4f read up to 68 ps of slew at SS on
+# placement parasitics at 16 flops. A gate with more than 16 flops is an ICGx8DC, which took
+# 15 ps off the gate and its leaf against an ICGx4, and the branches hold at most six loads.
 set rx_root_cell BUFx24_ASAP7_75t_SL
 set rx_branch_cell BUFx12f_ASAP7_75t_SL
-set rx_buffer_cell BUFx12f_ASAP7_75t_SL
-set rx_gate_cell ICGx4_ASAP7_75t_SL
-set rx_wide_gate_cell ICGx8DC_ASAP7_75t_SL
+set rx_buffer_cell BUFx12f_ASAP7_75t_L
+set rx_free_leaf_cell BUFx6f_ASAP7_75t_R
+set rx_gate_cell ICGx4_ASAP7_75t_L
+set rx_wide_gate_cell ICGx8DC_ASAP7_75t_L
 set rx_leaf_size 16
 set rx_branch_size 6
 set rx_root_size 4
@@ -119,7 +124,7 @@ foreach bterm [$block getBTerms] {
     set branch_loads $gate_pins
     set free_leaves 0
     foreach part [split_pins $flop_pins $rx_leaf_size] {
-        lappend branch_loads [rx_buffer $rx_buffer_cell rx${index}_leaf_$free_leaves $part $group]
+        lappend branch_loads [rx_buffer $rx_free_leaf_cell rx${index}_leaf_$free_leaves $part $group]
         incr free_leaves
     }
 
