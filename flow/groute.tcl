@@ -33,13 +33,30 @@ set after_design [llength [$block getInsts]]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 set after_timing [llength [$block getInsts]]
+# Mirroring moves pins, so it goes inside the last incremental route, and the summary and the
+# last setup repair below read the wires that it leaves. After the route outside it (r24 to
+# r26), the stage read setup on wires from before the mirroring.
 global_route -start_incremental
 adopt_buffers
 detailed_placement -max_displacement $max_displacement
+optimize_mirroring
 global_route -end_incremental -congestion_report_file $out_dir/congestion_timing.rpt
 puts "cells added by design repair [expr {$after_design - $before}], by timing repair [expr {$after_timing - $after_design}]"
 
-optimize_mirroring
+# Setup after hold repair
+# Hold repair, legalisation, mirroring and the incremental route move setup on the enables of
+# the root gates at the pin, so setup is repaired once more on the final wires, and hold after
+# it, since that repair swaps cells to faster ones (r26: hold at FF fell from 11.6 to 6.8 ps).
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+set after_setup [llength [$block getInsts]]
+global_route -start_incremental
+adopt_buffers
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_setup.rpt
+puts "cells added by the last setup repair [expr {$after_setup - $after_timing}]"
+
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}
