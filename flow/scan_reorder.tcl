@@ -7,16 +7,25 @@
 # now changes leaf 2,274 times in place of 9,654. Here every chain keeps its flops, its clock,
 # its ends and its port buffers, and
 # only the order changes: the flops of one leaf net stay together, nearest first, and the next
-# leaf is the nearest one, where a leaf clocked later than the current one costs distance in
-# proportion (a shift path into an earlier leaf gains hold slack, one into a later leaf loses
-# it). A synchroniser's first stage may not end a chain, as at stitching.
+# leaf is the nearest one, where the hold skew of the step costs distance in proportion. A
+# synchroniser's first stage may not end a chain, as at stitching.
+#
+# The hold skew of a step is taken as the hold check at FF sees it. The early and late derates
+# count only below the point where the two leaves' clock paths part, so a step between leaves
+# that part near the root loses hold slack even when both leaves arrive together. In r24 the
+# leaf changes that took hold buffers had a median nominal skew of 0.3 ps and 20.8 ps of derate
+# pessimism, and the reorder, which then weighed arrival at SS alone, saw none of it.
 #
 # Inputs: chain list of the stitch stage (reorder_in), timing loaded with propagated clocks.
 # Output: the reordered netlist in memory and the new chain list (reorder_out).
 
 namespace eval scan_reorder {
-    # Distance in database units that one picosecond of later clock arrival costs
-    variable late_cost 2000
+    # Distance in database units that one picosecond of hold skew costs
+    variable skew_cost 2000
+    # Pessimism of the hold check at FF per ps of early clock delay below the parting point.
+    # It is fitted on the r24 tree (2,071 leaf changes, 1.1 ps rms) and comes out above the
+    # 10% that the derates alone would give.
+    variable derate_share 0.18
     variable first_stage {u_sync[^.]*\.stage_q\[0\]}
 }
 
@@ -37,11 +46,65 @@ proc scan_reorder::distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# Earliest arrival of both corners, which is the early arrival at FF
 proc scan_reorder::clock_arrival {inst} {
-    get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
+    get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise
 }
 
-# Transitions between leaves, transitions into a later leaf, and wire length in um
+# Clock nets from a leaf up to the clock port, each with the early arrival at its driver
+proc scan_reorder::clock_path {net} {
+    variable paths
+    if {[info exists paths($net)]} {
+        return $paths($net)
+    }
+    set path {}
+    set node $net
+    while {$node ne "NULL"} {
+        set driver ""
+        foreach iterm [$node getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            dict set path $node 0.0
+            break
+        }
+        set inst [$driver getInst]
+        dict set path $node [get_property [get_pins "[$inst getName]/[[$driver getMTerm] getName]"] arrival_min_rise]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL" || [dict size $path] > 64} {
+            error "clock path of [$net getName] stops at [$inst getName]"
+        }
+        set node [$input getNet]
+    }
+    set paths($net) $path
+    return $path
+}
+
+# Hold skew of a step from a flop on one leaf to a flop on another
+proc scan_reorder::hold_skew {from to arrivals} {
+    variable derate_share
+    set launch [dict get $arrivals $from]
+    set capture [dict get $arrivals $to]
+    if {$from eq $to} {
+        return [expr {$capture - $launch}]
+    }
+    set launch_path [clock_path $from]
+    set parting 0.0
+    dict for {node arrival} [clock_path $to] {
+        if {[dict exists $launch_path $node]} {
+            set parting $arrival
+            break
+        }
+    }
+    expr {$capture - $launch + $derate_share * ($capture - $parting)}
+}
+
+# Transitions between leaves, transitions with over 2 ps of hold skew, and wire length in um
 proc scan_reorder::measure {order arrivals start end dbu} {
     set changes 0
     set later 0
@@ -57,7 +120,7 @@ proc scan_reorder::measure {order arrivals start end dbu} {
             set net_b [[$inst findITerm CLK] getNet]
             if {$net_a ne $net_b} {
                 incr changes
-                if {[dict get $arrivals $net_b] > [dict get $arrivals $net_a] + 2.0} {
+                if {[hold_skew $net_a $net_b $arrivals] > 2.0} {
                     incr later
                 }
             }
@@ -74,7 +137,7 @@ proc scan_reorder::pin_centre {bterm} {
 }
 
 proc scan_reorder::run {reorder_in reorder_out} {
-    variable late_cost
+    variable skew_cost
     variable first_stage
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -112,7 +175,7 @@ proc scan_reorder::run {reorder_in reorder_out} {
         error "$reorder_in holds no chain"
     }
 
-    puts [format "%-6s %-11s %6s  %-28s  %-28s" chain clock flops "before: leaf changes/later/um" "after: leaf changes/later/um"]
+    puts [format "%-6s %-11s %6s  %-28s  %-28s" chain clock flops "before: leaf changes/skewed/um" "after: leaf changes/skewed/um"]
     set total_before {0 0 0}
     set total_after {0 0 0}
     dict for {chain order} $chains {
@@ -136,9 +199,9 @@ proc scan_reorder::run {reorder_in reorder_out} {
         }
         set before [measure $order $arrivals $start $end $dbu]
 
-        # Nearest leaf next, with later clock arrival costing distance; nearest flop within it
+        # Nearest leaf next, with hold skew costing distance; nearest flop within it
         set point $start
-        set current_arrival ""
+        set current ""
         set new_order {}
         while {[dict size $leaves]} {
             set best_net ""
@@ -146,8 +209,8 @@ proc scan_reorder::run {reorder_in reorder_out} {
             dict for {net members} $leaves {
                 set near [tcl::mathfunc::min {*}[lmap inst $members {distance $point [centre $inst]}]]
                 set cost $near
-                if {$current_arrival ne ""} {
-                    set cost [expr {$cost + $late_cost * max(0.0, [dict get $arrivals $net] - $current_arrival)}]
+                if {$current ne ""} {
+                    set cost [expr {$cost + $skew_cost * max(0.0, [hold_skew $current $net $arrivals])}]
                 }
                 if {$best_net eq "" || $cost < $best_cost} {
                     set best_net $net
@@ -173,7 +236,7 @@ proc scan_reorder::run {reorder_in reorder_out} {
                 lappend new_order $inst
                 set point [centre $inst]
             }
-            set current_arrival [dict get $arrivals $best_net]
+            set current $best_net
         }
 
         # Chain end: a synchroniser's first stage swaps places with the nearest earlier flop
