@@ -130,8 +130,13 @@ module tmux_lane_rx (
   logic [2:0]  present_q;
   logic [15:0] part_q [3];
   logic        present_now;
+  logic [15:0] candidate_word;
 
   assign present_now = position == 2'd0 ? data_q[15:12] != 4'd0 : present_q[rank];
+
+  // Zero without a present candidate, so that idle payload toggles stay off the part registers and
+  // the FIFO storage inputs.
+  assign candidate_word = present_now ? data_q : 16'h0000;
 
   always_ff @(posedge rx_clk) begin
     if (in_sync_q && word_q == 4'd0) begin
@@ -142,7 +147,7 @@ module tmux_lane_rx (
     end
     for (int i = 0; i < 3; i++) begin
       if (in_sync_q && in_candidate && present_now && position == 2'(i)) begin
-        part_q[i] <= data_q;
+        part_q[i] <= candidate_word;
       end
     end
   end
@@ -155,7 +160,7 @@ module tmux_lane_rx (
   assign push = in_sync_q && in_candidate && position == 2'd3 && (present_now || last);
 
   always_comb begin
-    entry.candidate = {part_q[0], part_q[1], part_q[2], data_q};
+    entry.candidate = {part_q[0], part_q[1], part_q[2], candidate_word};
     entry.crossing = header_q[15:4];
     entry.sector = header_q[3:0];
     entry.rank = rank;
