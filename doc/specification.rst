@@ -140,6 +140,12 @@ The 88-bit FIFO entry is laid out as follows (``tmux_pkg::fifo_entry_t``).
    * - [87:85]
      - Presence mask, bit r for rank r
 
+In an entry without a candidate, the low word of the candidate field is zero
+and the upper three words still hold the first three words of the last present
+candidate. The low word is gated with the present flag because the payload
+bits of empty candidates in idle frames would otherwise toggle the D pins of
+the candidate assembly registers and of the FIFO storage on every rx cycle.
+
 Lane FIFO
 ~~~~~~~~~
 
