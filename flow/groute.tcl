@@ -45,11 +45,12 @@ puts "cells added by design repair [expr {$after_design - $before}], by timing r
 
 # Setup after hold repair
 # Hold repair, legalisation, mirroring and the incremental route move setup on the enables of
-# the root gates at the pin, so setup is repaired once more on the final wires, and hold after
-# it, since that repair swaps cells to faster ones (r26: hold at FF fell from 11.6 to 6.8 ps).
+# the root gates at the pin, so setup is repaired once more on the final wires. Hold is left to
+# the ECO stage, which repairs it on extracted wires. The trials of r27 that repaired hold again
+# here ended the stage at -41 and -50 ps, and those that did not at -11 and -14 ps, though
+# they differed in other changes too.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
 set after_setup [llength [$block getInsts]]
 global_route -start_incremental
 adopt_buffers
