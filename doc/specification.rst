@@ -140,11 +140,13 @@ The 88-bit FIFO entry is laid out as follows (``tmux_pkg::fifo_entry_t``).
    * - [87:85]
      - Presence mask, bit r for rank r
 
-In an entry without a candidate, the low word of the candidate field is zero
-and the upper three words still hold the first three words of the last present
-candidate. The low word is gated with the present flag because the payload
-bits of empty candidates in idle frames would otherwise toggle the D pins of
-the candidate assembly registers and of the FIFO storage on every rx cycle.
+The payload words of empty candidates still change on every rx cycle, because
+idle frames may carry any bits there. The front end therefore passes a word on
+to the candidate assembly registers and to the FIFO storage only while the
+candidate is present, and zero otherwise, so that those registers' inputs stay
+still in idle. The FIFO stores the candidate field only for an entry with a
+candidate, so the field that the bank writer sees with a status-only entry is
+left over from an earlier entry and means nothing.
 
 Lane FIFO
 ~~~~~~~~~
