@@ -25,7 +25,13 @@ Two moves of that change were later withdrawn, which put the bank entry and
 tracking registers and the slot valid and crossing-number registers back on
 the ungated clock. A review of the withdrawal, given only the requirements and
 the changed specification, found no fault. Rows P1, C1 and C4 are brought up
-to date with it.
+to date with it. Rows L1 to L6 are from two reviews of the idle-power
+recovery of release 1.1, each given the requirements, the specification and
+the change: the received CRC behind a gate, the threshold voltages and leaf
+sizes of the rx trees, the global-route stage's order of mirroring and repair,
+the scan reorder weighed by hold skew, and later the zeroed candidate word of
+the lane front end and padding after the fine gates of the ungated core_clk
+branch. The padding change was dropped on L4.
 
 Bench runs are ``+test=NAME`` of ``tb/berounka_tmux_tb.sv``. The two Murphi
 models under ``make model`` check the page-ownership protocol and the bank
@@ -428,3 +434,64 @@ fixes depends on the lane count.
      - core_clk insertion at SS on the routed design
        (``scripts/clock_report.tcl``). With 31 root gates r18 measured
        333.6 ps, against 331 ps by the same sum. No run has built 37.
+   * - L1
+     - The RVT ``BUFx4f`` leaves first proposed for the always-clocked rx
+       registers were too weak for 16 flops.
+     - minor
+     - On placement parasitics at SS two of the 45 leaves read 58.6 and
+       67.7 ps of slew, over the tree stage's 55 ps mend threshold, so the
+       mend would have swapped them back to ``BUFx12f``. The leaf is an RVT
+       ``BUFx6f``, which reads 40.6 ps at worst (31.2 ps rising into 16
+       ``SDFHx1`` clock pins and 20 um of wire by the SS Liberty).
+     - Tree stage of trial r27 and the clock report of run r28
+   * - L2
+     - The specification still described an all-SLVT rx tree, and its rx_data
+       hold row no longer held.
+     - minor
+     - With the slower leaves the capture flops' clock arrives about 25 ps
+       later and the flop's hold time rises from -10 to +13.6 ps with the
+       slower clock edge, so lane 0's rx_data hold slack at SS falls from
+       89.5 to 57.2 ps on placement parasitics. The rx_fclk trees section and
+       the rx_data row of Timing budgets are derived again from run r28.
+     - Sign-off rx_data hold and the lane report of run r28
+   * - L3
+     - The last setup repair at global route had no hold repair after it.
+     - minor
+     - In r26 that repair took FF hold from 11.6 to 6.8 ps, under the stage's
+       12 ps margin. A hold repair after it held 11.4 ps in trial r27, but the
+       stage then ended at -41 and -50 ps of setup against -11 and -14 ps
+       without it. The stage leaves hold to the ECO stage, which repairs it on
+       extracted wires.
+     - Hold at FF before and after the ECO stage of run r28, and sign-off
+   * - L4
+     - Padding after each fine gate of the ungated branch moved the gates'
+       clock pins earlier and took the same time off their enables' setup.
+     - serious
+     - In trial r27 the 52 fine gates on the ungated branch clocked 2 to
+       61 ps earlier, and the enable of ``_56775_`` from lane 2's FIFO read
+       pointer went from -15.4 to -35.6 ps at the tree stage and ended
+       global route at -49.6 ps against -29.8 ps. The change is dropped, and
+       the ungated branch keeps its padding above the fine gates
+       (specification, Power).
+     - Global-route timing of trial r27
+   * - L5
+     - The last setup repair at global route still read better on its own
+       estimate than the stage's summary after the incremental route.
+     - serious
+     - In trial r27 the repair reported +2.8 and +3.3 ps, and the summary
+       after the incremental route -49.6 and -41.4 ps, on the FIFO read gate
+       enable that the repair had reported mended. Mirroring inside the
+       incremental route closed the gap that r26 found, but not this one. Not
+       fixed; the ECO stage repairs setup on extracted wires.
+     - Setup before and after the ECO stage of run r28
+   * - L6
+     - The specification's new sentence on status-only entries described the
+       candidate field as it leaves the front end, not as the bank writer
+       sees it.
+     - minor
+     - The FIFO stores the candidate field only for an entry with a
+       candidate, so after a frame with three candidates and two idle frames
+       the second status entry reaches the writer with an old candidate's
+       words. The sentence now says that the field of a status-only entry
+       is left over and means nothing.
+     - Specification, Lane front end

@@ -712,7 +712,8 @@ register-file gate shut. The alive toggle of a group is bit 2 of its rx_fclk
 divider, so it changes every four rx cycles (about 8 core cycles) and each
 level is sampled about four times by the half-rate synchroniser. In idle and
 in the sustained workload no access or event arrives, so the gate stays shut. The lane front ends have their own rx
-trees with no gate ahead of the capture, CRC and alignment flops.
+trees with no gate ahead of the registers that must see every word (rx_fclk
+trees).
 
 Only what must see every cycle, what a gate would cost more than it saves, or
 what would end too late on the tree below a root gate stays on the ungated
@@ -1016,12 +1017,18 @@ column of its own and leaves it out of the insertion. The limit is the
 specification's 150 ps.
 
 Each group clock has its own tree inside its cluster, 1,965 sinks. The
-capture, CRC and alignment flops (301 a group) have no gate ahead of them. The
-FIFO storage and frame registers (1,664) sit behind 48 fine gates, 16 of which
-clock 16 flops and the rest 24 or 64. The tree builder reached the gates
-through the port net and three buffer levels (174 to 177 ps at SS on
+capture register, the running CRC and the word count must see every word and
+have no gate ahead of them. The alignment state and the presence flags change
+only at given words, but their enables cover one to three flops each, under
+the four flops that a gate needs (Clocking, core_clk tree), so they are
+clocked on every edge as well, with the alive divider, the FIFO write control
+and the rx-reset synchroniser: 237 flops a group. The received CRC loads on
+word 1 alone and sits behind a fine gate of its own. The FIFO storage, the
+frame registers and the received CRC (1,728 flops) sit behind 52 fine gates,
+20 of which clock 16 flops and the rest 24 or 64. The tree builder reached the
+gates through the port net and three buffer levels (174 to 177 ps at SS on
 placement parasitics, r14's tree), so the trees are built by script instead
-(``flow/rx_tree.tcl``), with every cell SLVT:
+(``flow/rx_tree.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -1037,24 +1044,35 @@ placement parasitics, r14's tree), so the trees are built by script instead
      - ``BUFx12f_ASAP7_75t_SL``
      - 48
    * - FIFO gate with more than 16 flops
-     - ``ICGx8DC_ASAP7_75t_SL``
-     - 27
+     - ``ICGx8DC_ASAP7_75t_L``
+     - 32
    * - Leaf, 16 flops
-     - ``BUFx12f_ASAP7_75t_SL``
-     - 25
+     - ``BUFx12f_ASAP7_75t_L``
+     - 30
    * - Insertion, from the port
      -
-     - 131
+     - 141
 
-A gate with 16 flops is an ``ICGx4`` and drives them itself, one level
-earlier. The free flops hang on leaves of up to 16 flops below the same
-branches and land at about 90 ps. Every gate and buffer sits at the centre of
-its loads, and the parts are cut across the wider spread of their pins, so
-each leaf serves flops that lie together. No hold
-buffer goes on one bit of a lane alone, to keep the lane within its 40 ps
-spread of data-minus-clock arrival. An LVT tree of the same shape put the
-latest sinks 20 to 28 ps later. The SLVT cells (178 a group) count against
-the SLVT ceiling and stay far inside it.
+The gate and leaf rows are the SLVT stages of r15's tree scaled by 1.18, the
+ratio of the LVT to the SLVT ``BUFx12f`` delay in the SS Liberty at these
+loads. Trial r27 measured 136 to 139 ps on placement parasitics. A gate with
+16 flops is an ``ICGx4_ASAP7_75t_L`` and drives them itself, one level earlier.
+The always-clocked flops hang on leaves of up to 16 flops below the same
+branches. Every gate and buffer sits at the centre of its loads, and the parts
+are cut across the wider spread of their pins, so each leaf serves flops that
+lie together. No hold buffer goes on one bit of a lane alone, to keep the lane
+within its 40 ps spread of data-minus-clock arrival.
+
+The threshold voltages follow what each part costs in idle. Roots and branches
+carry every sink's latency and stay SLVT. The gates and the leaves below them
+are shut almost all the time in idle, so their leakage is most of what they
+cost, and they are LVT: in r24, with every cell SLVT, the gates and gate leaves
+leaked 0.25 mW of the block's 0.47 mW of idle leakage. The leaves of the
+always-clocked flops toggle on every edge and had about 30 ps in hand against
+the gated sinks, so they are RVT ``BUFx6f``, with under half the internal
+energy of an SLVT ``BUFx12f``. A ``BUFx4f`` read up to 68 ps of slew at SS at
+16 flops, over the tree stage's mend threshold. An all-LVT tree put the latest
+sinks 20 to 28 ps later than an all-SLVT one.
 
 The table is for one root, as in r15 and r18. Once routed, that root's net
 spans the whole cluster and read 58 to 65 ps of slew at TT at the branch inputs,
