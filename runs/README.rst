@@ -229,6 +229,22 @@ the figure was not reached.
      - 0
      - --
      - --
+   * - r27 t1 (12 lanes)
+     - global route, received CRC gate, rx tree voltages, mirroring before the last route, scan reorder
+     - -13.9 (global route, SS)
+     - -20.9
+     - +6.5 (global route, FF)
+     - 0
+     - --
+     - --
+   * - r27 t4 (12 lanes)
+     - global route, t1 with ``BUFx6f`` free leaves and a second hold repair
+     - -41.4 (global route, SS)
+     - -101.2
+     - +11.4 (global route, FF)
+     - 0
+     - --
+     - --
 
 Records
 -------
@@ -277,3 +293,7 @@ Records
   through global route fall from 1,185 to 555, but setup after global route misses by 28.7 ps,
   so the change is not kept. Its r26 section adds a last setup repair at global route, and
   finds that the stage reads its timing on wires from before the mirroring of cells.
+- ``r27_power_trials.rst`` judges the idle-power changes of release 1.1 at global route: the
+  received CRC gate and the rx tree voltages take 0.71 mW off idle (57.4% to 54.6% before the
+  leakage stage), the scan reorder keeps its hold-buffer saving on the corrected stage, and
+  padding after the fine gates is dropped for the setup it costs their enables.
