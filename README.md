@@ -111,6 +111,18 @@ commit `5f3aecf`, and the specification gives the reason for each (Clocking, cor
 The bench, coverage (100% and 100%), mutants (96.7% and 100%) and `make formal` pass at
 `4f01607`, and run r24 built it.
 
+Release 1.1 changes the RTL once more, for the same reason. The power breakdown of r24
+(`runs/power_breakdown_r24.txt`) showed the capture register's toggles, which idle frames make
+as freely as full ones because empty candidates may carry any payload bits, reaching the D pins
+of the candidate part registers and of every FIFO storage entry. Commit `ebbd8fd` passes the
+capture word on to them only while the candidate is present. The bench and coverage (100% and
+100%) pass on it, and `make formal` passes (`bank.prove` in 854 s, `frontend.prove` in 77 s,
+`readout.prove` in 224 s), with `make formal-faults` failing on all six bad inputs. The mutant
+draw catches 96.7% and 95%, against bars of 85% and 70%. Its one new survivor, number 105 of
+the control draw, is the reset-value mutant of `select_load_q` that `formal/mutant106` proves
+unreachable. The sign-off command proved it equivalent at `4f01607`, and its proof runs out of
+time on the larger netlist of `ebbd8fd`.
+
 ## Documents
 
 | document | contents |
@@ -121,6 +133,7 @@ The bench, coverage (100% and 100%), mutants (96.7% and 100%) and `make formal` 
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `runs/README.rst` | the table of runs and a record of each run that decided something |
 | `runs/power_ratio.txt` | the idle-to-full power ratio report: standard-cell power at SS in idle and at full load, by unit and by kind, written by `make power-table` |
+| `runs/power_breakdown.txt` | idle and full-load energy per crossing by row of the specification's idle budget, the rx_fclk networks and core_clk branches by place, the lane front ends by register group and clock-cell leakage by type, written by `make power-table` (release 1.0's in `runs/power_breakdown_r24.txt`) |
 | `formal/murphi/README.rst` | the protocol models run by `make model` |
 | `formal/mutant24/README.rst` | the proofs for the first surviving mutant, run by `make formal` |
 | `formal/mutant106/README.rst` | the proof for the second surviving mutant, run by `make formal` |
