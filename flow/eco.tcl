@@ -60,10 +60,10 @@ if {$attempt == 1} {
     timing_summary $label $out_dir/timing.rpt
 }
 
-proc timing_violations {hold_margin} {
+proc timing_violations {setup_margin hold_margin} {
     set count 0
     foreach corner {SS FF} {
-        incr count [llength [find_timing_paths -path_delay max -corner $corner -slack_max 0 -group_path_count 100000]]
+        incr count [llength [find_timing_paths -path_delay max -corner $corner -slack_max $setup_margin -group_path_count 100000]]
         incr count [llength [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 100000]]
     }
     return $count
@@ -301,6 +301,10 @@ proc finish_round {} {
 # parasitics and 324 ps (SS) to 334 ps (FF) once extracted, against the 320 ps limit, so slew
 # is repaired here on the extracted wires, with a 5% margin for sign-off's own extraction.
 set hold_margin 3
+# Setup is repaired to a 20 ps margin. The repair times the nets that it changes on estimated
+# wires and the rest on extracted ones, and in r28 its +4.4 and +3.4 ps read -17.7 and -11.7 ps
+# once routed and extracted, on a clock gate enable behind a 78-pin read-pointer net.
+set setup_margin 20
 set slew_margin 5
 set neighbour_margin 0.3
 set route_attempts 4
@@ -319,7 +323,7 @@ if {$attempt > 1} {
     exit
 }
 set slew_ratio [sta::max_slew_check_slack_limit]
-set timing_count [timing_violations $hold_margin]
+set timing_count [timing_violations $setup_margin $hold_margin]
 puts [format "%s: worst slew slack %.1f%% of the limit, %d setup and hold endpoints to repair" \
     $label [expr {100.0 * $slew_ratio}] $timing_count]
 # Clock pins are held to 60 ps at TT by sign-off. In r12 one leaf net that the tree stage had
@@ -358,7 +362,7 @@ if {$eco_repair} {
     }
     repair_design -slew_margin $slew_margin -cap_margin 5
     if {$timing_count} {
-        repair_timing -setup -repair_tns 100
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100
         repair_timing -hold -hold_margin $hold_margin
     }
     timing_summary "repair $round" $out_dir/timing.rpt
