@@ -245,6 +245,14 @@ the figure was not reached.
      - 0
      - --
      - --
+   * - r28 (12 lanes)
+     - final, stopped before sign-off (release attempt, ``14d6361``)
+     - -11.7 (after the ECO, SS)
+     - -30.6
+     - +3.5 (after the ECO, FF)
+     - 0
+     - 0
+     - --
 
 Records
 -------
@@ -297,3 +305,6 @@ Records
   received CRC gate and the rx tree voltages take 0.71 mW off idle (57.4% to 54.6% before the
   leakage stage), the scan reorder keeps its hold-buffer saving on the corrected stage, and
   padding after the fine gates is dropped for the setup it costs their enables.
+- ``r28_release_attempt.rst`` is the first release run of 1.1, stopped after its ECO stage left
+  setup at -11.7 ps on clock gate enables, where the repair's estimate had read +3.4 ps, and
+  the 20 ps setup margin that the ECO stage took from it.
