@@ -10,12 +10,21 @@ the count that places at the planned size (Berounka-TMUX specification, Lane
 count). What is seen at the ports and registers is specified in the
 Berounka-TMUX interface document.
 
-Figures marked *baseline* come from the layout built from commit ``1c84d41``,
-which rebuilds the layout of run r14, with its views written by ``make views``
-and read back by ``make views-check`` as they now stand. Power, IR-drop
-and the core_clk and rx_fclk latency figures of run r24, the run of release
-1.0, are given where they are named. The read-back of r24's views (``make
-views-check`` in that run) passed at SS, TT and FF as well.
+The macro size, pin positions, supply straps and scan chains below come from
+run r28, a ``make signoff`` of release 1.1 (commit ``14d6361``) from a clean
+clone. They are read from its final layout (``make final``), whose pins and
+straps ``make views`` carries into the abstract unchanged, and from the chain
+list of its tree stage (``make cts``). Run r28 was stopped during ``make
+views``, before it wrote the abstract, so the sign-off command, ``make checks``
+and ``make views-check`` did not run in it. Its idle power ratio was measured
+afterwards with the check that ``make checks`` runs (see Power and IR drop).
+Every other figure still comes from an earlier run, named at its table. The
+clock report, the full-load power and the IR drop are those of run r24, the
+run of release 1.0, from its ``make checks`` and its sign-off command. The
+insertion delays and the read-back of the models are those of commit
+``1c84d41``, which rebuilds the layout of run r14, with its views written by
+``make views`` and read back by ``make views-check``. The read-back of r24's
+views (``make views-check`` in that run) passed at SS, TT and FF as well.
 
 Hand-off views
 --------------
@@ -65,6 +74,9 @@ Two copies in ``R0`` whose x origins differ by a multiple of 21.6 um have their
 M9 straps on one pitch. A mirrored copy keeps its pins on the tracks, but its
 straps then sit at other offsets from its origin.
 
+Each span runs from the lower edge of a group's first pin to the upper edge of
+its last pin.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 10 10 20 30
@@ -93,17 +105,17 @@ straps then sit at other offsets from its origin.
    * - ``core_rst_n``, ``xing_strobe``, ``xing_number[11:0]``
      - South
      - M5
-     - x 66.72 to 86.09
+     - x 66.62 to 85.99
      - Timing distribution
    * - ``core_clk``
      - South
      - M5
-     - x 89.04
+     - x 88.99 to 89.02
      - Chip clock tree
    * - ``pclk``, ``presetn``, APB
      - South
      - M5
-     - x 93.50 to 132.89
+     - x 93.46 to 132.84
      - Control processor
 
 Power grid
@@ -162,15 +174,16 @@ All five clocks are treated as asynchronous inside the block. In ``shift``
 every clock pin runs at 100 MHz.
 
 The insertion delay from each clock pin to the block's clocked cells is below,
-from the baseline views without derate. The mean is the arrival that the port
-budgets count from, and the chip balances core_clk to the two copies and the
-merger with it. The specification limits core_clk insertion to 350 ps and
-rx_fclk insertion to 150 ps, both at SS with the 5% derate. The baseline's
-rx_fclk trees missed that limit at SS. The trees of run r24 meet both limits.
-Its clock report (``scripts/clock_report.tcl``, with the derate, on the
-extracted final layout) gives the earliest and latest core_clk register
-arrivals, counted from the clock's edge at the driving cell, and the latest
-rx_fclk arrival counted from the clock's arrival at the port:
+from the views of the ``1c84d41`` layout without derate. The mean is the
+arrival that the port budgets count from, and the chip balances core_clk to the
+two copies and the merger with it. The specification limits core_clk insertion
+to 350 ps and rx_fclk insertion to 150 ps, both at SS with the 5% derate. The
+rx_fclk trees of the ``1c84d41`` layout missed that limit at SS. The trees of
+run r24 meet both limits. Its clock report (``scripts/clock_report.tcl`` in
+``make checks``, with the derate, on the extracted final layout) gives the
+earliest and latest core_clk register arrivals, counted from the clock's edge
+at the driving cell, and the latest rx_fclk arrival counted from the clock's
+arrival at the port. Run r28 made no clock report, so these are r24's figures:
 
 .. list-table:: Clock arrivals of run r24, ps
    :header-rows: 1
@@ -190,9 +203,11 @@ rx_fclk arrival counted from the clock's arrival at the port:
      - 85.0 to 86.8
 
 The table below, with the mean arrival that the port budgets count from, is
-from the baseline views and has not been renewed for r24.
+from the read-back of the ``1c84d41`` views (``scripts/views_block.tcl`` in
+``make views-check``). It has not been renewed for r24, and r28 did not reach
+that step.
 
-.. list-table:: Insertion delay, baseline, ps: earliest, mean and latest clocked cell
+.. list-table:: Insertion delay, ``1c84d41`` layout, ps: earliest, mean and latest clocked cell
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -337,7 +352,9 @@ Scan
 ----
 
 The block has full scan with eight chains, each inside one clock domain, so no
-lockup latch is needed. The lengths are those of the baseline build.
+lockup latch is needed. The lengths are those of run r28's chain list, which
+its tree stage writes (``make cts``). r28 did not reach the scan shift check of
+``make checks``. It last ran in r24, which passed with the same lengths.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +377,7 @@ lockup latch is needed. The lengths are those of the baseline build.
      - 86
      - APB bridge and its held request
 
-That is 12,679 flops. Each SDFH flop drives the next from its inverted output,
+That is 12,680 flops. Each SDFH flop drives the next from its inverted output,
 so a bit comes out inverted once per flop passed. Shift runs at 100 MHz on
 every clock pin, so the longest chain loads in 1,965 cycles (19.7 us).
 
@@ -386,28 +403,38 @@ every clock pin, so the longest chain loads in 1,965 cycles (19.7 us).
 Power and IR drop
 -----------------
 
-Run r24 gave these figures at sign-off's power corner (SS, 0.63 V, 100 C) with
-the sustained bench workload. They rest on the assumed 2.0 mW per SRAM and are
-estimates where the SRAMs count.
+These figures are at sign-off's power corner (SS, 0.63 V, 100 C). Full-load
+power and IR drop come from the sign-off command with the sustained bench
+workload, and the idle figures from the power ratio check of ``make checks``
+(``scripts/power_ratio.tcl``) with the idle and sustained bench runs. Run r28
+reached neither in ``make signoff``. Its idle figures come from the same check,
+run on its final layout with the final extraction after the run was stopped.
+Its full-load power and IR drop were not measured, so those rows are r24's.
+They rest on the assumed 2.0 mW per SRAM and are estimates where the SRAMs
+count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Per copy
      - r24
+     - r28
    * - Full load, standard cells and six SRAMs at 2.0 mW each
      - 29.0 mW
-   * - Idle (links sending idle frames), standard cells
-     - 53.4% of their full-load power (4.82 against 9.02 mW), against the
-       specification's 15%. No SRAM is accessed.
+     - not measured
+   * - Idle (links sending idle frames), standard cells, against their
+       full-load power. No SRAM is accessed.
+     - 53.4% (4.82 against 9.02 mW)
+     - 47.2% (3.94 against 8.35 mW)
    * - Static IR drop per rail, 2.0 mW per SRAM
      - 1.88% of 0.63 V, against the block's share of 2.5%
+     - not measured
 
-The idle ratio misses its limit, because the tree above the clock gates and
-the always-clocked lane front ends already take most of the idle power
-(``signoff/pending``). The crate's standby budget should count on the measured
-ratio.
+The idle ratio misses the specification's 15% in both runs, because the tree
+above the clock gates and the always-clocked lane front ends already take most
+of the idle power (``signoff/pending``). The crate's standby budget should
+count on the measured ratio.
 
 Views read-back
 ---------------
@@ -427,7 +454,11 @@ eighth of the 8 ps hold uncertainty that the chip keeps. ``make views-faults``
 shows the check failing on a pin moved in a copy of the LEF, a pin dropped
 from it, and block figures without one port group.
 
-.. list-table:: Model at the top, baseline, ps
+The figures below and in the next paragraphs are from the read-back of the
+``1c84d41`` views (``scripts/views_check.tcl`` in ``make views-check``). They
+have not been renewed for r24, and r28 did not reach that step.
+
+.. list-table:: Model at the top, ``1c84d41`` layout, ps
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -487,18 +518,20 @@ model itself, and the chip should take it from the table above.
 
 The abstract leaves a 2.14 um strip along the top edge (y from 183.623 um to
 the edge) free on every layer, since it blocks only up to the block's own
-shapes. That strip lies inside the block, and the chip should keep its wires
-out of it. No chip-level route was run, so pin access through the abstract's
-obstructions is untried.
+shapes. That figure is from r24's abstract, because r28 wrote none. The strip
+lies inside the block, and the chip should keep its wires out of it. No
+chip-level route was run, so pin access through the abstract's obstructions is
+untried.
 
 Before this check, the models were written with ``set_drive 0`` after the
 constraints' ``BUFx2`` driving cell. OpenSTA keeps the driving cell in that
 case, so the r14 models counted it into every arc from an input. Read back
-against the baseline block at TT, such a model was later by 15.9 to 25.3 ps in
-insertion, 18.2 and 23.2 ps in clock-to-output and 15.0 to 22.7 ps in hold
-requirement, and its setup requirement was 11.2 to 19.6 ps too small. The r14
-models are superseded, and ``make views`` now reads the constraints without
-their driving cells.
+against the ``1c84d41`` block at TT, such a model was later by 15.9 to 25.3 ps
+in insertion, 18.2 and 23.2 ps in clock-to-output and 15.0 to 22.7 ps in hold
+requirement, and its setup requirement was 11.2 to 19.6 ps too small. That
+comparison was made once, with the r14 models, and no make target repeats it,
+so it cannot be renewed from a later run. The r14 models are superseded, and
+``make views`` now reads the constraints without their driving cells.
 
 What is estimated
 -----------------

@@ -1486,6 +1486,182 @@ six SRAMs were counted in full load at the fakeram model's 2.69 pJ per access,
 but that model is a typical-only placeholder, so the limit is read on standard
 cells at both ends.
 
+Measured against the budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-table`` books the measured energy per crossing by the rows of the
+budget (``runs/power_breakdown.txt``). A register belongs to the row of its
+unit, clock and gate, and its clock pin's internal power at the edge, with the
+data still, is clock energy. A clock cell belongs to the row whose registers it
+drives, or to the trunk row where it drives several. Logic belongs to the row
+of the register that it feeds. The table gives idle energy in pJ per crossing
+for release 1.0 (run r24, ``runs/power_breakdown_r24.txt``) and for the design of
+release 1.1 as run r28 built it, on its final database with the flow's own
+extraction, at SS with the bench's activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Unit group
+     - Budget clock
+     - Budget data
+     - r24 clock
+     - r24 data
+     - r28 clock
+     - r28 data
+   * - Lane capture, CRC, alignment (rx)
+     - 11.6
+     - 5.9
+     - 14.5
+     - 24.0
+     - 8.5
+     - 21.6
+   * - Lane frame registers (rx)
+     - 1.5
+     - 0.6
+     - 0.8
+     - 2.1
+     - 0.8
+     - 1.2
+   * - FIFO storage, read bus (rx)
+     - 2.0
+     - 0.3
+     - 2.7
+     - 4.6
+     - 1.5
+     - 2.4
+   * - FIFO write control, synchronisers (rx)
+     - 3.7
+     - 0.1
+     - 2.7
+     - 0.1
+     - 2.5
+     - 0.1
+   * - FIFO read sides, synchronisers (core)
+     - 2.5
+     - 0.1
+     - 3.2
+     - 0.1
+     - 3.0
+     - 0.1
+   * - Bank writers
+     - 3.5
+     - 0.4
+     - 13.2
+     - 3.2
+     - 12.5
+     - 3.2
+   * - Page tables
+     - 2.5
+     - 0.3
+     - 3.6
+     - 0.1
+     - 3.4
+     - 0.1
+   * - Bank datapath, SRAM clock branches
+     - 1.7
+     - 0.1
+     - 0.1
+     - 0.3
+     - 0.1
+     - 0.3
+   * - Sequencer
+     - 1.6
+     - 0.5
+     - 2.0
+     - 1.5
+     - 1.8
+     - 1.4
+   * - Crossbar select, slot staging
+     - 1.8
+     - 0.1
+     - 1.4
+     - 1.1
+     - 1.1
+     - 1.2
+   * - Register file, counters
+     - 1.2
+     - 0.7
+     - 2.5
+     - 0.6
+     - 2.4
+     - 0.6
+   * - APB bridge (pclk)
+     - 0.3
+     - 0.0
+     - 0.2
+     - 0.0
+     - 0.2
+     - 0.0
+   * - Trunks, root gates, rx tree tops
+     - 5.2
+     - 
+     - 23.7
+     - 0.0
+     - 21.6
+     - 0.0
+   * - Resets, scan, ports (no row)
+     - 
+     - 
+     - 0.3
+     - 0.0
+     - 0.2
+     - 0.0
+   * - Leakage, all rows
+     - 11.2
+     -
+     - 11.8
+     -
+     - 6.6
+     -
+   * - Total
+     - 59.4
+     -
+     - 120.1
+     -
+     - 98.3
+     -
+
+The budget's leakage is the synthesised netlist's 450 uW. Every row more than
+a quarter over its budget has a cause that the breakdown shows:
+
+* Lane capture, CRC, alignment. Data: the bench's idle frames keep random
+  payload bits in their empty candidates, which the interface allows, so the
+  capture register and the CRC switch in idle as at full load, and the CRC
+  update and compare logic is about 220 cells a lane where the budget took
+  three gate outputs a register bit. Clock: in r24, 717 registers were clocked
+  on every edge against the budget's 552, with the received CRC among them,
+  on SLVT leaves. Release 1.1 gates the received CRC and puts the free
+  registers on RVT leaves (rx_fclk trees).
+* Lane frame registers and FIFO storage. In r24 the capture register drove the
+  D pins of the part registers and of every FIFO storage entry on every word,
+  and the rx gates and the leaves below them were SLVT and leaked 0.25 mW with
+  the clock shut. Release 1.1 passes the capture word on only with a present
+  candidate (Lane front end) and makes those cells LVT.
+* FIFO read sides. The half-rate branch of ``u_gate_sync`` is padded to the
+  common target with ten delay cells that toggle at half rate.
+* Bank writers. The bank entry registers, entry valid flags and frame tracking
+  sit on the ungated branch behind fine gates of their own (Clocking, core_clk
+  tree), which the budget counts as gated. The ungated branch is a tree across
+  the channel, and it is padded above those fine gates to the common target
+  (0.20 mW in r24). Padding after the gates took 0.08 mW off idle in trial r27
+  and cost their enables up to 61 ps of setup, so it is not used.
+* Page tables. The page-table gate opens for about three cycles a crossing,
+  and each time its whole branch toggles, down to the 64 fine gates of the
+  bank's pages.
+* Sequencer. The schedule registers are decoded from the step counter in every
+  cycle, and their logic switches in idle as at full load.
+* Crossbar select and slot staging. The slot valid flags and crossing numbers
+  are on the ungated branch (the withdrawn move), and the crossing number
+  changes every crossing.
+* Register file. The alive detection keeps 18 flops on the ungated branch, and
+  their tree reaches them in the channel.
+* Trunks. The three rx roots and twelve branches of each group are SLVT
+  ``BUFx24`` and ``BUFx12f`` cells that carry every rx sink's latency, about
+  12 pJ in all where the budget booked about 1 pJ for the rx tree tops. The
+  ungated core_clk tree spans the die to reach its 105 flops and 52 fine gates.
+
 Measures that the budget assumes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
