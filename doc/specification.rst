@@ -1669,11 +1669,13 @@ These are required of the RTL and the flow. The saving in idle energy per
 crossing is given for each at 12 lanes, with whether the design has the
 measure today. The RTL of run r18 lacked three of them, about 9 pJ per
 crossing in idle and in full load alike. The register-file root gate and the
-half-rate synchronisers have been added since. The design as it stands lacks
-the front-end measure, about 2 pJ, and the two withdrawn moves of bank and
-slot registers below root gates, 2.8 pJ in idle. Together they make the
-difference between the budgeted design and the design as it stands in the
-totals above. Those totals are the budget's estimate, not a measurement. The
+half-rate synchronisers have been added since. The totals above were taken
+for the design of release 1.0, which lacked the front-end measure, about 2 pJ,
+and the two withdrawn moves of bank and slot registers below root gates,
+2.8 pJ in idle. Together they make the difference between the budgeted design
+and the design as it stands in those totals. Release 1.1 adds the front-end
+measure, which takes about 2 pJ off the idle totals of the design as it
+stands. Those totals are the budget's estimate, not a measurement. The
 withdrawn moves enter them at their idle figures only. They saved less
 at full load, and that share is left out, so the ratios of the design as it
 stands come out slightly high. Run r22 built the register-file gate and the
@@ -1766,8 +1768,9 @@ from the synthesised netlist.
    * - The lane front end has at most 46 always-clocked flops per lane, all
        RVT, and the alive divider runs in one lane per group.
      - floor
-     - 56 per lane, because the received CRC register is also kept off the
-       clock gates (2 pJ)
+     - Yes since release 1.1: 525 rx flops on every edge at 12 lanes, about
+       44 a lane, now that the received CRC sits behind a gate of its own
+       (52 in release 1.0)
    * - Leakage stays under 250 uW at SS and 100 C. Each 100 uW adds about one
        point to the ratio. SLVT is held to timing-critical cells far below the
        28% ceiling, because an SLVT cell leaks about 44 times its RVT twin
