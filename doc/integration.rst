@@ -353,8 +353,8 @@ Scan
 
 The block has full scan with eight chains, each inside one clock domain, so no
 lockup latch is needed. The lengths are those of run r28's chain list, which
-its tree stage writes (``make cts``). r28 did not reach the scan shift check of
-``make checks``. It last ran in r24, which passed with the same lengths.
+its tree stage writes (``make cts``). Run r28 did not reach the scan shift check
+of ``make checks``. It last ran in r24, which passed with the same lengths.
 
 .. list-table::
    :header-rows: 1
