@@ -55,7 +55,12 @@ proc read_parasitics {file} {
         read_spef -corner $corner $file
     }
 }
+# The repair times the nets that it changes on estimates and the others on the extracted wires.
+# Without a placement estimate first, it took every changed net as a bare wire load model
+# (EST-0027), and in r28 and r29 its targets read 15 to 31 ps worse once routed and extracted,
+# on clock gate enables behind nets of 29 to 78 pins.
 if {$attempt == 1} {
+    estimate_parasitics -placement
     read_parasitics $input_spef
     timing_summary $label $out_dir/timing.rpt
 }
@@ -301,9 +306,9 @@ proc finish_round {} {
 # parasitics and 324 ps (SS) to 334 ps (FF) once extracted, against the 320 ps limit, so slew
 # is repaired here on the extracted wires, with a 5% margin for sign-off's own extraction.
 set hold_margin 3
-# Setup is repaired to a 20 ps margin. The repair times the nets that it changes on estimated
-# wires and the rest on extracted ones, and in r28 its +4.4 and +3.4 ps read -17.7 and -11.7 ps
-# once routed and extracted, on a clock gate enable behind a 78-pin read-pointer net.
+# Setup is repaired to a 20 ps margin, since in r28 the repair's +4.4 and +3.4 ps read -17.7
+# and -11.7 ps once routed and extracted. Buffer removal is left out: its slew estimate crashed
+# the tool in r29's second round (a segmentation fault in the resizer's stitchTrees).
 set setup_margin 20
 set slew_margin 5
 set neighbour_margin 0.3
@@ -362,7 +367,7 @@ if {$eco_repair} {
     }
     repair_design -slew_margin $slew_margin -cap_margin 5
     if {$timing_count} {
-        repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
         repair_timing -hold -hold_margin $hold_margin
     }
     timing_summary "repair $round" $out_dir/timing.rpt
