@@ -253,6 +253,14 @@ the figure was not reached.
      - 0
      - 0
      - --
+   * - r29 (12 lanes)
+     - ECO round 1, stopped by a tool crash in round 2 (``27fc4f9``)
+     - -9.9 (after ECO round 1, SS)
+     - -22.5
+     - +8.9 (after ECO round 1, SS)
+     - 0
+     - 0
+     - --
 
 Records
 -------
@@ -308,3 +316,6 @@ Records
 - ``r28_release_attempt.rst`` is the first release run of 1.1, stopped after its ECO stage left
   setup at -11.7 ps on clock gate enables, where the repair's estimate had read +3.4 ps, and
   the 20 ps setup margin that the ECO stage took from it.
+- ``r29_eco_margin.rst`` takes that margin through the ECO stage: the repair's own timing was
+  31 ps too kind, because the ECO session timed every net that it changed without wire, and the
+  second round crashed in the resizer's buffer removal.
