@@ -60,7 +60,13 @@ M2 to M7 of the r24 GDS, drawn by `make picture` (`scripts/route_picture.py`).
 
 ## Release
 
-Release 1.0 is commit `9b25eac` (tag `v1.0`). Run r24 is one `make signoff` from a clean
+Release 1.1 is under way. Its flow and RTL changes (power recovery from the breakdown of r24,
+`runs/r27_power_trials.rst`) stand at commit `5c75a22`. Its first run, r28, left setup at
+-11.7 ps after the ECO stage (`runs/r28_release_attempt.rst`), and r29 stopped on a crash of the
+resizer (`runs/r29_eco_margin.rst`). Run r30 takes `5c75a22` through `make signoff`. Until it
+passes, release 1.0 below is the current release.
+
+Release 1.0 is commit `9b25eac`. Run r24 is one `make signoff` from a clean
 checkout of that commit and an empty build folder (`runs/r24_release_signoff.rst`). The
 sign-off command passes (`SIGNOFF PASS berounka_tmux: 28 passed`), and every own check passes
 but one: the idle-to-full power ratio misses, at 53.4% against 15%. The block is therefore not
