@@ -55,12 +55,7 @@ proc read_parasitics {file} {
         read_spef -corner $corner $file
     }
 }
-# The repair times the nets that it changes on estimates and the others on the extracted wires.
-# Without a placement estimate first, it took every changed net as a bare wire load model
-# (EST-0027), and in r28 and r29 its targets read 15 to 31 ps worse once routed and extracted,
-# on clock gate enables behind nets of 29 to 78 pins.
 if {$attempt == 1} {
-    estimate_parasitics -placement
     read_parasitics $input_spef
     timing_summary $label $out_dir/timing.rpt
 }
@@ -307,8 +302,11 @@ proc finish_round {} {
 # is repaired here on the extracted wires, with a 5% margin for sign-off's own extraction.
 set hold_margin 3
 # Setup is repaired to a 20 ps margin, since in r28 the repair's +4.4 and +3.4 ps read -17.7
-# and -11.7 ps once routed and extracted. Buffer removal is left out: its slew estimate crashed
-# the tool in r29's second round (a segmentation fault in the resizer's stitchTrees).
+# and -11.7 ps once routed and extracted. The repair times the nets that it changes without
+# wire (EST-0027), and a placement estimate ahead of the extracted parasitics made it worse in
+# r30 (-23.7 ps after the first round) and stopped its second round (RSZ-0074). Buffer removal
+# is left out: its slew estimate crashed the tool in r29's second round (a segmentation fault
+# in the resizer's stitchTrees).
 set setup_margin 20
 set slew_margin 5
 set neighbour_margin 0.3
