@@ -261,6 +261,14 @@ the figure was not reached.
      - 0
      - 0
      - --
+   * - r30 (12 lanes)
+     - ECO round 1, stopped by a tool error in round 2 (``5c75a22``)
+     - -23.7 (after ECO round 1, SS)
+     - -82.5
+     - +8.9 (after ECO round 1, SS)
+     - 0
+     - 0
+     - --
 
 Records
 -------
@@ -319,3 +327,5 @@ Records
 - ``r29_eco_margin.rst`` takes that margin through the ECO stage: the repair's own timing was
   31 ps too kind, because the ECO session timed every net that it changed without wire, and the
   second round crashed in the resizer's buffer removal.
+- ``r30_eco_estimate.rst`` tries a placement estimate under the extracted parasitics in the ECO
+  stage, which made its first round worse (-23.7 ps) and stopped its second (RSZ-0074).
