@@ -32,12 +32,10 @@ to 31 ps. In r24 the repair touched few such nets, and its estimate was within 1
 Fix
 ---
 
-The ECO stage now runs ``estimate_parasitics -placement`` before it reads the extracted
-parasitics, so that the repair times the nets it changes with wire and keeps the extracted
-values for the rest. A session on r29's first-round database read the same -9.87 ps with and
-without the estimate under the extracted parasitics. The setup repair leaves out buffer removal
-(``-skip_buffer_removal``), which crashed. Commit ``5c75a22``, taken through ``make signoff`` by
-run r30.
+Run r30 tried ``estimate_parasitics -placement`` ahead of the extracted parasitics, so that
+the repair would time the nets it changes with wire, and the setup repair without buffer
+removal (``-skip_buffer_removal``), which crashed here. The estimate made things worse and is
+taken out again (``runs/r30_eco_estimate.rst``). The repair without buffer removal stays.
 
 Not run
 -------
