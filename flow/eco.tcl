@@ -60,10 +60,10 @@ if {$attempt == 1} {
     timing_summary $label $out_dir/timing.rpt
 }
 
-proc timing_violations {setup_margin hold_margin} {
+proc timing_violations {hold_margin} {
     set count 0
     foreach corner {SS FF} {
-        incr count [llength [find_timing_paths -path_delay max -corner $corner -slack_max $setup_margin -group_path_count 100000]]
+        incr count [llength [find_timing_paths -path_delay max -corner $corner -slack_max 0 -group_path_count 100000]]
         incr count [llength [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 100000]]
     }
     return $count
@@ -301,13 +301,6 @@ proc finish_round {} {
 # parasitics and 324 ps (SS) to 334 ps (FF) once extracted, against the 320 ps limit, so slew
 # is repaired here on the extracted wires, with a 5% margin for sign-off's own extraction.
 set hold_margin 3
-# Setup is repaired to a 20 ps margin, since in r28 the repair's +4.4 and +3.4 ps read -17.7
-# and -11.7 ps once routed and extracted. The repair times the nets that it changes without
-# wire (EST-0027), and a placement estimate ahead of the extracted parasitics made it worse in
-# r30 (-23.7 ps after the first round) and stopped its second round (RSZ-0074). Buffer removal
-# is left out: its slew estimate crashed the tool in r29's second round (a segmentation fault
-# in the resizer's stitchTrees).
-set setup_margin 20
 set slew_margin 5
 set neighbour_margin 0.3
 set route_attempts 4
@@ -326,7 +319,7 @@ if {$attempt > 1} {
     exit
 }
 set slew_ratio [sta::max_slew_check_slack_limit]
-set timing_count [timing_violations $setup_margin $hold_margin]
+set timing_count [timing_violations $hold_margin]
 puts [format "%s: worst slew slack %.1f%% of the limit, %d setup and hold endpoints to repair" \
     $label [expr {100.0 * $slew_ratio}] $timing_count]
 # Clock pins are held to 60 ps at TT by sign-off. In r12 one leaf net that the tree stage had
@@ -365,7 +358,7 @@ if {$eco_repair} {
     }
     repair_design -slew_margin $slew_margin -cap_margin 5
     if {$timing_count} {
-        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+        repair_timing -setup -repair_tns 100
         repair_timing -hold -hold_margin $hold_margin
     }
     timing_summary "repair $round" $out_dir/timing.rpt

@@ -191,6 +191,99 @@ proc driver_pins {inst} {
     return $pins
 }
 
+# Setup by threshold voltage
+# The ECO stage's repair times the nets that it changes without wire, and in r28 its +3.4 ps
+# read -11.7 ps once routed, on clock gate enables. A faster flavour of a cell keeps its
+# footprint and the routed wires, so a swap here is timed exactly on the extracted wires. Cells
+# of the worst setup path are taken from its start to the next faster flavour, one at a time,
+# and a swap is kept when the path's endpoint gains and no pin of the cell or of its drivers
+# loses hold under the floor or slew over the limits above. The endpoint's own clock gate or
+# register, and every clock cell, are left as they are.
+set setup_target 5.0
+set speed_swaps {}
+proc faster_of {master_name} {
+    lassign [vt_of $master_name] stem tag
+    set names [dict get {R {L SL} L {SL} SL {}} $tag]
+    set found {}
+    foreach name $names {
+        set master [$::db findMaster $stem$name]
+        if {$master ne "NULL" && [llength [get_lib_cells -quiet */$stem$name]]} {
+            lappend found $master
+        }
+    }
+    return $found
+}
+
+proc path_cells {path} {
+    set cells {}
+    set points [get_property $path points]
+    foreach point [lrange $points 0 end-1] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {[lsearch -exact $cells $inst] < 0} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
+for {set step 1} {$step <= 100} {incr step} {
+    set path [lindex [find_timing_paths -path_delay max -corner SS -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+    if {$path eq "" || [get_property $path slack] >= $setup_target} break
+    set endpoint [get_property $path endpoint]
+    set gained 0
+    foreach inst [path_cells $path] {
+        if {[vt_of [[$inst getMaster] getName]] eq "" || [drives_clock $inst]} continue
+        set original [$inst getMaster]
+        set pins [concat [signal_pins $inst] [driver_pins $inst]]
+        set before [slacks_of $pins]
+        set slew_pins [load_pins $inst]
+        set slews [slews_of $slew_pins]
+        set endpoint_before [slack_value $endpoint slack_max]
+        foreach target [faster_of [$original getName]] {
+            if {![same_footprint $original $target]} continue
+            $inst swapMaster $target
+            set after [slacks_of $pins]
+            set hold_kept 1
+            dict for {pin values} $before {
+                if {[lindex [dict get $after $pin] 1] < min([lindex $values 1], $hold_floor)} {
+                    set hold_kept 0
+                }
+            }
+            if {[slack_value $endpoint slack_max] > $endpoint_before + 0.2 && $hold_kept \
+                    && [slews_kept $slews [slews_of $slew_pins] $signal_slew]} {
+                lappend speed_swaps [list [$inst getName] [$original getName] [$target getName]]
+                set gained 1
+                break
+            }
+            $inst swapMaster $original
+        }
+        if {$gained} break
+    }
+    if {!$gained} break
+}
+set setup_now [worst_of max SS]
+say [format "setup by threshold voltage: %d cells made faster, worst setup %.1f ps at SS (%.1f ps before)" \
+    [llength $speed_swaps] $setup_now $setup_before]
+foreach swap $speed_swaps {
+    say [format "  %s %s -> %s" {*}$swap]
+}
+set setup_before $setup_now
+set hold_before [worst_of min FF]
+set hold_floor [expr {max($hold_margin, $hold_before)}]
+timing_summary "setup fixed" $report_file
+
 # Clock network
 # Cells that pass core_clk or pclk on, each with the register, SRAM and gate instances below
 # it. The rx_fclk trees keep the threshold voltages that flow/rx_tree.tcl gives them, which
