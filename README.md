@@ -61,11 +61,12 @@ M2 to M7 of the r24 GDS, drawn by `make picture` (`scripts/route_picture.py`).
 ## Release
 
 Release 1.1 is under way. Its flow and RTL changes (power recovery from the breakdown of r24,
-`runs/r27_power_trials.rst`) stand at commit `c314f50`. Its first run, r28, left setup at
+`runs/r27_power_trials.rst`) stand at commit `b99db1f`. Its first run, r28, left setup at
 -11.7 ps after the ECO stage (`runs/r28_release_attempt.rst`). r29 and r30 changed the ECO
 stage's repair and stopped on tool faults (`runs/r29_eco_margin.rst`,
-`runs/r30_eco_estimate.rst`). Run r31 takes `c314f50` through `make signoff`. Until a run of
-1.1 passes, release 1.0 below is the current release.
+`runs/r30_eco_estimate.rst`), and those changes are withdrawn. `b99db1f` mends setup in the
+leakage stage by threshold voltage instead, and run r32 takes it through `make signoff`. Until
+a run of 1.1 passes, release 1.0 below is the current release.
 
 Release 1.0 is commit `9b25eac`. Run r24 is one `make signoff` from a clean
 checkout of that commit and an empty build folder (`runs/r24_release_signoff.rst`). The
