@@ -126,10 +126,12 @@ of the candidate part registers and of every FIFO storage entry. Commit `ebbd8fd
 capture word on to them only while the candidate is present. The bench and coverage (100% and
 100%) pass on it, and `make formal` passes (`bank.prove` in 854 s, `frontend.prove` in 77 s,
 `readout.prove` in 224 s), with `make formal-faults` failing on all six bad inputs. The mutant
-draw catches 96.7% and 95%, against bars of 85% and 70%. Its one new survivor, number 105 of
-the control draw, is the reset-value mutant of `select_load_q` that `formal/mutant106` proves
-unreachable. The sign-off command proved it equivalent at `4f01607`, and its proof runs out of
-time on the larger netlist of `ebbd8fd`.
+draw catches 96.7% of all and 100% of control mutants in the release run and in CI at the
+release commit, against bars of 85% and 70%. Mutant 105 of the control draw, the reset-value
+mutant of `select_load_q` that `formal/mutant106` proves unreachable, is replaced when the
+sign-off command's own proof of it ends within its time limit, and that proof sits near the
+limit on this netlist: it was left undecided, and counted as a survivor (95%), in the function
+check run at `ebbd8fd` and in CI at `14d6361`, both on a loaded machine.
 
 ## Documents
 
