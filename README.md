@@ -9,7 +9,7 @@ at 1.122 GHz (core_clk 891 ps) as the level `berounka_tmux`.
 
 ![layout](runs/layout.png)
 
-The final design of run r24, the run of release 1.0, drawn by `make picture`
+The final design of run r32, the run of release 1.1, drawn by `make picture`
 (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py`): lane front ends and FIFOs in blue
 at the west pins, the six SRAMs in dark grey, bank logic in orange in the channel, the sequencer
 and register file in green in the south, slot staging in red at the east pins, and other cells
@@ -22,28 +22,28 @@ format does not depend on it: every crossing leaves as 24 beats of 128 bits.
 
 ## Targets and results
 
-Run r24 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit
-`9b25eac`, the commit of release 1.0, from an empty build folder
-(`runs/r24_release_signoff.rst`). Timing is at SS, 0.63 V, 100 C and FF with 5% OCV on the
-extracted layout, as the sign-off command reads it. SRAM timing rests on its typical-only view
-with a 10% derate and is an estimate.
+Run r32 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit
+`b99db1f`, the commit of release 1.1, with the stages up to the ECO stage taken from run r28,
+whose inputs were the same (`runs/r32_release_signoff.rst`). Timing is at SS, 0.63 V, 100 C and
+FF with 5% OCV on the extracted layout, as the sign-off command reads it. SRAM timing rests on
+its typical-only view with a 10% derate and is an estimate.
 
-| target | limit | measured (r24) | by |
+| target | limit | measured (r32) | by |
 |---|---|---|---|
 | throughput | one crossing per 28 core cycles | 28 cycles | sign-off, `bench_crossing_cycles` |
-| setup, both modes, SS, TT, FF | met | +4.8 ps (core_clk, func, SS) | sign-off, slack |
-| hold, both modes, SS, TT, FF | met | +2.7 ps (FF) | sign-off, slack |
-| core_clk skew, insertion, every corner | 80 ps, 350 ps | 58.0 and 340.0 ps at SS, 53.3 and 260.1 at TT, 54.0 and 218.2 at FF | `scripts/clock_report.tcl` |
-| per-lane capture spread | 40 ps | at most 12.9 ps | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
-| rx_fclk insertion, from the port | 150 ps | 127.9 to 129.7 ps at SS, 99.6 to 101.4 at TT, 85.0 to 86.8 at FF | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
-| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 51.1 ps, 20.0 ps (core_clk, limit 44.6) | sign-off, clocks |
-| signal slew | 320 ps | none over (292.6 ps worst at SS) | sign-off, electrical |
-| placed instances | about 48,000 (ceiling 96,000) | 50,787 | `scripts/area_report.tcl` |
-| utilisation | 54% within one point | 53.7% | `scripts/area_report.tcl` |
+| setup, both modes, SS, TT, FF | met | +7.2 ps (core_clk, func, SS) | sign-off, slack |
+| hold, both modes, SS, TT, FF | met | +3.7 ps (FF) | sign-off, slack |
+| core_clk skew, insertion, every corner | 80 ps, 350 ps | 58.5 and 344.7 ps at SS, 56.5 and 264.7 at TT, 59.9 and 223.3 at FF | `scripts/clock_report.tcl` |
+| per-lane capture spread | 40 ps | at most 22.0 ps | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
+| rx_fclk insertion, from the port | 150 ps | 136.8 to 143.8 ps at SS, 104.3 to 110.3 at TT, 87.1 to 92.6 at FF | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
+| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 39.8 ps, 19.8 ps (core_clk, limit 44.6) | sign-off, clocks |
+| signal slew | 320 ps | none over (301.8 ps worst at SS) | sign-off, electrical |
+| placed instances | about 48,000 (ceiling 96,000) | 49,889 | `scripts/area_report.tcl` |
+| utilisation | 54% within one point | 53.4% | `scripts/area_report.tcl` |
 | outline | 3:4, taller than wide, at most 25,881 um2 | 139.32 x 185.76 um die, 25,880 um2 | sign-off, goals |
-| SLVT share | at most 28% of cells | 1.6% | `scripts/area_report.tcl` |
-| idle-to-full power, standard cells | at most 15% | 53.4% (**miss**) | `scripts/power_ratio.tcl`, `runs/power_ratio.txt` |
-| static IR drop | 2.5% per rail, 2.0 mW per SRAM | 1.88% (power 29.0 mW) | sign-off, ir |
+| SLVT share | at most 28% of cells | 0.7% | `scripts/area_report.tcl` |
+| idle-to-full power, standard cells | at most 15% | 47.2% (**miss**) | `scripts/power_ratio.tcl`, `runs/power_ratio.txt` |
+| static IR drop | 2.5% per rail, 2.0 mW per SRAM | 1.88% (power 28.3 mW) | sign-off, ir |
 | signals on M1 to M7, power on M8 and M9 | as stated | met, no router violation | sign-off, routing |
 | DRC, LVS | clean | clean | sign-off, drc and lvs |
 | scan shift through every chain | every bit out after its chain length | 8 chains, 12,680 flops | `scripts/scan_shift_sim.tcl` |
@@ -56,34 +56,41 @@ Every miss stands in `signoff/pending` with its figure.
 
 ![routed metal](runs/route.png)
 
-M2 to M7 of the r24 GDS, drawn by `make picture` (`scripts/route_picture.py`).
+M2 to M7 of the r32 GDS, drawn by `make picture` (`scripts/route_picture.py`).
 
 ## Release
 
-Release 1.1 is under way. Its flow and RTL changes (power recovery from the breakdown of r24,
-`runs/r27_power_trials.rst`) stand at commit `b99db1f`. Its first run, r28, left setup at
--11.7 ps after the ECO stage (`runs/r28_release_attempt.rst`). r29 and r30 changed the ECO
-stage's repair and stopped on tool faults (`runs/r29_eco_margin.rst`,
-`runs/r30_eco_estimate.rst`), and those changes are withdrawn. `b99db1f` mends setup in the
-leakage stage by threshold voltage instead, and run r32 takes it through `make signoff`. Until
-a run of 1.1 passes, release 1.0 below is the current release.
+Release 1.1 is commit `b99db1f`. Run r32 is one `make signoff` from a clean checkout of that
+commit (`runs/r32_release_signoff.rst`), whose build folder held run r28's stages up to the ECO
+stage, built from the same inputs by the first run of 1.1. The sign-off command passes
+(`SIGNOFF PASS berounka_tmux: 28 passed`), and every own check passes but one: the idle-to-full
+power ratio misses, at 47.2% against 15%. The block is therefore not signed off. CI passed on
+the release commit. The previous release, 1.0, is commit `9b25eac` (run r24), and it still
+builds from that commit.
 
-Release 1.0 is commit `9b25eac`. Run r24 is one `make signoff` from a clean
-checkout of that commit and an empty build folder (`runs/r24_release_signoff.rst`). The
-sign-off command passes (`SIGNOFF PASS berounka_tmux: 28 passed`), and every own check passes
-but one: the idle-to-full power ratio misses, at 53.4% against 15%. The block is therefore not
-signed off. CI passed on the release commit.
+Closed in 1.1, as in 1.0: timing in both modes at SS, TT and FF, core_clk skew and insertion,
+rx_fclk insertion, lane spread, clock and signal slew, port-register skew, area, utilisation,
+outline, SLVT share, IR drop, routing, DRC and LVS as the sign-off command reads them, scan
+shift, the four-state check, the views read-back, coverage and mutants. New in 1.1:
 
-Closed in 1.0: timing in both modes at SS, TT and FF, core_clk skew and insertion, rx_fclk
-insertion, lane spread, clock and signal slew, port-register skew, area, utilisation, outline,
-SLVT share, IR drop, routing, DRC and LVS as the sign-off command reads them, scan shift, the
-four-state check, the views read-back, coverage and mutants.
+- idle power 3.94 mW against 4.82 mW in 1.0, and full load 8.35 against 9.02 mW, so the ratio
+  moved from 53.4% to 47.2%. The causes and the changes are in the power breakdown
+  (`runs/power_breakdown_r24.txt`, `runs/power_breakdown.txt`) and the specification (Power,
+  Measured against the budget);
+- hold buffers 2,577 against 3,055, from the scan reorder weighed by the hold check's skew;
+- the global-route stage reads its timing on the wires that mirroring leaves;
+- setup mended by threshold voltage in the leakage stage, timed on the extracted wires.
 
-Open in 1.0, each a row of `signoff/pending`:
+Open in 1.1:
 
-- the idle-to-full power ratio, 53.4% in r24 against 15%, after three attempts. The best
-  figure, 50.4%, is from trial r23, which missed setup and the core_clk limits. The receive
-  side takes 2.45 mW in idle and at full load alike, 27% of the full load, and sets the floor.
+- the idle-to-full power ratio, 47.2% against 15%, after four attempts (`signoff/pending`).
+  The receive side still takes about 1.4 mW in idle as at full load, because idle frames carry
+  random payload in their empty candidates and the CRC must run over every word;
+- the ECO stage's repair reads the nets that it changes without wire, so its setup figures are
+  too kind by 15 to 31 ps on high-fanout nets (records r28 to r30); the leakage stage's step
+  covers it in r32;
+- the global-route stage does not repeat exactly from run to run, through OpenROAD's
+  `optimize_mirroring` (r32 record), and r32 was not run from an empty build folder.
 
 Every figure that touches an SRAM rests on the typical-only SRAM view and is an estimate. Later
 commits change only documents and run records.
@@ -190,8 +197,8 @@ target `ci-function`), the flow through placement (failing on an unconstrained e
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and `scripts/check_floorplan.tcl`, which holds the placed
 design and the flow settings to the floorplan and scan targets. It ends with a line `N passed, M
-failed`. `.ci/run` in a clean clone of the release commit `9b25eac`, with an empty HOME,
-`THREADS=4` and the release run r24 beside it, gave 4 passed, 0 failed in 11 min 26 s. Coverage
+failed`. `.ci/run` in a clean clone of the release commit `b99db1f`, with an empty HOME,
+`THREADS=4` and the release run r32 beside it, gave 4 passed, 0 failed in 8 min 36 s. Coverage
 and mutants also run the fifteen extra seeds of the bench (see Status), which need a second bench build. With `-j 4` beside a layout
 run, the function step took 4 min 33 s at commit `fc9ec24` and 6 min 25 s with the extra seeds.
 `make flow-faults` shows the stage checks failing on bad inputs (an unconstrained endpoint, an
@@ -200,82 +207,68 @@ check was shown to fail on a wrong aspect ratio and on a pin moved to the wrong 
 
 ## Status
 
-Run r24 (`runs/r24_release_signoff.rst`), from a clean clone of the release commit `9b25eac`,
+Run r32 (`runs/r32_release_signoff.rst`), from a clean clone of the release commit `b99db1f`,
 ends with `SIGNOFF PASS berounka_tmux: 28 passed` (not applicable: frozen, antenna, rebuilt,
-levels, faults, record), with setup at +4.8 ps and hold at +2.7 ps. Scan shift, the four-state
+levels, faults, record), with setup at +7.2 ps and hold at +3.7 ps. Scan shift, the four-state
 simulation, the clock report, the area report and the views read-back pass. The block is not
 signed off, because one target that the sign-off command does not judge misses in the
 project's own checks, and it stands in `signoff/pending`:
 
-- the idle-to-full power ratio, 53.4% against 15% (`runs/power_ratio.txt`, 4.82 mW idle
-  against 9.02 mW at full load). The receive side alone, whose capture, CRC and alignment
-  flops must see every word, takes 2.45 mW in idle and at full load alike, 27% of the full
-  load, so the limit cannot be met without changing what the lane front ends clock. The
-  specification's own budget predicts about 38% for the design as it stands.
+- the idle-to-full power ratio, 47.2% against 15% (`runs/power_ratio.txt`, 3.94 mW idle
+  against 8.35 mW at full load).
 
-Three attempts at the power ratio have been made, each judged on its measured breakdown:
+Four attempts at the power ratio have been made, each judged on its measured breakdown:
 
-- (a) in the flow, the leakage stage (`flow/leakage.tcl`) between the ECO and final stages,
-  which raises cells, clock cells included, to a higher threshold voltage wherever timing and
-  the clock limits allow. Tried on the r14 layout (r19) it moved the ratio from 59.7% to
-  56.6%. In r22 it took idle leakage from 1.31 mW (r18) to 0.46 mW and the SLVT share from
-  6.8% to 1.5%.
+- (a) in the flow, the leakage stage (`flow/leakage.tcl`), which raises cells to a higher
+  threshold voltage wherever timing and the clock limits allow. In r22 it took idle leakage
+  from 1.31 mW (r18) to 0.46 mW.
 - (b) in the RTL, the register file behind its own root gate, the core-side synchronisers at
-  half rate and slot and bank gates that stay shut for idle traffic (commit `5f3aecf`,
-  reviewed as rows P1 to P8 of `doc/design_review.rst`). With (a) in r22, idle fell from
-  6.61 to 5.07 mW and full load from 10.69 to 9.11 mW, so the ratio moved from 61.8% to
-  55.7%.
-- (c) in the clock structure, the logic left on the ungated core_clk branch regrouped by idle
-  activity under root gates at the pin (commit `811823d`, rows C1 to C6). Trial r23
-  (`runs/r23_regroup_trial.rst`) measured 50.4% (4.44 against 8.82 mW) on its final database,
-  the best ratio so far, but the bank entry and slot crossing-number registers ended two gate
-  levels from the pin and last on the tree, so that core_clk skew (90.0 ps) and insertion
-  (376.7 ps) missed their limits, and the writer gates' widened enables missed setup by
-  32.1 ps at SS. Commit `4f01607` withdraws those two moves and keeps the rest (see RTL
-  freeze). In r24 that part of (c) took idle from 5.07 to 4.82 mW against r22, in the clock
-  tree, the crossbar, the sequencer and the FIFO read sides, and the ratio to 53.4%.
+  half rate and slot and bank gates that stay shut for idle traffic (commit `5f3aecf`, rows P1
+  to P8 of `doc/design_review.rst`). With (a) in r22 the ratio moved from 61.8% to 55.7%.
+- (c) in the clock structure, the logic on the ungated core_clk branch regrouped under root
+  gates (commit `811823d`, rows C1 to C6). Trial r23 measured 50.4% but missed setup and the
+  core_clk limits, so commit `4f01607` withdrew two of its moves, and release 1.0 (r24)
+  measured 53.4%.
+- (d) release 1.1, from r24's breakdown by budget row (`runs/power_breakdown_r24.txt`): the
+  received CRC behind a gate, the rx gates and gate leaves LVT and the free leaves RVT, the
+  capture word kept off the part registers and FIFO storage in idle (commit `ebbd8fd`), rows
+  L1 to L6. Judged at global route in trial r27 (`runs/r27_power_trials.rst`), built by r32:
+  idle 4.82 to 3.94 mW, full load 9.02 to 8.35 mW, 47.2%. Padding after the fine gates of the
+  ungated branch would have taken 0.08 mW more, and was dropped for the setup it costs their
+  enables.
 
-r24's ECO rounds both routed at their first attempt. The r21 attempt at the flow before (b)
-stopped in the ECO stage, where every route of the first round ended with the same 37 router
-violations (`runs/r21_eco_route.rst`), and r23 did the same with 574, even after a route of
-the whole design from new guides. A second `detailed_route` in one session keeps the router's
-state of the first. The ECO stage therefore writes the design after a failed route, with the
-failing nets taken up, and make runs the round again in a new session that only routes
-(`ECO_ATTEMPT` 2 to 4, the last a full route from a new global route). On r23's database the
-second attempt, in a new session, routed clean in 563 s.
+Most of what (d) saved lies in clock networks and leakage that idle and full load share, so the
+ratio moves less than idle power. What still sets the ratio is in the specification (Power,
+Measured against the budget): the receive side, whose capture register, running CRC and word
+count must see every word, and whose CRC logic switches in idle as at full load because idle
+frames carry random payload in their empty candidates; the SLVT roots and branches of the rx
+trees; and the ungated core_clk tree across the die with the bank entry registers behind it.
 
-rx_fclk insertion (127.9 to 129.7 ps at SS) and core_clk skew (58.0 ps at SS) meet their
-limits, with three rx roots a group and a 15 ps SRAM clock lead. core_clk insertion, 340.0 ps
-at SS against 350, is set by slot 3's data branch, which lies farthest from the pin. Setup at
-SS (+4.8 ps) ends at a bank writer gate's enable. Global route reached +0.3 ps after repair,
-against r22's -31.9 ps, because the bank entry gates' enables are clocked from the ungated
-branch again. The hold buffers (3,055 in r24, 2,278 of them from tree repair) are counted by
-class in the r24 record: scan shift (1,185) and the SRAM inputs (1,059) are the two largest
-classes, and neither is reduced at its cause in release 1.0. The SRAM class is one buffer
-string an input, set by the 50 ps hold of the typical-only SRAM view. Trial r25
-(`runs/r25_scan_hold_trial.rst`) found the cause of the scan class on r24's databases. Every
-scan buffer sits on a change of leaf, where the hold check at FF derates the two clock paths
-below the point where they part, and the scan reorder weighed only the arrival at SS. Weighing
-that skew in the reorder halved the scan buffers through global route (1,185 to 555), but
-setup after global route then missed by 28.7 ps on three FIFO read gate enables, so the change
-is kept as a patch beside the record and is not in the flow. Its r26 section shows that the
-global-route stage reads its timing on wires from before the mirroring of cells, which r24's
-+0.3 ps at global route rests on too.
+The release run took three attempts. r28 built `14d6361` and its ECO stage left setup at
+-11.7 ps on clock gate enables, where its repair had read +3.4 ps: the ECO session times the
+nets that the repair changes without wire. r29 repaired to a 20 ps margin and crashed in the
+resizer's buffer removal, and r30 put a placement estimate under the extracted parasitics,
+which made the first round worse (-23.7 ps) and stopped the second. Both changes are withdrawn.
+Release 1.1 instead mends setup in the leakage stage: cells of the worst setup path go to a
+faster threshold voltage, which keeps the footprint and the routed wires, so each swap is timed
+exactly on the extracted parasitics. In r32 two launch flops took setup from -11.7 to +6.7 ps.
 
-The per-lane skew report (`make lane-report`, `runs/lane_skew.rst`) and the idle-to-full
-power report (`make power-table`, `runs/power_ratio.txt`) are from the r24 layout.
+Runs do not repeat exactly at a fixed thread count. Every stage repeats byte for byte on the
+same input except the mirroring of cells in the global-route stage, whose order in the
+installed OpenROAD follows memory addresses; one different flip there moved pre-ECO setup by
+1.1 ps. The r32 record gives the spread that the margins must cover.
+
+The per-lane skew report (`make lane-report`, `runs/lane_skew.rst`) and the power reports
+(`make power-table`, `runs/power_ratio.txt` and `runs/power_breakdown.txt`) are from the r32
+layout.
 
 Clock slew is mended twice (`flow/clock_slew.tcl`), in the tree stage on placement parasitics
-and in the ECO stage on the extracted wires, and the ECO stage runs a second round that repairs
-the timing the new clock repeaters move. Scan chains are reordered leaf by leaf once the tree
-is built (`flow/scan_reorder.tcl`). The Liberty models and the abstract LEF come from
-`make views`, and `make views-check` reads them back in a top of two copies. Its first run
-showed that the r14 models counted the constraints' `BUFx2` driving cell into every arc from
-an input, up to 25 ps at TT. The models are now written without it, and on a rebuild of
-commit `1c84d41` they match the block within 0.4 ps at SS, TT and FF, except the earliest
-clock-to-output, which a Liberty model cannot carry (`doc/integration.rst`, Views read-back).
+and in the ECO stage on the extracted wires. Scan chains are reordered leaf by leaf once the
+tree is built (`flow/scan_reorder.tcl`), weighing the skew that the hold check at FF sees. The
+Liberty models and the abstract LEF come from `make views`, and `make views-check` reads them
+back in a top of two copies (`doc/integration.rst`, Views read-back).
 
-One mutant survives the draw of commit `4f01607`, number 22: bit 2 of `track_written_q` stuck
+One mutant survives the draws of commits `4f01607` and `b99db1f`, number 22: bit 2 of `track_written_q` stuck
 at 1 where bank 0 reads it for lane 1, the mutation that earlier draws numbered 24. The lane
 front end makes every frame's last entry its rank-2 entry, with the
 candidate flag equal to bit 2 of the presence mask, and the writer commits or counts a frame
@@ -292,8 +285,9 @@ operation core_clk never stops and `rx_rst_n` lasts at least 40 ns, and the inte
 states the condition under Resets.
 
 Mutant 106 of the draw of commit `811823d`, the reset value of `select_load_q` inverted,
-survived there because the crossbar select gate follows the crossing. In the draw of
-`4f01607` the sign-off command proves it equivalent (number 105). The select gate can then
+survived there because the crossbar select gate follows the crossing. In the draws of
+`4f01607` and later it is number 105, and the sign-off command proves it equivalent when its
+proof ends within the command's time limit (see RTL freeze). The select gate can then
 open during a core reset, whenever the snapshot of the crossing before the reset holds a
 candidate, and load a select that the original does not. Every crossing with a candidate
 reloads `select_q` at its first select, in the same edge as the lane registers that it masks,
