@@ -269,6 +269,14 @@ the figure was not reached.
      - 0
      - 0
      - --
+   * - r32 (12 lanes)
+     - make signoff in a clean clone of the release 1.1 commit, with r28's stages up to the ECO
+     - +7.2 (sign-off, SS)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 (router and DRC)
+     - 8,746 (49,889 cells)
 
 Records
 -------
@@ -329,3 +337,6 @@ Records
   second round crashed in the resizer's buffer removal.
 - ``r30_eco_estimate.rst`` tries a placement estimate under the extracted parasitics in the ECO
   stage, which made its first round worse (-23.7 ps) and stopped its second (RSZ-0074).
+- ``r32_release_signoff.rst`` is the run of release 1.1: SIGNOFF PASS, with every own check
+  passing except the power ratio (47.2%), setup mended by threshold voltage in the leakage
+  stage, and how far a rerun moves the figures.
