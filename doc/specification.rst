@@ -1055,7 +1055,8 @@ placement parasitics, r14's tree), so the trees are built by script instead
 
 The gate and leaf rows are the SLVT stages of r15's tree scaled by 1.18, the
 ratio of the LVT to the SLVT ``BUFx12f`` delay in the SS Liberty at these
-loads. Trial r27 measured 136 to 139 ps on placement parasitics. A gate with
+loads. Trial r27 measured 136 to 139 ps on placement parasitics, and run r32,
+routed and extracted, 136.8 to 143.8 ps at SS. A gate with
 16 flops is an ``ICGx4_ASAP7_75t_L`` and drives them itself, one level earlier.
 The always-clocked flops hang on leaves of up to 16 flops below the same
 branches. Every gate and buffer sits at the centre of its loads, and the parts
@@ -1135,6 +1136,14 @@ held within 30 ps of the mean. Delays are at SS with the 5% late derate.
    * - Scan, 4.5 ns in and out at 100 MHz
      - as APB
      - about 5 ns
+
+The two ``rx_data`` rows were derived for the all-SLVT rx trees of release
+1.0. In release 1.1 the capture flops hang on RVT leaves and their clock comes
+6 to 16 ps later (``runs/lane_skew.rst``), so the hold slack loses that much
+and the setup slack gains it, and the flop's hold time is a few ps higher on the
+slower clock edge. Both stay far from zero, and the sign-off command times
+them at every corner. The read-back of the views gives the figures at the pins
+(Berounka-TMUX integration notes, Views read-back).
 
 The strobe inputs have no hold margin at FF (0 ps minimum input delay against
 a register up to 30 ps after the mean) and take about 25 ps of hold delay each,
@@ -1479,8 +1488,8 @@ switching at full load is the least certain part, because it depends on the
 routed wire and on glitches, which the sign-off power run does not count.
 Even 50% more full-load data energy gives 28%. The measured ratio of
 ``+test=idle`` against ``+test=sustained`` on the routed netlist decides. Run
-r18 measured 61.8%, before the measures added since, and run r24, which built
-the design as it stands, 53.4%. Note that the ratio would
+r18 measured 61.8%, before the measures added since, run r24, which built
+the design of release 1.0, 53.4%, and run r32, release 1.1, 47.2%. Note that the ratio would
 come out near 15% if the
 six SRAMs were counted in full load at the fakeram model's 2.69 pJ per access,
 but that model is a typical-only placeholder, so the limit is read on standard
