@@ -443,7 +443,8 @@ fixes depends on the lane count.
        mend would have swapped them back to ``BUFx12f``. The leaf is an RVT
        ``BUFx6f``, which reads 40.6 ps at worst (31.2 ps rising into 16
        ``SDFHx1`` clock pins and 20 um of wire by the SS Liberty).
-     - Tree stage of trial r27 and the clock report of run r28
+     - Tree stage of trial r27, and the clock slew at TT in sign-off of run
+       r32 (39.8 ps at worst)
    * - L2
      - The specification still described an all-SLVT rx tree, and its rx_data
        hold row no longer held.
@@ -451,9 +452,11 @@ fixes depends on the lane count.
      - With the slower leaves the capture flops' clock arrives about 25 ps
        later and the flop's hold time rises from -10 to +13.6 ps with the
        slower clock edge, so lane 0's rx_data hold slack at SS falls from
-       89.5 to 57.2 ps on placement parasitics. The rx_fclk trees section and
-       the rx_data row of Timing budgets are derived again from run r28.
-     - Sign-off rx_data hold and the lane report of run r28
+       89.5 to 57.2 ps on placement parasitics. The rx_fclk trees section
+       gives run r32's insertion, and Timing budgets says how the rx_data rows
+       move with the slower leaves.
+     - Sign-off of run r32 (no rx_data miss at any corner) and its lane
+       report
    * - L3
      - The last setup repair at global route had no hold repair after it.
      - minor
@@ -462,7 +465,8 @@ fixes depends on the lane count.
        stage then ended at -41 and -50 ps of setup against -11 and -14 ps
        without it. The stage leaves hold to the ECO stage, which repairs it on
        extracted wires.
-     - Hold at FF before and after the ECO stage of run r28, and sign-off
+     - Hold at FF before and after the ECO stage of run r28, and sign-off of
+       run r32 (+3.7 ps)
    * - L4
      - Padding after each fine gate of the ungated branch moved the gates'
        clock pins earlier and took the same time off their enables' setup.
@@ -482,8 +486,10 @@ fixes depends on the lane count.
        after the incremental route -49.6 and -41.4 ps, on the FIFO read gate
        enable that the repair had reported mended. Mirroring inside the
        incremental route closed the gap that r26 found, but not this one. Not
-       fixed; the ECO stage repairs setup on extracted wires.
-     - Setup before and after the ECO stage of run r28
+       fixed there. The ECO stage's repair left the same kind of gap (r28 to
+       r30), and the leakage stage now mends setup by threshold voltage on the
+       extracted wires.
+     - Setup after the ECO and leakage stages of run r32 (-11.7 and +7.2 ps)
    * - L6
      - The specification's new sentence on status-only entries described the
        candidate field as it leaves the front end, not as the bank writer
