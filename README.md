@@ -84,8 +84,9 @@ shift, the four-state check, the views read-back, coverage and mutants. New in 1
 Open in 1.1:
 
 - the idle-to-full power ratio, 47.2% against 15%, after four attempts (`signoff/pending`).
-  The receive side still takes about 1.4 mW in idle as at full load, because idle frames carry
-  random payload in their empty candidates and the CRC must run over every word;
+  The lane front ends' capture, CRC and alignment still take 1.21 mW in idle against 1.33 mW
+  at full load, because idle frames carry random payload in their empty candidates and the CRC
+  must run over every word;
 - the ECO stage's repair reads the nets that it changes without wire, so its setup figures are
   too kind by 15 to 31 ps on high-fanout nets (records r28 to r30); the leakage stage's step
   covers it in r32;
