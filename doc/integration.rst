@@ -10,21 +10,18 @@ the count that places at the planned size (Berounka-TMUX specification, Lane
 count). What is seen at the ports and registers is specified in the
 Berounka-TMUX interface document.
 
-The macro size, pin positions, supply straps and scan chains below come from
-run r28, a ``make signoff`` of release 1.1 (commit ``14d6361``) from a clean
-clone. They are read from its final layout (``make final``), whose pins and
-straps ``make views`` carries into the abstract unchanged, and from the chain
-list of its tree stage (``make cts``). Run r28 was stopped during ``make
-views``, before it wrote the abstract, so the sign-off command, ``make checks``
-and ``make views-check`` did not run in it. Its idle power ratio was measured
-afterwards with the check that ``make checks`` runs (see Power and IR drop).
-Every other figure still comes from an earlier run, named at its table. The
-clock report, the full-load power and the IR drop are those of run r24, the
-run of release 1.0, from its ``make checks`` and its sign-off command. The
-insertion delays and the read-back of the models are those of commit
-``1c84d41``, which rebuilds the layout of run r14, with its views written by
-``make views`` and read back by ``make views-check``. The read-back of r24's
-views (``make views-check`` in that run) passed at SS, TT and FF as well.
+The figures below come from run r32, the ``make signoff`` of release 1.1
+(commit ``b99db1f``) in a clean clone. Its stages from synthesis to the ECO
+stage were built by run r28 from the same inputs, so make found them up to
+date and redid the leakage stage, the final stage and everything after them.
+The macro size, pins, supply straps and the strip along the top edge are read
+from the abstract that ``make views`` writes, and the scan chain lengths from
+the chain list of the tree stage (``make cts``). The clock arrivals, the scan
+shift check and the idle power ratio come from ``make checks``, the full-load
+power and the IR drop from the sign-off command (``make signoff-run``), and
+the insertion delays and the read-back of the models from ``make
+views-check``. Only the comparison with the r14 models under Views read-back
+is older, because no make target repeats it.
 
 Hand-off views
 --------------
@@ -173,19 +170,14 @@ Clocks
 All five clocks are treated as asynchronous inside the block. In ``shift``
 every clock pin runs at 100 MHz.
 
-The insertion delay from each clock pin to the block's clocked cells is below,
-from the views of the ``1c84d41`` layout without derate. The mean is the
-arrival that the port budgets count from, and the chip balances core_clk to the
-two copies and the merger with it. The specification limits core_clk insertion
-to 350 ps and rx_fclk insertion to 150 ps, both at SS with the 5% derate. The
-rx_fclk trees of the ``1c84d41`` layout missed that limit at SS. The trees of
-run r24 meet both limits. Its clock report (``scripts/clock_report.tcl`` in
-``make checks``, with the derate, on the extracted final layout) gives the
-earliest and latest core_clk register arrivals, counted from the clock's edge
-at the driving cell, and the latest rx_fclk arrival counted from the clock's
-arrival at the port. Run r28 made no clock report, so these are r24's figures:
+The specification limits core_clk insertion to 350 ps and rx_fclk insertion
+to 150 ps, both at SS with the 5% derate, and the trees of run r32 meet both.
+Its clock report (``scripts/clock_report.tcl`` in ``make checks``, with the
+derate, on the extracted final layout) gives the earliest and latest core_clk
+register arrivals, counted from the clock's edge at the driving cell, and the
+latest rx_fclk arrival counted from the clock's arrival at the port:
 
-.. list-table:: Clock arrivals of run r24, ps
+.. list-table:: Clock arrivals, ps
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -194,20 +186,21 @@ arrival at the port. Run r28 made no clock report, so these are r24's figures:
      - TT
      - FF
    * - ``core_clk``, earliest and latest
-     - 282.0, 340.0
-     - 206.8, 260.1
-     - 164.2, 218.2
+     - 286.2, 344.7
+     - 208.2, 264.7
+     - 163.4, 223.3
    * - ``rx_fclk[0]`` to ``rx_fclk[2]``, latest
-     - 127.9 to 129.7
-     - 99.6 to 101.4
-     - 85.0 to 86.8
+     - 136.8 to 143.8
+     - 104.3 to 110.3
+     - 87.1 to 92.6
 
-The table below, with the mean arrival that the port budgets count from, is
-from the read-back of the ``1c84d41`` views (``scripts/views_block.tcl`` in
-``make views-check``). It has not been renewed for r24, and r28 did not reach
-that step.
+The insertion delay from each clock pin to the block's clocked cells is below,
+without derate, as the block session of ``make views-check``
+(``scripts/views_block.tcl``) reads it from the final layout. The mean is the
+arrival that the port budgets count from, and the chip balances core_clk to the
+two copies and the merger with it.
 
-.. list-table:: Insertion delay, ``1c84d41`` layout, ps: earliest, mean and latest clocked cell
+.. list-table:: Insertion delay, ps: earliest, mean and latest clocked cell
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -216,25 +209,25 @@ that step.
      - TT
      - FF
    * - ``core_clk``
-     - 208.8, 244.4, 281.1
-     - 153.9, 185.8, 216.4
-     - 123.2, 153.6, 185.9
+     - 223.6, 272.3, 299.1
+     - 166.8, 202.9, 233.2
+     - 132.0, 164.7, 199.5
    * - ``rx_fclk[0]``
-     - 103.6, 132.5, 153.0
-     - 77.8, 99.0, 113.6
-     - 63.3, 80.1, 91.1
+     - 70.4, 99.2, 118.5
+     - 53.3, 77.2, 92.2
+     - 44.4, 65.7, 78.7
    * - ``rx_fclk[1]``
-     - 102.1, 130.3, 150.3
-     - 76.6, 97.2, 111.8
-     - 62.2, 78.6, 90.1
+     - 70.4, 99.6, 120.4
+     - 53.7, 77.6, 94.5
+     - 45.0, 66.0, 81.3
    * - ``rx_fclk[2]``
-     - 104.6, 135.1, 156.5
-     - 78.5, 101.0, 115.7
-     - 63.6, 81.7, 92.6
+     - 73.8, 100.0, 125.2
+     - 57.2, 77.8, 97.9
+     - 48.0, 66.2, 83.9
    * - ``pclk``
-     - 88.8, 93.8, 99.3
-     - 66.9, 70.4, 74.3
-     - 54.5, 57.3, 60.4
+     - 110.0, 119.8, 127.3
+     - 79.8, 85.1, 89.9
+     - 62.7, 65.6, 68.8
 
 The clocked cells are the registers, the clock gates and the SRAMs. The
 figures count from the pin with an ideal drive, as the models do. The README's
@@ -352,9 +345,10 @@ Scan
 ----
 
 The block has full scan with eight chains, each inside one clock domain, so no
-lockup latch is needed. The lengths are those of run r28's chain list, which
-its tree stage writes (``make cts``). Run r28 did not reach the scan shift check
-of ``make checks``. It last ran in r24, which passed with the same lengths.
+lockup latch is needed. The lengths are those of the chain list that the tree
+stage writes (``make cts``). The scan shift check of ``make checks`` shifted
+every chain of the final netlist and found each bit out after exactly its
+chain length.
 
 .. list-table::
    :header-rows: 1
@@ -406,32 +400,26 @@ Power and IR drop
 These figures are at sign-off's power corner (SS, 0.63 V, 100 C). Full-load
 power and IR drop come from the sign-off command with the sustained bench
 workload, and the idle figures from the power ratio check of ``make checks``
-(``scripts/power_ratio.tcl``) with the idle and sustained bench runs. Run r28
-reached neither in ``make signoff``. Its idle figures come from the same check,
-run on its final layout with the final extraction after the run was stopped.
-Its full-load power and IR drop were not measured, so those rows are r24's.
-They rest on the assumed 2.0 mW per SRAM and are estimates where the SRAMs
-count.
+(``scripts/power_ratio.tcl``) with the idle and sustained bench runs. The
+full-load power and the IR drop rest on the assumed 2.0 mW per SRAM and are
+estimates where the SRAMs count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 55 45
 
    * - Per copy
-     - r24
-     - r28
+     - Value
    * - Full load, standard cells and six SRAMs at 2.0 mW each
-     - 29.0 mW
-     - not measured
+     - 28.31 mW
    * - Idle (links sending idle frames), standard cells, against their
        full-load power. No SRAM is accessed.
-     - 53.4% (4.82 against 9.02 mW)
      - 47.2% (3.94 against 8.35 mW)
-   * - Static IR drop per rail, 2.0 mW per SRAM
-     - 1.88% of 0.63 V, against the block's share of 2.5%
-     - not measured
+   * - Static IR drop, 2.0 mW per SRAM
+     - 1.88% (VDD) and 1.83% (VSS) of 0.63 V, against the block's share of
+       2.5% per rail
 
-The idle ratio misses the specification's 15% in both runs, because the tree
+The idle ratio misses the specification's 15%, because the tree
 above the clock gates and the always-clocked lane front ends already take most
 of the idle power (``signoff/pending``). The crate's standby budget should
 count on the measured ratio.
@@ -454,11 +442,11 @@ eighth of the 8 ps hold uncertainty that the chip keeps. ``make views-faults``
 shows the check failing on a pin moved in a copy of the LEF, a pin dropped
 from it, and block figures without one port group.
 
-The figures below and in the next paragraphs are from the read-back of the
-``1c84d41`` views (``scripts/views_check.tcl`` in ``make views-check``). They
-have not been renewed for r24, and r28 did not reach that step.
+The read-back of run r32 passed at SS, TT and FF. The model columns below
+come from its top session (``scripts/views_check.tcl``) and the block's
+earliest clock-to-output from its block session.
 
-.. list-table:: Model at the top, ``1c84d41`` layout, ps
+.. list-table:: Model at the top, ps
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -467,48 +455,47 @@ have not been renewed for r24, and r28 did not reach that step.
      - TT
      - FF
    * - ``rx_data`` setup, hold (against rx_fclk at the pin)
-     - -60.4, 117.5
-     - -51.2, 92.2
-     - -44.0, 76.0
+     - -14.9, 82.7
+     - -18.0, 66.6
+     - -17.5, 57.4
    * - ``xing_strobe``, ``xing_number`` setup, hold
-     - -101.0, 164.6
-     - -89.3, 133.7
-     - -81.5, 114.4
+     - -47.4, 181.8
+     - -50.6, 145.0
+     - -53.1, 121.4
    * - APB inputs setup, hold
-     - 317.1, 27.3
-     - 208.3, 26.9
-     - 146.2, 29.9
+     - 327.1, 55.5
+     - 213.4, 44.9
+     - 148.4, 35.5
    * - Slots clock-to-output, model
-     - 451.6
-     - 323.5
-     - 255.0
+     - 524.5
+     - 373.5
+     - 292.7
    * - Slots clock-to-output, block earliest
-     - 330.2
-     - 241.7
-     - 190.8
+     - 371.9
+     - 264.6
+     - 201.1
    * - APB outputs clock-to-output, model
-     - 295.5
-     - 205.5
-     - 155.5
+     - 398.5
+     - 263.6
+     - 187.2
    * - APB outputs clock-to-output, block earliest
-     - 210.7
-     - 153.1
-     - 119.7
+     - 274.4
+     - 187.6
+     - 137.8
 
 Setup and hold count from the clock edge at the block's pin, and clock-to-output
 includes the insertion delay. A negative setup means that the data may arrive
 that long after the edge at the pin. Against the model, every judged figure of
-the block agrees within 0.4 ps. Setup, hold and insertion agree within 0.01 ps
-at every corner. The model's clock-to-output is 0.24 to 0.36 ps earlier than
+the block agrees within 0.3 ps. Setup, hold and insertion agree within 0.01 ps
+at every corner. The model's clock-to-output is 0.26 to 0.28 ps earlier than
 the block's, from its load table at the 5 fF load.
 
 The model gives each output only its late clock-to-output, so the earliest
-that the chip sees is later than the block's earliest by 26.3 ps (SS), 17.5 ps
-(TT) and 13.4 ps (FF) on the slots, and by 7.6, 4.7 and 2.8 ps on the APB
-outputs. Hold at the
-merger and at the APB master must allow that much, or be timed flat with the
+that the chip sees is later than the block's earliest by 33.3 ps (SS), 18.0 ps
+(TT) and 12.9 ps (FF) on the slots, and by 15.7, 9.4 and 6.1 ps on the APB
+outputs. Hold at the merger and at the APB master must allow that much, or be timed flat with the
 netlist and SPEF. With the port budgets and no derate, the top of two copies
-meets setup by 256.8 ps (SS) and hold by 19.5 ps (FF) at worst, with hold at
+meets setup by 189.1 ps (SS) and hold by 22.1 ps (FF) at worst, with hold at
 the outputs taken from the model's late clock-to-output.
 
 OpenSTA reports a model's insertion delay at the chip level only for clock
@@ -518,8 +505,7 @@ model itself, and the chip should take it from the table above.
 
 The abstract leaves a 2.14 um strip along the top edge (y from 183.623 um to
 the edge) free on every layer, since it blocks only up to the block's own
-shapes. That figure is from r24's abstract, because r28 wrote none. The strip
-lies inside the block, and the chip should keep its wires out of it. No
+shapes. The strip lies inside the block, and the chip should keep its wires out of it. No
 chip-level route was run, so pin access through the abstract's obstructions is
 untried.
 
@@ -528,9 +514,11 @@ constraints' ``BUFx2`` driving cell. OpenSTA keeps the driving cell in that
 case, so the r14 models counted it into every arc from an input. Read back
 against the ``1c84d41`` block at TT, such a model was later by 15.9 to 25.3 ps
 in insertion, 18.2 and 23.2 ps in clock-to-output and 15.0 to 22.7 ps in hold
-requirement, and its setup requirement was 11.2 to 19.6 ps too small. That
-comparison was made once, with the r14 models, and no make target repeats it,
-so it cannot be renewed from a later run. The r14 models are superseded, and
+requirement, and its setup requirement was 11.2 to 19.6 ps too small. These
+are the only figures here that are not from run r32. That comparison was made
+once, with the r14 models against the layout of run r14 rebuilt at commit
+``1c84d41``, and no make target repeats it, so it cannot be renewed from a
+later run. The r14 models are superseded, and
 ``make views`` now reads the constraints without their driving cells.
 
 What is estimated
