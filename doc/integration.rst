@@ -401,8 +401,9 @@ These figures are at sign-off's power corner (SS, 0.63 V, 100 C). Full-load
 power and IR drop come from the sign-off command with the sustained bench
 workload, and the idle figures from the power ratio check of ``make checks``
 (``scripts/power_ratio.tcl``) with the idle and sustained bench runs. The
-full-load power and the IR drop rest on the assumed 2.0 mW per SRAM and are
-estimates where the SRAMs count.
+full-load power takes the SRAMs' power from their typical-only Liberty view,
+and the IR drop takes 2.0 mW per SRAM, so both are estimates where the SRAMs
+count.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +411,8 @@ estimates where the SRAMs count.
 
    * - Per copy
      - Value
-   * - Full load, standard cells and six SRAMs at 2.0 mW each
+   * - Full load, standard cells and the six SRAMs as their Liberty view
+       gives them (19.94 mW)
      - 28.31 mW
    * - Idle (links sending idle frames), standard cells, against their
        full-load power. No SRAM is accessed.
@@ -525,8 +527,8 @@ What is estimated
 -----------------
 
 * Every SRAM figure. The ``fakeram_256x64`` has a single typical Liberty view,
-  so its timing is derated by 10% at every corner and its power is taken as
-  2.0 mW. The SS and FF models therefore rest on a typical-only SRAM view for
+  so its timing is derated by 10% at every corner, its power is that view's,
+  and the IR drop takes it as 2.0 mW. The SS and FF models therefore rest on a typical-only SRAM view for
   every path through an SRAM.
 * The power figures, which rest on the bench workloads and the assumed SRAM
   power.
