@@ -1504,9 +1504,8 @@ unit, clock and gate, and its clock pin's internal power at the edge, with the
 data still, is clock energy. A clock cell belongs to the row whose registers it
 drives, or to the trunk row where it drives several. Logic belongs to the row
 of the register that it feeds. The table gives idle energy in pJ per crossing
-for release 1.0 (run r24, ``runs/power_breakdown_r24.txt``) and for the design of
-release 1.1 as run r28 built it, on its final database with the flow's own
-extraction, at SS with the bench's activity.
+for release 1.0 (run r24, ``runs/power_breakdown_r24.txt``) and release 1.1
+(run r32), at SS on the final layout with the bench's activity.
 
 .. list-table::
    :header-rows: 1
@@ -1517,8 +1516,8 @@ extraction, at SS with the bench's activity.
      - Budget data
      - r24 clock
      - r24 data
-     - r28 clock
-     - r28 data
+     - r32 clock
+     - r32 data
    * - Lane capture, CRC, alignment (rx)
      - 11.6
      - 5.9
