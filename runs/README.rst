@@ -281,6 +281,9 @@ the figure was not reached.
 Records
 -------
 
+The power tables name a run's build folder as ``build/rNN`` (``build/r24``,
+``build/r32``), the folder that ``make`` filled in that run.
+
 - ``r01_synthesis.rst`` gives the first cell count and the lane count that it points to.
 - ``r02_west_band.rst`` covers the front-end logic that the floorplan's area split missed.
 - ``r03_first_placement.rst`` covers slew on the ``scan_en`` tree after legalisation.

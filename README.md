@@ -65,8 +65,8 @@ commit (`runs/r32_release_signoff.rst`), whose build folder held run r28's stage
 stage, built from the same inputs by the first run of 1.1. The sign-off command passes
 (`SIGNOFF PASS berounka_tmux: 28 passed`), and every own check passes but one: the idle-to-full
 power ratio misses, at 47.2% against 15%. The block is therefore not signed off. CI passed on
-the release commit. The previous release, 1.0, is commit `9b25eac` (run r24), and it still
-builds from that commit.
+the release commit. The previous release, 1.0, is commit `9b25eac` (run r24), and it builds
+from that commit as before.
 
 Closed in 1.1, as in 1.0: timing in both modes at SS, TT and FF, core_clk skew and insertion,
 rx_fclk insertion, lane spread, clock and signal slew, port-register skew, area, utilisation,
@@ -77,7 +77,8 @@ shift, the four-state check, the views read-back, coverage and mutants. New in 1
   moved from 53.4% to 47.2%. The causes and the changes are in the power breakdown
   (`runs/power_breakdown_r24.txt`, `runs/power_breakdown.txt`) and the specification (Power,
   Measured against the budget);
-- hold buffers 2,577 against 3,055, from the scan reorder weighed by the hold check's skew;
+- hold buffers 2,577 against 3,055, mostly from the scan reorder weighed by the hold check's
+  skew (about 600 fewer in trial r27);
 - the global-route stage reads its timing on the wires that mirroring leaves;
 - setup mended by threshold voltage in the leakage stage, timed on the extracted wires.
 
@@ -94,7 +95,7 @@ Open in 1.1:
   `optimize_mirroring` (r32 record), and r32 was not run from an empty build folder.
 
 Every figure that touches an SRAM rests on the typical-only SRAM view and is an estimate. Later
-commits change only documents and run records.
+commits change only documents, run records and the header line of the power report.
 
 ## RTL freeze
 
