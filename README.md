@@ -174,7 +174,7 @@ stage, driven by make. Stages are redone when the content of their inputs change
 | `make signoff` | every stage and the views, then `signoff run signoff/berounka_tmux.toml`, the project's own checks (`make checks`) on the final layout and the views read-back |
 | `make hold-report` | hold buffers by path class, endpoint clock and stage, on the database of `HOLD_STAGE` (cts, groute or eco) |
 | `make picture` | redraws `runs/layout.png` and `runs/route.png` from the final design |
-| `make power-report` | idle and full-load power at SS by unit, kind, threshold voltage, root gate, hold buffers and clock padding, from the activity of `scripts/power_ratio.tcl`; `make power-table` also writes `runs/power_ratio.txt` |
+| `make power-report` | idle and full-load power at SS by unit, kind, threshold voltage, root gate, hold buffers and clock padding, and the breakdown by budget row, rx_fclk network, register group and core_clk branch, from the activity of `scripts/power_ratio.tcl`; `make power-table` also writes `runs/power_ratio.txt` and `runs/power_breakdown.txt` |
 | `make model` | the Murphi protocol models (not in CI) |
 | `make formal`, `make formal-faults` | the proofs that two mutants which survived a draw reach no output, and their bad inputs (not in CI) |
 
