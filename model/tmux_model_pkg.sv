@@ -1,10 +1,16 @@
 // Reference model of Berounka-TMUX as seen at its ports
+
+// Lane count of the build, the same define as the design's
+`ifndef TMUX_LANES
+`define TMUX_LANES 12
+`endif
+
 package tmux_model_pkg;
 
   // Sizes and rates
-  // LANES must equal the default of the top's parameter, because the bench
-  // builds the design with its defaults.
-  localparam int LANES = 12;
+  // The bench builds the design with its defaults, so LANES follows the same
+  // define as the top's parameter.
+  localparam int LANES = `TMUX_LANES;
   localparam int GROUPS = LANES / 4;
   localparam int POSITIONS = 16;
   localparam int SLOTS = 4;

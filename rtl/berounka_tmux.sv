@@ -1,6 +1,12 @@
 // Berounka-TMUX, Lane time-multiplexing input demultiplexer
+
+// Lane count of the build, set by the design description of each level
+`ifndef TMUX_LANES
+`define TMUX_LANES 12
+`endif
+
 module berounka_tmux #(
-  parameter int LANES = 12
+  parameter int LANES = `TMUX_LANES
 ) (
   // West edge
   input  logic [LANES/4-1:0]    rx_fclk,
