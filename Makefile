@@ -3,13 +3,21 @@ THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
-BUILD := build/flow
+# Levels: berounka_tmux at 12 lanes and the derivative berounka_tmux16, one top module built
+# from the same scripts, each in a build folder of its own
+LEVEL ?= berounka_tmux
+LEVEL_SUFFIX := $(patsubst $(DESIGN)%,%,$(LEVEL))
+BUILD := build/flow$(LEVEL_SUFFIX)
+ifeq ($(filter $(LEVEL),berounka_tmux berounka_tmux16),)
+$(error LEVEL must be berounka_tmux or berounka_tmux16)
+endif
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := rtl/tmux_pkg.sv $(filter-out rtl/tmux_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SETTINGS := flow/settings.tcl flow/checks.tcl
 
 export THREADS
+export LEVEL
 export RTL_FILES
 export FUNC_SDC
 

@@ -15,7 +15,7 @@ foreach lib $slow_libs {
 }
 
 # RTL
-read_slang --keep-hierarchy --ignore-assertions --top $design {*}$::env(RTL_FILES)
+read_slang --keep-hierarchy --ignore-assertions -D TMUX_LANES=$lanes --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # Keep the lane front ends apart until they are mapped to RVT

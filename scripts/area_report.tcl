@@ -1,7 +1,11 @@
 # Utilisation, outline, SLVT share and cell count of a layout
 
-set design_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/final/berounka_tmux.odb"}]
-set limits_file signoff/berounka_tmux.limits.toml
+# Level: berounka_tmux, or berounka_tmux16 with its own build folders
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "berounka_tmux"}]
+set suffix [string range $level [string length berounka_tmux] end]
+
+set design_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow$suffix/final/berounka_tmux.odb"}]
+set limits_file signoff/$level.limits.toml
 
 # Specification targets
 set target_utilisation 54.0

@@ -1,6 +1,10 @@
 # Floorplan and scan targets on the placed design
 
-set design_file build/flow/place/berounka_tmux.odb
+# Level: berounka_tmux, or berounka_tmux16 with its own build folders
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "berounka_tmux"}]
+set suffix [string range $level [string length berounka_tmux] end]
+
+set design_file build/flow$suffix/place/berounka_tmux.odb
 if {[info exists ::env(FLOORPLAN_DESIGN)]} {
     set design_file $::env(FLOORPLAN_DESIGN)
 }

@@ -1,7 +1,11 @@
 #!/usr/bin/env tclsh
 # Per-lane skew report from the clock report of every corner
 
-set work build/checks/clock
+# Level: berounka_tmux, or berounka_tmux16 with its own build folders
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "berounka_tmux"}]
+set suffix [string range $level [string length berounka_tmux] end]
+
+set work build/checks$suffix/clock
 set corners {SS TT FF}
 set output [expr {[llength $argv] ? [lindex $argv 0] : "runs/lane_skew.rst"}]
 set run [expr {[info exists ::env(REPORT_RUN)] ? $::env(REPORT_RUN) : "an unnamed run"}]

@@ -1,12 +1,16 @@
 #!/usr/bin/env tclsh
 # Idle-to-full power ratio of the standard cells at SS
 
+# Level: berounka_tmux, or berounka_tmux16 with its own build folders
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "berounka_tmux"}]
+set suffix [string range $level [string length berounka_tmux] end]
+
 source [file join [file dirname [info script]] cell_models.tcl]
 
-set design_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/final/berounka_tmux.odb"}]
-set spef_folder [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "build/signoff/berounka_tmux/parasitics"}]
+set design_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow$suffix/final/berounka_tmux.odb"}]
+set spef_folder [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "build/signoff/$level/parasitics"}]
 set scripts [file dirname [info script]]
-set work build/checks/power
+set work build/checks$suffix/power
 set compile_seconds 3600
 set run_seconds 1800
 set report_seconds 1800

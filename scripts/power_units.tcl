@@ -1,11 +1,15 @@
 # Idle and full-load power at SS by unit, kind, threshold voltage, root gate and buffer role
 
-set design_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/final/berounka_tmux.odb"}]
-set spef_folder [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "build/signoff/berounka_tmux/parasitics"}]
+# Level: berounka_tmux, or berounka_tmux16 with its own build folders
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "berounka_tmux"}]
+set suffix [string range $level [string length berounka_tmux] end]
+
+set design_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow$suffix/final/berounka_tmux.odb"}]
+set spef_folder [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "build/signoff/$level/parasitics"}]
 set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/berounka_tmux.func.sdc"}]
 set table_file [expr {[info exists ::env(POWER_TABLE)] ? $::env(POWER_TABLE) : ""}]
 set breakdown_file [expr {[info exists ::env(POWER_BREAKDOWN)] ? $::env(POWER_BREAKDOWN) : ""}]
-set work [expr {[info exists ::env(POWER_WORK)] ? $::env(POWER_WORK) : "build/checks/power"}]
+set work [expr {[info exists ::env(POWER_WORK)] ? $::env(POWER_WORK) : "build/checks$suffix/power"}]
 set scope berounka_tmux_tb/dut
 set crossing_ns [expr {28 * 0.891}]
 set annotated_minimum 95.0

@@ -1,12 +1,16 @@
 #!/usr/bin/env tclsh
 # Scan shift through every chain of a netlist
 
+# Level: berounka_tmux, or berounka_tmux16 with its own build folders
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "berounka_tmux"}]
+set suffix [string range $level [string length berounka_tmux] end]
+
 source [file join [file dirname [info script]] cell_models.tcl]
 
 # Netlist and chain list, by default the final layout's
-set netlist [lindex [concat $argv build/flow/final/berounka_tmux.v] 0]
-set chain_list [lindex [concat [lrange $argv 1 end] build/flow/cts/chains.txt] 0]
-set work build/checks/scan_shift
+set netlist [lindex [concat $argv build/flow$suffix/final/berounka_tmux.v] 0]
+set chain_list [lindex [concat [lrange $argv 1 end] build/flow$suffix/cts/chains.txt] 0]
+set work build/checks$suffix/scan_shift
 set compile_seconds 3600
 set run_seconds 600
 

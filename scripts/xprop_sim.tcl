@@ -1,13 +1,17 @@
 #!/usr/bin/env tclsh
 # Four-state simulation in Icarus, in which no output may be unknown after reset
 
+# Level: berounka_tmux, or berounka_tmux16 with its own build folders
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "berounka_tmux"}]
+set suffix [string range $level [string length berounka_tmux] end]
+
 source [file join [file dirname [info script]] cell_models.tcl]
 
 # The RTL of design.json, or a netlist given on the command line
 set netlist [lindex $argv 0]
-set work build/checks/xprop[expr {$netlist eq "" ? "" : "_netlist"}]
+set work build/checks$suffix/xprop[expr {$netlist eq "" ? "" : "_netlist"}]
 set testbench [file join [file dirname [info script]] xprop_tb.sv]
-set rtl_list [expr {[info exists ::env(XPROP_DESIGN)] ? $::env(XPROP_DESIGN) : "design.json"}]
+set rtl_list [expr {[info exists ::env(XPROP_DESIGN)] ? $::env(XPROP_DESIGN) : "design$suffix.json"}]
 set compile_seconds 900
 set run_seconds 1800
 
@@ -20,6 +24,13 @@ set failed [catch {
     file delete -force $work
     file mkdir $work
 
+    # Lane count from the design description's define, 12 without one
+    set channel [open $rtl_list]
+    set json [read $channel]
+    close $channel
+    set lanes 12
+    regexp {"TMUX_LANES"\s*:\s*(\d+)} $json -> lanes
+
     if {$netlist eq ""} {
         # RTL
         # Icarus cannot elaborate the packed structures of the RTL, so Yosys elaborates it with the
@@ -31,9 +42,6 @@ set failed [catch {
         puts $channel [clock_gate_models]
         puts $channel [sram_model]
         close $channel
-        set channel [open $rtl_list]
-        set json [read $channel]
-        close $channel
         if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $json -> listed]} {
             error "no file list in $rtl_list"
         }
@@ -43,7 +51,7 @@ set failed [catch {
         }
         set script [open $work/elaborate.ys w]
         puts $script "read_verilog -sv -lib $work/models.v"
-        puts $script "read_slang --keep-hierarchy --ignore-assertions --top $top [join $files]"
+        puts $script "read_slang --keep-hierarchy --ignore-assertions -D TMUX_LANES=$lanes --top $top [join $files]"
         puts $script "hierarchy -check -top $top"
         puts $script "proc"
         puts $script "bwmuxmap"
@@ -63,7 +71,7 @@ set failed [catch {
     }
 
     # Build and run
-    if {[catch {exec timeout $compile_seconds iverilog -g2012 -o $work/xprop.vvp -s xprop_tb $testbench {*}$sources \
+    if {[catch {exec timeout $compile_seconds iverilog -g2012 -DTMUX_LANES=$lanes -o $work/xprop.vvp -s xprop_tb $testbench {*}$sources \
             >& $work/build.log}]} {
         error "Icarus could not build the simulation, see $work/build.log"
     }

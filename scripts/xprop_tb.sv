@@ -1,9 +1,13 @@
 // Four-state check that no control output of the design is unknown once reset has acted
 `timescale 1ns/1ps
 
+`ifndef TMUX_LANES
+`define TMUX_LANES 12
+`endif
+
 module xprop_tb;
 
-  localparam int LANES = 16;
+  localparam int LANES = `TMUX_LANES;
   localparam int GROUPS = LANES / 4;
   localparam int ORBIT = 3564;
   localparam int CROSSING_CYCLES = 28;
