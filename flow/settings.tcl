@@ -2,7 +2,15 @@
 
 set design berounka_tmux
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
-set build_dir build/flow
+
+# Level: the 12-lane block or the 16-lane derivative, each in its own build folder
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
+switch -- $level {
+    berounka_tmux { set lanes 12 }
+    berounka_tmux16 { set lanes 16 }
+    default { error "unknown level $level" }
+}
+set build_dir build/flow[string range $level [string length $design] end]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $build_dir/lib
 
@@ -87,3 +95,10 @@ set report_slack 100
 set min_signal_layer M2
 set max_signal_layer M7
 set clock_wire_layer M5
+
+# Clock tree
+# One latency target for every core_clk sink at SS on placement parasitics. The 16-lane die is
+# too tall for root gates at the pin, so its root gates sit on a spine up the channel
+# (specification, The 16-lane derivative).
+set clock_spine [expr {$lanes == 16}]
+set clock_target [expr {$lanes == 16 ? 300 : 310}]
