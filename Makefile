@@ -1,5 +1,4 @@
 DESIGN := berounka_tmux
-THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
@@ -11,6 +10,12 @@ BUILD := build/flow$(LEVEL_SUFFIX)
 ifeq ($(filter $(LEVEL),berounka_tmux berounka_tmux16),)
 $(error LEVEL must be berounka_tmux or berounka_tmux16)
 endif
+
+# Threads by level. The tools repeat exactly only at a fixed thread count, and both levels
+# build side by side in make signoff within the machine's 15 cores.
+THREADS_berounka_tmux := 8
+THREADS_berounka_tmux16 := 7
+THREADS ?= $(THREADS_$(LEVEL))
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := rtl/tmux_pkg.sv $(filter-out rtl/tmux_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/$(DESIGN).func.sdc
@@ -102,37 +107,45 @@ pdn: $(BUILD)/pdn/$(DESIGN).odb
 global: $(BUILD)/global/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 
-# Continuous integration: lock, design, bench, coverage and mutants, the flow through placement, the
-# early sign-off checks on the placed database, and the floorplan and scan targets. Every step
-# runs even when an earlier one failed, except those that need the placed design.
-.PHONY: ci-function ci-place ci-early ci-floorplan
+# Continuous integration, for each level: lock, design and bench (with coverage and mutants at 12
+# lanes), the flow through placement, the early sign-off checks on the placed database, and the
+# floorplan and scan targets. Every step runs even when an earlier one failed, except those that
+# need the placed design of their level.
+.PHONY: ci-level ci-function ci-place ci-early ci-floorplan
+LEVELS := berounka_tmux berounka_tmux16
+CI_CHECKS_12 := lock,design,bench,coverage,mutants
+CI_CHECKS_16 := lock,design,bench
+CI_CHECKS := $(if $(LEVEL_SUFFIX),$(CI_CHECKS_16),$(CI_CHECKS_12))
 
 ci:
-	@passed=0; failed=0; placed=yes; \
-	for step in ci-function ci-place ci-early ci-floorplan; do \
-		if [ $$placed = no ] && [ $$step != ci-function ]; then \
-			echo "$$step: not run, placement failed"; \
-			failed=$$((failed + 1)); \
-			continue; \
-		fi; \
-		if $(MAKE) --no-print-directory $$step; then \
-			passed=$$((passed + 1)); \
-		else \
-			echo "$$step: failed"; \
-			failed=$$((failed + 1)); \
-			if [ $$step = ci-place ]; then placed=no; fi; \
-		fi; \
+	@passed=0; failed=0; \
+	for level in $(LEVELS); do \
+		placed=yes; \
+		for step in ci-function ci-place ci-early ci-floorplan; do \
+			if [ $$placed = no ] && [ $$step != ci-function ]; then \
+				echo "$$level $$step: not run, placement failed"; \
+				failed=$$((failed + 1)); \
+				continue; \
+			fi; \
+			if $(MAKE) --no-print-directory LEVEL=$$level $$step; then \
+				passed=$$((passed + 1)); \
+			else \
+				echo "$$level $$step: failed"; \
+				failed=$$((failed + 1)); \
+				if [ $$step = ci-place ]; then placed=no; fi; \
+			fi; \
+		done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run signoff/$(LEVEL).toml --only $(CI_CHECKS) --out build/ci$(LEVEL_SUFFIX)/function
 
 ci-place: place
 
 ci-early:
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).odb --out build/ci/early
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/$(DESIGN).odb --out build/ci$(LEVEL_SUFFIX)/early
 
 ci-floorplan:
 	FLOORPLAN_DESIGN=$(BUILD)/place/$(DESIGN).odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
@@ -147,8 +160,8 @@ PYTHON_EXE ?= python3
 
 picture: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 	BOXES_DB=$< BOXES_OUT=$(BUILD)/picture/boxes.txt $(OPENROAD) -exit -no_init scripts/layout_boxes.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/boxes.txt runs/layout.png
-	$(PYTHON_EXE) scripts/route_picture.py $(BUILD)/final/$(DESIGN).gds runs/route.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/boxes.txt runs/layout$(LEVEL_SUFFIX).png
+	$(PYTHON_EXE) scripts/route_picture.py $(BUILD)/final/$(DESIGN).gds runs/route$(LEVEL_SUFFIX).png
 
 # Protocol models
 model:
@@ -308,13 +321,26 @@ hold-faults:
 	@echo "caught: hold buffer without a hold path"
 
 # Sign-off
-# The sign-off command judges the routed design in both modes, and the project's own checks
-# then run on the final layout with its parasitics, followed by the views read-back. Each
-# check prints one PASS or FAIL line.
-.PHONY: signoff signoff-run checks power-report power-table lane-report
+# Both levels build and sign off side by side, each at its own thread count and with its output
+# in build/signoff_LEVEL.log, whose verdict lines are printed when the level ends. For one
+# level, the sign-off command judges the routed design in both modes, and the project's own
+# checks then run on the final layout with its parasitics, followed by the views read-back.
+# Each check prints one PASS or FAIL line.
+.PHONY: signoff signoff-level signoff-run checks power-report power-table lane-report
 FINAL := $(BUILD)/final
 
-signoff: gds views
+signoff:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory -k -j2 $(addprefix signoff-,$(LEVELS))
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	@echo "$*: make signoff-level LEVEL=$* THREADS=$(THREADS_$*), output in build/signoff_$*.log"
+	@$(MAKE) --no-print-directory LEVEL=$* THREADS=$(THREADS_$*) signoff-level > build/signoff_$*.log 2>&1; \
+	status=$$?; \
+	grep -E "^(SIGNOFF |PASS |FAIL |checks: )" build/signoff_$*.log | sed "s/^/$*: /"; \
+	exit $$status
+
+signoff-level: gds views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -325,7 +351,7 @@ signoff: gds views
 SIGNOFF_FLAGS ?=
 
 signoff-run:
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
 
 checks:
 	@passed=0; failed=0; \
@@ -346,16 +372,18 @@ REPORT_RUN ?= commit $(shell git rev-parse --short HEAD)
 
 lane-report:
 	-tclsh scripts/clock_report.tcl > /dev/null
-	REPORT_RUN="$(REPORT_RUN)" tclsh scripts/lane_report.tcl runs/lane_skew.rst
+	REPORT_RUN="$(REPORT_RUN)" tclsh scripts/lane_report.tcl runs/lane_skew$(LEVEL_SUFFIX).rst
 
 # Idle and full-load power by unit, kind, threshold voltage, root gate, hold buffers and
 # padding, from the activity that the power ratio check leaves. power-table also renews
-# runs/power_ratio.txt, and only from extracted parasitics.
-POWER_LOG := build/checks/power/report.log
+# runs/power_ratio.txt (power_ratio16.txt for the derivative), and only from extracted
+# parasitics.
+POWER_LOG := build/checks$(LEVEL_SUFFIX)/power/report.log
 
 power-report:
 	$(OPENROAD) -exit -no_init -threads 4 -log $(POWER_LOG) scripts/power_units.tcl
 	@grep -q "^power breakdown: every section printed" $(POWER_LOG)
 
 power-table:
-	POWER_TABLE=runs/power_ratio.txt POWER_BREAKDOWN=runs/power_breakdown.txt $(MAKE) --no-print-directory power-report
+	POWER_TABLE=runs/power_ratio$(LEVEL_SUFFIX).txt POWER_BREAKDOWN=runs/power_breakdown$(LEVEL_SUFFIX).txt \
+		$(MAKE) --no-print-directory power-report

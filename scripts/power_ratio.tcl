@@ -72,10 +72,12 @@ set failed [catch {
     # Bench on the netlist
     # Names that begin with an underscore are traced too, because many cells of the netlist have
     # them. The trace code is large, so it is compiled without optimisation.
-    set json [read_text design.json]
+    set json [read_text design$suffix.json]
     if {![regexp {"bench"\s*:\s*\{[^\}]*"files"\s*:\s*\[([^\]]*)\]} $json -> listed]} {
-        error "no bench files in design.json"
+        error "no bench files in design$suffix.json"
     }
+    set lanes 12
+    regexp {"TMUX_LANES"\s*:\s*(\d+)} $json -> lanes
     set bench_files [lmap {match file} [regexp -all -inline {"([^"]+)"} $listed] {set file}]
     set models [cell_models $work/netlist.v $work/models]
 
@@ -89,7 +91,7 @@ set failed [catch {
     }
     close $config
     if {[catch {exec timeout $compile_seconds verilator --cc --exe --build --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-            --timescale 1ns/1ps --trace-saif --trace-underscore --top-module berounka_tmux_tb -Mdir $work/obj \
+            --timescale 1ns/1ps -DTMUX_LANES=$lanes --trace-saif --trace-underscore --top-module berounka_tmux_tb -Mdir $work/obj \
             -o power_sim -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O1 OPT_GLOBAL=-O1" $work/trace.vlt $models $work/netlist.v {*}$bench_files \
             $scripts/power_activity.cpp >& $work/build.log}]} {
         error "the bench did not build on the netlist, see $work/build.log"
