@@ -1714,6 +1714,16 @@ module berounka_tmux_tb;
     write_register(ADDR_SECTOR_ID1, 32'hFEDC_BA98);
     wait_crossings(10);
 
+    // At 16 lanes the upper half of SECTOR_ID1 holds lanes 12 to 15. Each gets
+    // the complement of its own ID for four crossings, so every bit is written.
+    if (LANES > 12) begin
+      write_register(ADDR_SECTOR_ID1, 32'h0123_BA98);
+      wait_crossings(4);
+      expect_register(ADDR_SECTOR_ID1, 32'h0123_BA98, "SECTOR_ID1 with lanes 12 to 15 changed");
+      write_register(ADDR_SECTOR_ID1, 32'hFEDC_BA98);
+      wait_crossings(10);
+    end
+
     // A full bad frame for crossing X cut by a lane disable, then five frames
     // that repeat X with rank 0 alone, one of them cut by the enable after its
     // rank 0 was dropped. Tracking must be closed while the lane is off, or that
