@@ -11,17 +11,18 @@ set db [ord::get_db]
 
 # LVT root gates
 # Each root gate drives up to 180 um of wire to the first buffer of its branch, so it is
-# taken at four times the drive of the mapped gate.
+# taken at four times the drive of the mapped gate. Behind the row taps of the 16-lane die the
+# gates are SLVT, for 7 ps of the latest branch.
 set root_gate_pattern {u_gate_(sram|datapath|writer|page_table|data|select|regs|sync|fifo_read)\.u_icg$}
 set clock_pin [$block findBTerm core_clk]
 set root_gates {}
 foreach iterm [[$clock_pin getNet] getITerms] {
     set inst [$iterm getInst]
     if {![regexp $root_gate_pattern [string map {\\ {}} [$inst getName]]]} continue
-    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
+    $inst swapMaster [$db findMaster [expr {$core_clock_plan eq "row_taps" ? "ICGx4_ASAP7_75t_SL" : "ICGx4_ASAP7_75t_L"}]]
     lappend root_gates $inst
 }
-puts "root gates made LVT: [llength $root_gates]"
+puts "root gates resized: [llength $root_gates]"
 
 # Trunk buffers
 # The root gates get a trunk buffer of their own, and the ungated sinks another, so that the
@@ -48,9 +49,84 @@ foreach iterm [$clock_net getITerms] {
     $iterm connect [expr {[lsearch -exact $root_gates $inst] >= 0 ? $gate_net : $free_net}]
 }
 
+# Trunk up the channel
+# With four macro rows the farthest sinks lie up to 280 um from the pin, too far for root gates
+# packed at the pin. A tap buffer at the middle of each macro row drives the root gates of that
+# row, packed beside it, and every root gate moves to the tap of the row that holds the centre of
+# its registers, so that it drives only its own row's branch. Root gates placed at their
+# registers instead needed a repeater on every tap net and were 15 ps later (trial r34). The
+# taps of two rows share one trunk net, and a trunk buffer at the upper tap of a pair drives the
+# next pair. In trial r34 a trunk buffer at every row took 27 to 32 ps a stage for 48 um, and
+# root gates hung on the trunk itself about 41 ps.
+set row_taps {}
+if {$core_clock_plan eq "row_taps"} {
+    set row_centres [lsort -integer -unique [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] isBlock] ? [lindex [$inst getLocation] 1] + [[$inst getMaster] getHeight] / 2 : [continue]}
+    }]]
+    set trunk_net $gate_net
+    set row_nets {}
+    foreach centre $row_centres {
+        set row [llength $row_nets]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] core_clk_tap_$row]
+        set net [odb::dbNet_create $block core_clk_row_$row]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $trunk_net
+        [$buffer findITerm Y] connect $net
+        set cells [list $buffer]
+        lappend row_nets $net
+        if {$row % 2 == 1 && $row < [llength $row_centres] - 1} {
+            set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] core_clk_trunk_$row]
+            set net [odb::dbNet_create $block core_clk_trunk_$row]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $trunk_net
+            [$buffer findITerm Y] connect $net
+            lappend cells $buffer
+            set trunk_net $net
+        }
+        lappend trunk_buffers {*}$cells
+        dict set row_taps $row [list $centre $cells]
+    }
+    # Places of the registers behind a net, through the fine gates below it
+    proc register_places {net} {
+        set places {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend places {*}[register_places [[$inst findITerm GCLK] getNet]]
+            } elseif {[[$iterm getMTerm] getName] in {CLK clk}} {
+                lappend places [$inst getLocation]
+            }
+        }
+        return $places
+    }
+    foreach inst $root_gates {
+        set places [register_places [[$inst findITerm GCLK] getNet]]
+        if {![llength $places]} {
+            error "root gate [$inst getName] clocks no register"
+        }
+        set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+        set best 0
+        foreach row [dict keys $row_taps] {
+            if {abs([lindex [dict get $row_taps $row] 0] - $y) < abs([lindex [dict get $row_taps $best] 0] - $y)} {
+                set best $row
+            }
+        }
+        set clock_iterm [$inst findITerm CLK]
+        $clock_iterm disconnect
+        $clock_iterm connect [lindex $row_nets $best]
+        dict lappend tap_gates $best $inst
+    }
+    dict for {row gates} $tap_gates {
+        puts "trunk tap $row: [llength $gates] root gates"
+    }
+}
+
 # Root cluster at the pin
 # Root gates and trunk buffers are packed in rows on the core's south edge, centred on the
-# core_clk pin, and legalised before the tree so that every gated branch starts there.
+# core_clk pin, and legalised before the tree so that every gated branch starts there. With the
+# row taps, only the two trunk buffers stay at the pin, and the tap and trunk buffers of each
+# row are packed the same way at its tap.
 set core [$block getCoreArea]
 set pin_box [$clock_pin getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -61,13 +137,21 @@ set per_row 8
 set left [expr {$pin_x - $per_row * $cell_width / 2}]
 set site_dbu [expr {round($site_width * [$block getDefUnits])}]
 set left [expr {[$core xMin] + (($left - [$core xMin]) / $site_dbu) * $site_dbu}]
-set index 0
-foreach inst $cluster_cells {
-    set x [expr {$left + ($index % $per_row) * $cell_width}]
-    set y [expr {[$core yMin] + ($index / $per_row) * $cell_height}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr index
+set clusters [list [$core yMin] [expr {$core_clock_plan eq "row_taps" ? [lrange $trunk_buffers 0 1] : $cluster_cells}]]
+dict for {row tap} $row_taps {
+    lassign $tap centre buffers
+    set bottom [expr {[$core yMin] + (($centre - [$core yMin]) / $cell_height) * $cell_height}]
+    lappend clusters $bottom [concat $buffers [dict get $tap_gates $row]]
+}
+foreach {bottom cells} $clusters {
+    set index 0
+    foreach inst $cells {
+        set x [expr {$left + ($index % $per_row) * $cell_width}]
+        set y [expr {$bottom + ($index / $per_row) * $cell_height}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr index
+    }
 }
 detailed_placement -max_displacement $max_displacement
 # The tree builder moves each clock gate to the middle of its loads, without a message, so the
@@ -92,6 +176,34 @@ foreach inst [$block getInsts] {
 }
 puts "fine clock gates resized: $fine_gates"
 
+# With row taps, each fine gate moves to the centre of its loads before the tree is built. The
+# placer left some of them tens of microns from their registers, and the tree builder then ran
+# the branch out to the gate and back: six levels and 144 ps below bank 7's datapath gate for
+# registers 25 um from it (trial r34).
+if {$core_clock_plan eq "row_taps"} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $root_gates $inst] >= 0} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set x 0
+        set y 0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+            incr count
+        }
+        if {!$count} continue
+        $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+        incr moved
+    }
+    detailed_placement -max_displacement $max_displacement
+    puts "fine clock gates moved to their loads: $moved"
+}
+
 # Libraries of both corners
 source $platform_dir/liberty_suppressions.tcl
 define_corners SS FF
@@ -115,19 +227,30 @@ set_dont_use $dont_use
 # listed gets no tree at all. The trunk net to the root gates is left out so that it stays as
 # placed, and the rx_fclk trees are built by flow/rx_tree.tcl.
 set tree_nets [list $free_net [[$block findBTerm pclk] getNet]]
+set direct_nets 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
     set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-        lappend tree_nets $net
+    if {$net eq "NULL" || [llength [$net getITerms]] <= 1} continue
+    # With row taps, a gate that clocks only a few fine gates drives them directly. The builder
+    # put two buffer levels between such a gate and fine gates 30 um away (trial r34), and the
+    # slew mending below adds a repeater where the wire needs one.
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {$core_clock_plan eq "row_taps" && [llength $loads] <= 4
+            && [llength [lsearch -all -inline -not -glob [lmap load $loads {[$load getMaster] getName}] ICG*]] == 0} {
+        incr direct_nets
+        continue
     }
+    lappend tree_nets $net
 }
+puts "gated nets driven directly: $direct_nets"
 
 source flow/rx_tree.tcl
 puts "clock nets for the tree builder: [llength $tree_nets]"
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_root BUFx12f_ASAP7_75t_L
-set leaf_flops 16
+# Leaves of 32 flops behind the row taps take one level off each fine gate's tree.
+set leaf_flops [expr {$core_clock_plan eq "row_taps" ? 32 : 16}]
 clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers -sink_clustering_enable \
     -sink_clustering_size $leaf_flops -apply_ndr none -dont_use_dummy_load \
     -clk_nets [join [lmap net $tree_nets {$net getName}]]
@@ -156,9 +279,9 @@ puts "clock slew: $repeaters repeaters, $resized drivers resized, $::clock_slew_
 # The builder balances each listed net on its own, so branches behind the root gates and the
 # fine gates differ by up to 180 ps. We time the built tree at SS with placement parasitics,
 # make the branches above the target SLVT, and pad every earlier branch after its root gate to
-# the target, from the top down, one level a round. The target lies just under the latest
-# branch once it is SLVT (about 320 ps), which leaves 30 ps of the insertion limit for routing.
-set clock_target 310
+# the target, from the top down, one level a round. The target (clock_target, by level) lies
+# just under the latest branch once it is SLVT, which leaves about 30 ps of the insertion limit
+# for routing.
 set pad_threshold 10
 
 # SRAM clock lead
@@ -248,7 +371,7 @@ proc pad_below {net} {
         if {![info exists ::sink_range($iterm)]} continue
         set inst [$iterm getInst]
         set need [expr {$::clock_target - [lindex $::sink_range($iterm) 1]}]
-        if {$need >= $::pad_threshold && [lsearch -exact $::root_gates $inst] < 0} {
+        if {$need >= $::pad_threshold && [lsearch -exact [concat $::root_gates $::trunk_buffers] $inst] < 0} {
             set chain [pad_chain $need]
             if {[llength $chain]} {
                 dict lappend chains $chain $iterm

@@ -98,7 +98,7 @@ set clock_wire_layer M5
 
 # Clock tree
 # One latency target for every core_clk sink at SS on placement parasitics. The 16-lane die is
-# too tall for root gates at the pin, so its root gates sit on a spine up the channel
-# (specification, The 16-lane derivative).
-set clock_spine [expr {$lanes == 16}]
-set clock_target [expr {$lanes == 16 ? 300 : 310}]
+# too tall for root gates at the pin, so there they sit at row taps of a trunk up the channel,
+# with every fine gate at its registers (specification, The 16-lane derivative).
+set core_clock_plan [expr {$lanes == 16 ? "row_taps" : "pin"}]
+set clock_target [expr {$lanes == 16 ? 345 : 310}]
