@@ -143,16 +143,20 @@ flow again, stage by stage, each at 8 threads, and compared the databases byte f
    * - detailed route, extraction and pre-ECO timing from the rerun's global-route database
      - routed differently on 9,270 of 51,415 nets, pre-ECO setup -2.7 ps
 
-The one step that does not repeat is ``optimize_mirroring`` in the global-route stage. OpenROAD
-collects its nets in a map keyed by their memory addresses, sorts them by wire length alone and
-flips cells greedily in that order, so cells with equal gains can come out either way when the
-memory layout changes. Run alone on the same database, the command gave one result in each of
-36 runs with the usual memory allocation and two results (13,744 and 13,745 cells mirrored)
-when the allocator was told to scatter its pages. In the flow, the global route's threads set
-that layout. OpenROAD's change "dpl: make optimize_mirroring deterministic", merged upstream in
-June 2026, adds a tie-break on the net's id. The installed 26Q2 build behaves as if it lacked
-it. The same command runs in the placement and tree stages as well, which repeated in every
-comparison above.
+The one step that does not repeat is ``optimize_mirroring`` in the global-route stage. In a
+public version of its source (OpenROAD's ``src/dpl/src/OptMirror.cpp`` at commit ``01fa3de``,
+read through a code index, since the installed build's source is not on this machine), the
+command sorts the nets by wire length alone, keeps their boxes in a map keyed by the net's
+memory address and flips cells greedily in that order, so cells with equal gains can come out
+either way when the memory layout changes. Run alone on the same database, the command gave
+one result in each of 36 runs with the usual memory allocation and two results (13,744 and
+13,745 cells mirrored) when the allocator was told to scatter its pages. In the flow, the
+global route's threads set that layout. OpenROAD pull request 10573, "dpl: make
+optimize_mirroring deterministic" (github.com/The-OpenROAD-Project/OpenROAD/pull/10573), is
+marked merged in its public thread, whose comments date from June 2026. Only the thread was
+read, not its change, so what it alters is not stated here, and whether the installed 26Q2
+build holds it is not known. The same command runs in the placement and tree stages as well,
+which repeated in every comparison above.
 
 We cannot make the stage repeat with the installed build, short of taking mirroring out of it,
 and release 1.1 keeps it, inside the stage's last incremental route. One flip there changed
@@ -162,8 +166,8 @@ is therefore about 3.4 ps of pre-ECO setup, and, from the two full runs of 1.0, 
 final setup, 0.6 ps of final hold and 4.6 ps of core_clk skew. Release 1.1's final margins
 (setup +7.2 ps, hold +3.7 ps, skew 21.5 ps under its limit) are above that spread, though the
 ECO stage's own spread on 1.1 is larger: r28's ECO left -11.7 ps, which the leakage stage's
-threshold-voltage step then mended. A later OpenROAD build with the upstream change should be
-run twice and compared in the same way.
+threshold-voltage step then mended. A later OpenROAD build that holds that pull request should
+be run twice and compared in the same way.
 
 CI
 --
