@@ -29,10 +29,11 @@ puts "root gates resized: [llength $root_gates]"
 # tree builder never sees a root gate as a sink and the gated branches start at the pin.
 set clock_net [$clock_pin getNet]
 set trunk_buffers {}
-foreach {buffer_name net_name master} {
-    core_clk_gate_buffer core_clk_gates BUFx16f_ASAP7_75t_L
-    core_clk_free_buffer core_clk_free BUFx12f_ASAP7_75t_L
-} {
+set gate_buffer_master [expr {$core_clock_plan eq "row_taps" ? "BUFx16f_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_L"}]
+foreach {buffer_name net_name master} [list \
+    core_clk_gate_buffer core_clk_gates $gate_buffer_master \
+    core_clk_free_buffer core_clk_free BUFx12f_ASAP7_75t_L \
+] {
     set buffer [odb::dbInst_create $block [$db findMaster $master] $buffer_name]
     set net [odb::dbNet_create $block $net_name]
     $net setSigType CLOCK
@@ -52,39 +53,54 @@ foreach iterm [$clock_net getITerms] {
 # Trunk up the channel
 # With four macro rows the farthest sinks lie up to 280 um from the pin, too far for root gates
 # packed at the pin. A tap buffer at the middle of each macro row drives the root gates of that
-# row, packed beside it, and every root gate moves to the tap of the row that holds the centre of
-# its registers, so that it drives only its own row's branch. Root gates placed at their
-# registers instead needed a repeater on every tap net and were 15 ps later (trial r34). The
-# taps of two rows share one trunk net, and a trunk buffer at the upper tap of a pair drives the
-# next pair. In trial r34 a trunk buffer at every row took 27 to 32 ps a stage for 48 um, and
-# root gates hung on the trunk itself about 41 ps.
+# row, packed beside it, and every root gate moves to the tap of the row that holds the centre
+# of its registers, so that it drives only its own row's branch. Trunk buffers on the channel
+# centre line divide the way from the pin to the top tap into equal segments, one fewer than
+# the rows, so that no trunk net needs a repeater for slew, and each tap hangs on the segment
+# that passes it. In trial r34 a trunk buffer at every row took 27 to 32 ps a stage, root gates
+# hung on the trunk itself about 41 ps, and segments of two rows got repeaters from the slew
+# mending. Root gates placed at their registers needed a repeater on every tap net and were
+# 15 ps later, so only the gates of the east band's registers (the slot staging) go there, at
+# their tap's height.
 set row_taps {}
+set tap_gates {}
+set trunk_places {}
+set east_gates {}
 if {$core_clock_plan eq "row_taps"} {
     set row_centres [lsort -integer -unique [lmap inst [$block getInsts] {
         expr {[[$inst getMaster] isBlock] ? [lindex [$inst getLocation] 1] + [[$inst getMaster] getHeight] / 2 : [continue]}
     }]]
-    set trunk_net $gate_net
+    set east_edge [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMax] : [continue]}
+    }]]
+    set pin_y [[$block getCoreArea] yMin]
+    set segments [expr {[llength $row_centres] - 1}]
+    set segment_nets [list $gate_net]
+    set segment_ends {}
+    for {set segment 1} {$segment < $segments} {incr segment} {
+        set y [expr {$pin_y + $segment * ([lindex $row_centres end] - $pin_y) / $segments}]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] core_clk_trunk_$segment]
+        set net [odb::dbNet_create $block core_clk_trunk_$segment]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [lindex $segment_nets end]
+        [$buffer findITerm Y] connect $net
+        lappend segment_nets $net
+        lappend segment_ends $y
+        lappend trunk_buffers $buffer
+        dict set trunk_places $buffer $y
+    }
     set row_nets {}
     foreach centre $row_centres {
         set row [llength $row_nets]
+        set segment [llength [lmap y $segment_ends {expr {$y < $centre ? $y : [continue]}}]]
         set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] core_clk_tap_$row]
         set net [odb::dbNet_create $block core_clk_row_$row]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect $trunk_net
+        [$buffer findITerm A] connect [lindex $segment_nets $segment]
         [$buffer findITerm Y] connect $net
-        set cells [list $buffer]
         lappend row_nets $net
-        if {$row % 2 == 1 && $row < [llength $row_centres] - 1} {
-            set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] core_clk_trunk_$row]
-            set net [odb::dbNet_create $block core_clk_trunk_$row]
-            $net setSigType CLOCK
-            [$buffer findITerm A] connect $trunk_net
-            [$buffer findITerm Y] connect $net
-            lappend cells $buffer
-            set trunk_net $net
-        }
-        lappend trunk_buffers {*}$cells
-        dict set row_taps $row [list $centre $cells]
+        lappend trunk_buffers $buffer
+        dict set row_taps $row [list $centre $buffer]
     }
     # Places of the registers behind a net, through the fine gates below it
     proc register_places {net} {
@@ -115,18 +131,24 @@ if {$core_clock_plan eq "row_taps"} {
         set clock_iterm [$inst findITerm CLK]
         $clock_iterm disconnect
         $clock_iterm connect [lindex $row_nets $best]
-        dict lappend tap_gates $best $inst
+        set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+        if {$x > $east_edge} {
+            dict set east_gates $inst [list $x [lindex [dict get $row_taps $best] 0]]
+        } else {
+            dict lappend tap_gates $best $inst
+        }
     }
     dict for {row gates} $tap_gates {
         puts "trunk tap $row: [llength $gates] root gates"
     }
+    puts "root gates in the east band: [dict size $east_gates]"
 }
 
 # Root cluster at the pin
 # Root gates and trunk buffers are packed in rows on the core's south edge, centred on the
 # core_clk pin, and legalised before the tree so that every gated branch starts there. With the
-# row taps, only the two trunk buffers stay at the pin, and the tap and trunk buffers of each
-# row are packed the same way at its tap.
+# row taps, only the two trunk buffers stay at the pin, each tap buffer and its gates are packed
+# the same way at the tap, and each trunk buffer stands alone on the centre line.
 set core [$block getCoreArea]
 set pin_box [$clock_pin getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -139,9 +161,12 @@ set site_dbu [expr {round($site_width * [$block getDefUnits])}]
 set left [expr {[$core xMin] + (($left - [$core xMin]) / $site_dbu) * $site_dbu}]
 set clusters [list [$core yMin] [expr {$core_clock_plan eq "row_taps" ? [lrange $trunk_buffers 0 1] : $cluster_cells}]]
 dict for {row tap} $row_taps {
-    lassign $tap centre buffers
+    lassign $tap centre buffer
     set bottom [expr {[$core yMin] + (($centre - [$core yMin]) / $cell_height) * $cell_height}]
-    lappend clusters $bottom [concat $buffers [dict get $tap_gates $row]]
+    lappend clusters $bottom [concat $buffer [expr {[dict exists $tap_gates $row] ? [dict get $tap_gates $row] : ""}]]
+}
+dict for {buffer y} $trunk_places {
+    lappend clusters [expr {[$core yMin] + (($y - [$core yMin]) / $cell_height) * $cell_height}] [list $buffer]
 }
 foreach {bottom cells} $clusters {
     set index 0
@@ -152,6 +177,12 @@ foreach {bottom cells} $clusters {
         $inst setPlacementStatus PLACED
         incr index
     }
+}
+dict for {inst place} $east_gates {
+    lassign $place x y
+    $inst setLocation [expr {min($x, [$core xMax] - [[$inst getMaster] getWidth])}] \
+        [expr {[$core yMin] + (($y - [$core yMin]) / $cell_height) * $cell_height}]
+    $inst setPlacementStatus PLACED
 }
 detailed_placement -max_displacement $max_displacement
 # The tree builder moves each clock gate to the middle of its loads, without a message, so the

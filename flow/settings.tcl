@@ -101,4 +101,4 @@ set clock_wire_layer M5
 # too tall for root gates at the pin, so there they sit at row taps of a trunk up the channel,
 # with every fine gate at its registers (specification, The 16-lane derivative).
 set core_clock_plan [expr {$lanes == 16 ? "row_taps" : "pin"}]
-set clock_target [expr {$lanes == 16 ? 345 : 310}]
+set clock_target [expr {$lanes == 16 ? 325 : 310}]
