@@ -277,6 +277,14 @@ the figure was not reached.
      - 0
      - 0 (router and DRC)
      - 8,746 (49,889 cells)
+   * - r33 (12 lanes)
+     - make signoff in a clean clone of the release 1.1 commit, from an empty build folder
+     - +7.2 (sign-off, SS)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 (router and DRC)
+     - 8,746 (49,889 cells)
 
 Records
 -------
@@ -343,3 +351,5 @@ The power tables name a run's build folder as ``build/rNN`` (``build/r24``,
 - ``r32_release_signoff.rst`` is the run of release 1.1: SIGNOFF PASS, with every own check
   passing except the power ratio (47.2%), setup mended by threshold voltage in the leakage
   stage, and how far a rerun moves the figures.
+- ``r33_rebuild.rst`` builds release 1.1 again from an empty build folder: the same layout and
+  figures as r32, and the hold buffers by class.
