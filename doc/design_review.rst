@@ -31,7 +31,9 @@ the change: the received CRC behind a gate, the threshold voltages and leaf
 sizes of the rx trees, the global-route stage's order of mirroring and repair,
 the scan reorder weighed by hold skew, and later the zeroed candidate word of
 the lane front end and padding after the fine gates of the ungated core_clk
-branch. The padding change was dropped on L4.
+branch. The padding change was dropped on L4. Rows V1 to V8 are from a review
+of the plan of the 16-lane derivative, given only the requirements and that
+section of the specification, and concern that level alone.
 
 Bench runs are ``+test=NAME`` of ``tb/berounka_tmux_tb.sv``. The two Murphi
 models under ``make model`` check the page-ownership protocol and the bank
@@ -501,3 +503,93 @@ fixes depends on the lane count.
        words. The sentence now says that the field of a status-only entry
        is left over and means nothing.
      - Specification, Lane front end
+   * - V1
+     - Crossbar, row 3 lane registers to slot 0 staging. The budget took the
+       launch and capture clocks as equal at SS. With the launch at the latest
+       sink (bank 7's datapath, 313.5 ps) and the capture 30 ps earlier, as
+       the skew budget allows (20 ps inside a subtree, 10 ps between
+       subtrees), the clock terms are 30 + 0.05 x (313.5 + 283.5) - 4.3 =
+       55.6 ps against the 27 ps budgeted, and the slack about -13 ps.
+     - serious
+     - The crossbar budget has a line for that skew, and with the tree as
+       built it gives about -14 ps. Not fixed in the flow. The far cases are
+       timed on the built tree, and if one misses, the tree stage gives the
+       lane registers of that row a lead of up to 15 ps, taken from the read
+       path's slack (specification, The 16-lane derivative, Crossbar cycle).
+     - Setup at SS of the lane registers of rows 3 and 0 into slot 0 and
+       slot 3 staging, in the sign-off of run r36 (not yet run)
+   * - V2
+     - The latest sink at 329 ps at the tree stage and r32's 12.7 ps of
+       growth leave 8 ps, so a padded branch that lands 8 ps over its target
+       breaks 350 ps at sign-off.
+     - serious
+     - Pad chains were already rounded down, but the wire after a chain's
+       last buffer can still overshoot. In trial r34 bank 5's datapath branch
+       ended 9 ps over its 329 ps target, at 338.3 ps. The target is now
+       325 ps, under the latest branch after the SLVT step (334.8 ps), so
+       such an overshoot stays below the latest sink. The estimate at
+       sign-off is about 347 ps, a thin margin. The tree stage prints the
+       latest sink after padding.
+     - Tree stage of trial r34 (307.1 to 338.3 ps at the 329 ps target), and
+       the tree stage and the core_clk insertion in the clock report of run
+       r36 (not yet run)
+   * - V3
+     - Slot 3 output, with no output budget at 16 lanes. Slot 3's staging
+       registers spread down to y 99 um while its pins lie at 161.5 to
+       209.5 um. With the staging clock at about 341 ps, 94 ps clock-to-Q and
+       the 400 ps output delay, 28.6 ps remain for 60 to 106 ps from flop to
+       pin.
+     - serious
+     - The specification states the budget and its reference, the mean
+       core_clk arrival at the registers, from which the constraints count
+       the output delay. Only the staging registers' offset from the mean
+       (30 ps in the budget, at most 44.6 ps by sign-off) enters it, and slot
+       3's farthest register leaves about 173 ps. Not fixed in the flow.
+       Confining each slot's staging registers to its own row of the east
+       band is planned if the sign-off shows a miss.
+     - Port budgets of the slot outputs and the offsets of their registers
+       from the mean, in the sign-off of run r36 (not yet run)
+   * - V4
+     - The IR estimate left out the M6 straps that feed the SRAMs. No M6
+       strap crosses a macro, so a column's four SRAMs (8 mW) reach M6
+       through five strap pairs, against 6 mW through eight at 12 lanes.
+     - serious
+     - The specification names the gap and the plan. Not fixed in the flow.
+       If the grid check of the first full pass shows the drop over the
+       limit, the grid draws M6 strap pairs over the macros, which leaves
+       about 560 of the 656 M6 tracks over a macro for the left column's 372
+       crossings.
+     - Static IR drop on VDD and VSS in the sign-off of runs r35 and r36,
+       which have the same grid (not yet run)
+   * - V5
+     - The skew budget had no stated OCV basis, so whether the 5% derate
+       counts in the skew, in the path checks or in both was left open.
+     - minor
+     - Skew is the spread of the late arrivals, with the 5% late derate, over
+       all core_clk sinks at one corner, as the clock report reads it. The
+       derate between a launch and a capture clock is a term of that path's
+       budget (V1).
+     - core_clk skew at SS, TT and FF in the clock report of run r36 (not
+       yet run)
+   * - V6
+     - The IR estimate was compared with the whole 2.5%, while in a hierarchy
+       the levels share the limit, and VSS was not estimated.
+     - minor
+     - The 2.5% per rail of the level's limits is the block's own share,
+       from its M9 straps down, and the chip's drop to those straps is the
+       chip's (integration notes, Power grid). VSS is estimated at 1.87% from
+       r32's 1.83%.
+     - Static IR drop per rail in the sign-off of runs r35 and r36 (not yet
+       run)
+   * - V7
+     - The section said that slot 3 would end at 343.5 ps with r32's six
+       levels under its gate, but 164.6 + 152.8 = 317.4 ps.
+     - minor
+     - Corrected to 317.4 ps.
+     - None (document only)
+   * - V8
+     - "Less than half as wide as at 12 lanes" is wrong for the lowest gap
+       between macros (7.68 um against 14.16 um).
+     - minor
+     - Reworded to about half as wide.
+     - None (document only)

@@ -32,7 +32,9 @@ cells (r01) and placed as 62,548 instances before the clock tree and hold
 repair (r03). The same RTL at 12 lanes synthesises to 44,294 cells, and with
 the 8% that taps and placement repair added at 16 lanes it places at about
 48,000 (derived). The lane front ends and FIFOs are 45% of the cell area,
-because each FIFO holds four 88-bit entries in flops.
+because each FIFO holds four 88-bit entries in flops. The same RTL is also
+built at 16 lanes, as the level ``berounka_tmux16`` in an outline of its own
+(The 16-lane derivative).
 
 At 12 lanes the block has three rx groups (``rx_fclk[2:0]``, ``rx_rst_n[2:0]``,
 ``rx_data[191:0]``), six banks and six SRAMs in two columns of three. The
@@ -1785,3 +1787,372 @@ from the synthesised netlist.
        (``SDFHx1_ASAP7_75t_SL`` 162 nW against 3.7 nW).
      - margin
      - No, about 450 uW after synthesis
+
+The 16-lane derivative
+----------------------
+
+The derivative is the same RTL with ``TMUX_LANES`` set to 16, built as a
+second level, ``berounka_tmux16``, with four rx groups on ``rx_fclk[3:0]`` and
+eight banks in two columns of four rows. Its clock, mode and port names and its
+targets are those of the 12-lane level, with a ceiling of 125,000 cells and a
+die of at most 33,607 um2. Run r34 synthesised the current RTL at 16 lanes
+(56,775 cells, 16,541 flops) and made its floorplan, and trial placements and
+clock trees (``make cts LEVEL=berounka_tmux16``) give the figures below. No
+full pass of the level has finished yet. Figures that these runs did not report
+are estimates, and those taken from the 12-lane run r32 say so.
+
+In r32 the 12-lane netlist of 43,966 cells became 49,889 placed instances,
+13.5% more. The same growth takes r34's netlist to about 64,400 instances, and
+the trial placement holds 63,212 before the clock tree, about half the ceiling
+but a third over the planned 48,000. That is why the 12-lane level is the main
+build.
+
+Outline and regions
+~~~~~~~~~~~~~~~~~~~
+
+The die follows the rule of Die size, from r34's netlist:
+
+.. list-table::
+   :widths: 60 40
+
+   * - Cell area after scan, with 15% growth and 1% taps
+     - 10,010 and 11,627 um2
+   * - With the eight macros (5,618 um2), and the core at 54%
+     - 17,245 and 31,935 um2
+   * - Die, rounded to whole rows, and its core
+     - 158.76 x 211.68 um (33,606 um2) and 154.44 x 207.36 um (32,025 um2)
+   * - Utilisation now and once the tree, repair and hold buffers are in
+     - 48.8% and 53.8%
+
+The free width is shared as at 12 lanes (Regions), from r34's areas:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Region
+     - x, um
+     - Contents
+   * - West band
+     - 2.16 to 55.24
+     - Four receive clusters of 48.76 x 48.06 um, group g in row g, with
+       1,160 um2 of front ends each (4,641 um2 in all)
+   * - Left column
+     - 56.86 to 73.58
+     - Banks 0, 2, 4 and 6 (bank 2g in row g), mirrored (``MY``)
+   * - Channel
+     - 75.20 to 132.68
+     - 5,020 um2: bank writers, page tables, SRAM input and lane registers,
+       sequencer, crossbar, register file counters
+   * - Right column
+     - 134.30 to 151.02
+     - Banks 1, 3, 5 and 7, unmirrored (``R0``)
+   * - East band
+     - 152.64 to 156.60
+     - Slot staging (349 um2), slot g in row g
+   * - South strip
+     - y 2.16 to 17.28
+     - As at 12 lanes, core_clk pin at x 103.92 um
+
+The rows are 48.06 um apart from y 17.28 um, so their middles lie at 41.31,
+89.37, 137.43 and 185.49 um. The macros of row g sit at y 19.44, 69.12, 116.64
+and 164.16 um, on the 2.16 um step that suits both the rows and the M4 pin
+tracks. That leaves 7.68, 5.52 and 5.52 um between the macros of a column,
+about half of the 14.16 and 12.00 um at 12 lanes, so the gaps give little room
+on the lower layers. Each row carries the crossings of a 12-lane row over its
+own 42 um macro (Tracks over the macro columns), 372 wires over the left column
+and 150 over the right. The grid draws no M6 strap across a macro, so they use
+57% and 23% of its 656 M6 tracks.
+
+The pins are placed as at 12 lanes (Pins). Each group's 64 data pins span
+25.3 um of its row, which leaves 22.7 um between groups, and the 564 slot pins
+lie in four bands of 48.06 um at 0.336 um pitch, each level with its macro row.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative uses the 12-lane grid unchanged. A grid fed from M9 straps over
+the whole core drops roughly in proportion to the local current density, so we
+scale r32's drop by the power per area and the SRAMs per area, with the cell
+power taken to grow with the cell area after scan (10,010 against 7,692 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * -
+     - 12 lanes (r32)
+     - 16 lanes (estimate)
+   * - Core area
+     - 24,494 um2
+     - 32,025 um2
+   * - Standard cells, full load at SS
+     - 16.3 mW
+     - 21.2 mW
+   * - SRAMs at 2.0 mW
+     - 6, 12.0 mW
+     - 8, 16.0 mW
+   * - Power per area, SRAMs per 10,000 um2
+     - 1.16 uW/um2, 2.45
+     - 1.16 uW/um2, 2.50
+   * - Static drop on VDD and VSS
+     - 1.88% and 1.83% (measured)
+     - x 1.02 = 1.92% and 1.87%
+
+The limit of 2.5% per rail is the block's own share, from its M9 straps down,
+as the sign-off command measures it. The chip's drop down to those straps adds
+to it and must fit the chip's share (Berounka-TMUX integration notes, Power
+grid).
+
+The scaling leaves out how the SRAMs are fed. Their M4 supply bars are tapped
+by M5 straps, which meet M6 only between the macros and above a column, so a
+column's four SRAMs (8 mW) reach M6 through five strap pairs (two, one and one
+in the gaps above rows 0 to 2, one above row 3), where at 12 lanes 6 mW went
+through eight. r32's worst nodes were at the SRAMs of row 0, so with twice the
+current per pair the drop there may grow by more than the table says. The grid
+check of the first full pass decides. If it is over the limit, the grid will
+draw M6 strap pairs over the macros too, which leaves about 560 tracks (12 in
+every 84 taken) for the left column's 372 crossings.
+
+Crossbar cycle
+~~~~~~~~~~~~~~
+
+The crossbar's longest case joins the lane registers of one end row to the slot
+band at the other (row 3 to slot 0, or row 0 to slot 3), 195 um apart between
+centres against 164 um at 12 lanes. Synthesis gives the select logic the same
+depth at both lane counts, so the difference is wire, at 0.96 ps/um at SS with
+the derate for a data wire with a ``BUFx4f_ASAP7_75t_L`` every 40 um. The
+worst r32 path (bank 5's present flag into slot 0 staging) is the reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Cycle at SS with the derate, ps
+     - 12 lanes (r32)
+     - 16 lanes (estimate)
+   * - Clock period
+     - 891
+     - 891
+   * - Setup uncertainty and setup of the staging flop
+     - 69
+     - 69
+   * - Derate on the launch and capture clocks, less the common path
+     - 23, with the skew below
+     - 27
+   * - Launch clock later than capture clock (Skew budget, first two rows)
+     - in the row above
+     - 30
+   * - Clock to QN of the lane register
+     - 94
+     - 94
+   * - Select logic, wire and buffers (r32 as placed, 183 um)
+     - 655
+     - 685
+   * - Slack
+     - 49
+     - -14
+
+The derate row is the 5% OCV, late on the launch clock and early on the
+capture clock, less 4.3 ps for the pin and trunk buffer that both clocks pass.
+With the launch at the latest sink, about 331 ps at sign-off without the derate
+(347 ps with it, core_clk tree), and the capture 30 ps earlier, it comes to
+0.05 x (331 + 301) - 4.3 = 27 ps. r32 measured both clock rows together.
+
+With both clock rows at their limits the cycle misses by about 14 ps. That
+takes a launch at the latest sink of one subtree and a capture at the earliest
+of another, so the far cases are timed on the built tree in the first full
+pass. If one misses, the tree stage will give the lane registers of that row a
+lead of up to 15 ps, as it gives the SRAM clock pins, so the skew budget holds.
+The read path into them gives up the same time from its 596 ps of slack (SRAM
+timing). Where their branch is itself the latest, no pad can make it earlier,
+and it needs a faster tree.
+
+The taller field adds no register stage, and each SRAM read path stays beside
+its macro, so read issue to first beat stays at four cycles against the bound
+of six (Read schedule), as long as every cycle meets timing.
+
+Slot ports
+~~~~~~~~~~
+
+The 400 ps output delay counts from the mean core_clk arrival at the registers
+(Timing budgets), so only the staging registers' offset from the mean enters
+the budget. Sign-off holds that offset within 44.6 ps (5% of the period) at
+every corner, and the budget takes 30 ps as at 12 lanes. In the trial placement
+slot 3's staging registers spread down to y 99 um, about 110 um from its pins
+at y 161.5 to 209.5 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 62 16
+
+   * - Port
+     - Budget, ps
+     - Slack
+   * - ``slot3_*``, 400 ps out, register 110 um from its pin
+     - 891 - 400 output delay - 27 uncertainty = 464, against (88
+       clock-to-QN + 60 output buffer) x 1.05 + 106 wire + 30 register
+       offset = 291
+     - about 173 ps
+
+Counted from the core_clk pin instead, the staging clock's 341 ps would leave
+29 ps for the 60 to 106 ps from flop to pin. The flow does not yet keep each
+slot's staging registers in its own row of the east band, and will confine them
+there if the port budgets or port-register offsets of the first full pass miss.
+
+core_clk tree
+~~~~~~~~~~~~~
+
+In the trial placement the farthest core_clk sinks, slot 3 staging at the top
+of the east band, lie about 250 um (Manhattan) from the pin, beyond the 237 um
+that a tree with its root gates at the pin can reach (Die size). A trunk takes
+the clock up the channel centre line to a tap buffer in the middle of each
+macro row, and each root gate hangs on the tap of its row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Cell
+     - Master
+     - Place and load
+   * - ``core_clk_gate_buffer``
+     - ``BUFx16f_ASAP7_75t_SL``
+     - At the core_clk pin, driving ``core_clk_tap_0`` and
+       ``core_clk_trunk_1``
+   * - ``core_clk_trunk_1``, ``core_clk_trunk_2``
+     - ``BUFx16f_ASAP7_75t_SL``
+     - Channel centre line at y 63 and 124 um, driving tap 1 and trunk 2,
+       and taps 2 and 3
+   * - ``core_clk_tap_g``
+     - ``BUFx16f_ASAP7_75t_SL``
+     - Channel centre line, middle of row g, driving the root gates of the
+       row (net ``core_clk_row_g``)
+   * - Root gates
+     - ``ICGx4_ASAP7_75t_SL``
+     - Beside their tap, or in the east band at its height
+
+The two trunk buffers divide the way from the core's bottom edge (y 2.16 um)
+to the top tap (y 185 um) into three segments of 61 um, one fewer than the
+rows, so that no trunk net needs a repeater for slew. Each tap hangs on the
+segment that passes it. Each root gate goes to the tap of the row that holds
+the centre of its registers, found through its fine gates. The four slot
+staging gates, whose registers lie east of the right macro column, stand in the
+east band at their tap's height, so that the tap rather than the gate drives
+the run over the column. The others are packed beside their tap, 5, 18, 12 and
+8 at taps 0 to 3 in the trial, the top row's datapath gates at tap 2 because
+bank 6's datapath registers spread from y 67 to 198 um. Each fine gate
+(``ICGx2_ASAP7_75t_L``) is moved to the centre of its registers, a gate with at
+most four fine gates as loads drives them directly, and leaves take 32 flops.
+The ungated branch keeps its LVT ``BUFx12f`` at the pin.
+
+The tree stage times the built tree at SS on placement parasitics with the
+func constraints, which carry the 5% derate. It makes every buffer and fine
+gate whose latest sink is above the target SLVT, and then pads each branch
+more than 10 ps short of the target (``clock_target``, 325 ps) with chains of
+``HB4xp67_ASAP7_75t_L`` (75 ps) and ``BUFx2_ASAP7_75t_L`` (22 ps). An SRAM
+clock pin counts 15 ps later than it arrives, so it ends 15 ps early. The
+12-lane target of 310 ps is in the same terms. Trial r34 built this tree with a
+target of 329 ps. Its latest sink read 362.8 ps as built and 334.8 ps once 177
+cells were made SLVT, and after 361 pads the sinks ran from 307.1 to 338.3 ps.
+The earlier trees of the same trial ended later:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Tree, trial r34
+     - Latest sink after the SLVT step, ps
+   * - One trunk net from the pin to four taps
+     - 353.4
+   * - A trunk buffer at every row
+     - 372.4
+   * - A trunk buffer every two rows
+     - 368.1
+   * - Root gates at their registers
+     - 382.8
+   * - Gates at the taps, direct drive, 32-flop leaves
+     - 358.9
+   * - As built
+     - 334.8
+
+The first two had LVT root gates, and the first left the fine gates where the
+placer put them. A trunk buffer at every row took 27 to 32 ps a stage, and
+segments of two rows and tap nets to gates at their registers got repeaters.
+
+A pad chain is rounded down, since a pad that overshoots cannot be taken back,
+but the wire after its last buffer is not in the chain's sum. In the trial,
+bank 5's datapath branch ended 9 ps over its target, above the latest unpadded
+branch, so the target is now 325 ps, 10 ps under that branch. r32's latest sink
+grew 12.7 ps from the tree stage to sign-off (332.0 to 344.7 ps), and the same
+growth takes the derivative's 334.8 ps to about 347 ps against the 350 ps
+limit. That margin is thin. Growth 3 ps above r32's, or a branch that ends more
+than 12 ps past the target, breaks the limit. The one further gain that our
+estimates found, the trunk on M7, took 12 to 28 ps off, but the flow cannot
+yet hold a net to a layer.
+
+The OpenSTA estimate that chose the trunk (buffers at 65 and 130 um) put the
+latest branches in the datapath trees of banks 6 and 7, and the most padding
+(115 to 170 ps) on the SRAM and FIFO read branches of tap 0 and the select
+branch. It reached slot 3's gate at 164.6 ps, so r32's six levels below it
+(152.8 ps) would have ended at 317.4 ps, both with the derate.
+
+Skew is read as the clock report reads it, as the spread of the late arrivals
+(with the 5% late derate) over all core_clk sinks at one corner. The derate
+between the launch and the capture clock of a path is a term of that path,
+counted in its budget (Crossbar cycle), not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 12 12 12
+
+   * - Skew budget, all core_clk sinks
+     - SS, ps
+     - TT, ps
+     - FF, ps
+   * - Balance inside a gated subtree after the tree is built
+     - 20
+     - 20
+     - 20
+   * - Residual between root-gate subtrees after padding
+     - 10
+     - 10
+     - 10
+   * - Pads against trunk, wire and SLVT branches across corners
+     - 0
+     - 19
+     - 31
+   * - SRAM clock pins ahead of their bank registers
+     - 15
+     - 15
+     - 15
+   * - Reserve
+     - 35
+     - 16
+     - 4
+   * - Skew limit
+     - 80
+     - 80
+     - 80
+
+The padding is set at SS. By the estimate the pads come out at 0.70 of their
+SS delay at TT and 0.54 at FF, and the latest branch at 0.78 and 0.67, so the
+branches with the most pad end earliest at FF. That leaves 4 ps of reserve at
+FF, against 20 ps in the 12-lane budget, under which r32 measured 58.5, 56.5
+and 59.9 ps at SS, TT and FF. In the trial the sinks spread over 31.2 ps at SS
+after padding, the SRAM pins counted 15 ps late, against the 30 ps of the first
+two rows, and the lower target of 325 ps can widen that by 4 ps. The SRAM lead
+rests on the fakeram's typical-only hold time and is an estimate like every
+SRAM figure.
+
+rx_fclk trees
+~~~~~~~~~~~~~
+
+Each group keeps the tree of the 12-lane level (rx_fclk trees), with 1,965
+sinks. Its cluster holds the same 1,160 um2 of front ends, but in the wider
+west band it is 48.8 x 48.1 um against r32's 38.7 x 55.4 um, and its farthest
+corner lies 73 um from the pin against 66 um. The 7 um of extra reach at the
+0.54 ps/um of an SLVT branch adds about 4 ps to r32's 136.8 to 143.8 ps at SS,
+which leaves only 3 to 10 ps under the 150 ps limit (estimate). A group's pins
+span the same 25 um as at 12 lanes, so the lane spread should stay near r32's
+22.0 ps, far under its 40 ps limit.
