@@ -589,8 +589,8 @@ Tracks over the macro columns
 
 The macros block M1 to M4, and M5 and M7 run vertically, so M6 (0.064 um
 pitch) is the only signal layer that crosses a column. Over a 42 um macro there
-are 656 M6 tracks. The grid's M6 straps (0.288 um pairs on a 5.4 um pitch)
-take about 12 tracks in every 84, which leaves about 560.
+are 656 M6 tracks. The power grid draws no M6 strap over a macro, so
+all of them are free for signals.
 
 .. list-table::
    :header-rows: 1
@@ -603,13 +603,13 @@ take about 12 tracks in every 84, which leaves about 560.
    * - Left column: 4 lanes x (88 head entry + head valid + pop + read
        active + sync level), 2 read-side clocks, alive toggle, rx reset
      - 372
-     - 560
-     - 66%
+     - 656
+     - 57%
    * - Right column: 128 beat data, 2 present flags, 4 slot selects, beat
        load, first beat, 12 crossing bits, reset and scan enable
      - 150
-     - 560
-     - 27%
+     - 656
+     - 23%
 
 The FIFO read sides sit with their storage in the west band, so their
 pointers, reset handshake and synchronisers stay on that side of the column.

@@ -367,8 +367,8 @@ proc clock_ranges {} {
 puts [format "core_clk sinks from %.1f to %.1f ps as built" {*}[clock_ranges]]
 
 # Late branches to SLVT
-# Root gates and trunk stay LVT. Below them, every buffer and fine gate whose latest sink is
-# over the target is swapped to its SLVT twin.
+# Root gates and trunk keep their threshold voltage. Below them, every buffer and fine gate
+# whose latest sink is over the target is swapped to its SLVT twin.
 set speeded 0
 foreach {iterm range} [array get sink_range] {
     set inst [$iterm getInst]
