@@ -285,6 +285,14 @@ the figure was not reached.
      - 0
      - 0 (router and DRC)
      - 8,746 (49,889 cells)
+   * - r34 (16 lanes)
+     - synthesis (56,775 cells), placement and six trial clock trees
+     - +67.7 (placement); +3.1 (tree stage, last tree)
+     - 0
+     - +30.2 (placement)
+     - --
+     - --
+     - 10,279 (63,212 instances, placed)
 
 Records
 -------
@@ -353,3 +361,5 @@ The power tables name a run's build folder as ``build/rNN`` (``build/r24``,
   stage, and how far a rerun moves the figures.
 - ``r33_rebuild.rst`` builds release 1.1 again from an empty build folder: the same layout and
   figures as r32, and the hold buffers by class.
+- ``r34_derivative_trials.rst`` is the first build of the 16-lane level, to placement, and the
+  six core_clk trees that led to its row taps and trunk.
