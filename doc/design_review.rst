@@ -516,8 +516,9 @@ fixes depends on the lane count.
        timed on the built tree, and if one misses, the tree stage gives the
        lane registers of that row a lead of up to 15 ps, taken from the read
        path's slack (specification, The 16-lane derivative, Crossbar cycle).
-     - Setup at SS of the lane registers of rows 3 and 0 into slot 0 and
-       slot 3 staging, in the sign-off of run r36 (not yet run)
+     - Setup in both modes at SS, TT and FF in the sign-off of runs r35 and
+       r36 (no path of the crossbar among the misses; worst setup +8.4 and
+       +6.1 ps, on other paths)
    * - V2
      - The latest sink at 329 ps at the tree stage and r32's 12.7 ps of
        growth leave 8 ps, so a padded branch that lands 8 ps over its target
@@ -531,8 +532,8 @@ fixes depends on the lane count.
        sign-off is about 347 ps, a thin margin. The tree stage prints the
        latest sink after padding.
      - Tree stage of trial r34 (307.1 to 338.3 ps at the 329 ps target), and
-       the tree stage and the core_clk insertion in the clock report of run
-       r36 (not yet run)
+       the clock report of run r36: core_clk insertion 348.0 ps at SS, within
+       the limit by 2 ps
    * - V3
      - Slot 3 output, with no output budget at 16 lanes. Slot 3's staging
        registers spread down to y 99 um while its pins lie at 161.5 to
@@ -547,8 +548,8 @@ fixes depends on the lane count.
        3's farthest register leaves about 173 ps. Not fixed in the flow.
        Confining each slot's staging registers to its own row of the east
        band is planned if the sign-off shows a miss.
-     - Port budgets of the slot outputs and the offsets of their registers
-       from the mean, in the sign-off of run r36 (not yet run)
+     - Port budgets and port-register skew of the slot outputs in the
+       sign-off of runs r35 and r36 (slack and clocks pass)
    * - V4
      - The IR estimate left out the M6 straps that feed the SRAMs. No M6
        strap crosses a macro, so a column's four SRAMs (8 mW) reach M6
@@ -559,8 +560,10 @@ fixes depends on the lane count.
        limit, the grid draws M6 strap pairs over the macros, which leaves
        about 560 of the 656 M6 tracks over a macro for the left column's 372
        crossings.
-     - Static IR drop on VDD and VSS in the sign-off of runs r35 and r36,
-       which have the same grid (not yet run)
+     - Static IR drop in the sign-off of runs r35 and r36, which have the
+       same grid: 2.92% on VDD and 2.52% on VSS, at the SRAMs of banks 2
+       and 7. The finding holds, the M6 straps over the macros are to be
+       drawn, and the miss stands in the pending list
    * - V5
      - The skew budget had no stated OCV basis, so whether the 5% derate
        counts in the skew, in the path checks or in both was left open.
@@ -569,8 +572,8 @@ fixes depends on the lane count.
        all core_clk sinks at one corner, as the clock report reads it. The
        derate between a launch and a capture clock is a term of that path's
        budget (V1).
-     - core_clk skew at SS, TT and FF in the clock report of run r36 (not
-       yet run)
+     - core_clk skew in the clock report of run r36: 49.9 ps at SS and
+       52.0 ps at FF
    * - V6
      - The IR estimate was compared with the whole 2.5%, while in a hierarchy
        the levels share the limit, and VSS was not estimated.
@@ -579,8 +582,8 @@ fixes depends on the lane count.
        from its M9 straps down, and the chip's drop to those straps is the
        chip's (integration notes, Power grid). VSS is estimated at 1.87% from
        r32's 1.83%.
-     - Static IR drop per rail in the sign-off of runs r35 and r36 (not yet
-       run)
+     - Static IR drop per rail in the sign-off of runs r35 and r36: VSS
+       read 2.52%, over the estimate and the limit (V4)
    * - V7
      - The section said that slot 3 would end at 343.5 ps with r32's six
        levels under its gate, but 164.6 + 152.8 = 317.4 ps.

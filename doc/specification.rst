@@ -1797,9 +1797,10 @@ eight banks in two columns of four rows. Its clock, mode and port names and its
 targets are those of the 12-lane level, with a ceiling of 125,000 cells and a
 die of at most 33,607 um2. Run r34 synthesised the current RTL at 16 lanes
 (56,775 cells, 16,541 flops) and made its floorplan, and trial placements and
-clock trees (``make cts LEVEL=berounka_tmux16``) give the figures below. No
-full pass of the level has finished yet. Figures that these runs did not report
-are estimates, and those taken from the 12-lane run r32 say so.
+clock trees (``make cts LEVEL=berounka_tmux16``) give the figures below. Runs
+r35 and r36 are the first full passes, with an earlier tree and with the tree
+described here. Figures that these runs did not report are estimates, and
+those taken from the 12-lane run r32 say so.
 
 In r32 the 12-lane netlist of 43,966 cells became 49,889 placed instances,
 13.5% more. The same growth takes r34's netlist to about 64,400 instances, and
@@ -1910,9 +1911,10 @@ column's four SRAMs (8 mW) reach M6 through five strap pairs (two, one and one
 in the gaps above rows 0 to 2, one above row 3), where at 12 lanes 6 mW went
 through eight. r32's worst nodes were at the SRAMs of row 0, so with twice the
 current per pair the drop there may grow by more than the table says. The grid
-check of the first full pass decides. If it is over the limit, the grid will
-draw M6 strap pairs over the macros too, which leaves about 560 tracks (12 in
-every 84 taken) for the left column's 372 crossings.
+check of the first full passes decided against the estimate: r35 and r36 read
+2.92% on VDD and 2.52% on VSS, at the SRAMs of banks 2 and 7. The grid will
+therefore draw M6 strap pairs over the macros of this level too, which leaves
+about 560 tracks (12 in every 84 taken) for the left column's 372 crossings.
 
 Crossbar cycle
 ~~~~~~~~~~~~~~
@@ -2087,7 +2089,9 @@ branch, so the target is now 325 ps, 10 ps under that branch. r32's latest sink
 grew 12.7 ps from the tree stage to sign-off (332.0 to 344.7 ps), and the same
 growth takes the derivative's 334.8 ps to about 347 ps against the 350 ps
 limit. That margin is thin. Growth 3 ps above r32's, or a branch that ends more
-than 12 ps past the target, breaks the limit. The one further gain that our
+than 12 ps past the target, breaks the limit. Run r36 built this tree: 331.2 ps
+at the tree stage and 348.0 ps at SS on the extracted layout, with 49.9 ps of
+skew (52.0 ps at FF). The one further gain that our
 estimates found, the trunk on M7, took 12 to 28 ps off, but the flow cannot
 yet hold a net to a layer.
 
