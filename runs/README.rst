@@ -293,6 +293,23 @@ the figure was not reached.
      - --
      - --
      - 10,279 (63,212 instances, placed)
+   * - r35 (16 lanes)
+     - make signoff-level, the fifth tree of r34; fails ir, electrical, record, clock report
+       (insertion 362.9 ps) and power ratio (48.2%)
+     - +8.4 (sign-off, SS)
+     - 0
+     - +5.4 (sign-off, FF)
+     - 0
+     - 0 (router and DRC)
+     - 11,432 (65,026 cells)
+   * - r36 (16 lanes)
+     - make signoff-level, the tree of ``31f76c5``; fails ir, electrical and record
+     - +6.0 (sign-off, SS)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0 (router and DRC)
+     - 11,395 (64,487 cells)
 
 Records
 -------
@@ -363,3 +380,6 @@ The power tables name a run's build folder as ``build/rNN`` (``build/r24``,
   figures as r32, and the hold buffers by class.
 - ``r34_derivative_trials.rst`` is the first build of the 16-lane level, to placement, and the
   six core_clk trees that led to its row taps and trunk.
+- ``r35_r36_derivative_passes.rst`` gives the first two full passes of the 16-lane level: the
+  ECO stage's gap on lane 12's FIFO read select, the IR drop over the SRAM columns, and the
+  tree of r36 at 348.0 ps.
