@@ -306,7 +306,7 @@ the figure was not reached.
      - make signoff-level, the tree of ``31f76c5``; fails ir, electrical and record
      - +6.0 (sign-off, SS)
      - 0
-     - +4.7 (sign-off)
+     - +4.7 (sign-off, SS)
      - 0
      - 0 (router and DRC)
      - 11,395 (64,487 cells)

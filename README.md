@@ -5,7 +5,9 @@ sends one 224-bit frame per 25 ns bunch crossing. The block aligns and checks th
 their muon candidates by crossing number in SRAM banks, reads each crossing back at a programmed
 alignment depth, and sends it to one of four merger slots in a programmed sector order. The
 trigger ASIC carries two copies as hard macros, one per detector half. It is built flat in ASAP7
-at 1.122 GHz (core_clk 891 ps) as the level `berounka_tmux`.
+at 1.122 GHz (core_clk 891 ps) as the level `berounka_tmux` at 12 lanes. The same RTL at 16
+lanes is the derivative level `berounka_tmux16`, which is in progress (see The 16-lane
+derivative).
 
 ![layout](runs/layout.png)
 
@@ -15,10 +17,13 @@ at the west pins, the six SRAMs in dark grey, bank logic in orange in the channe
 and register file in green in the south, slot staging in red at the east pins, and other cells
 in grey.
 
-The lane count is the parameter `LANES` (12 or 16). The first synthesis put 16 lanes at about
-62,500 placed instances against the planned 48,000, and 12 lanes at about 48,000, so the block is
-built at 12 lanes with six `fakeram_256x64` macros (see `runs/r01_synthesis.rst`). The merger
-format does not depend on it: every crossing leaves as 24 beats of 128 bits.
+The lane count is the parameter `LANES` of the top, whose default is the define `TMUX_LANES`
+(12 when it is not set). The first synthesis put 16 lanes at about 62,500 placed instances
+against the planned 48,000, and 12 lanes at about 48,000, so the main level is built at 12
+lanes with six `fakeram_256x64` macros (see `runs/r01_synthesis.rst`). The derivative sets
+`TMUX_LANES` to 16 in its own design description, `design16.json`, which the RTL, the model and
+the bench all follow, and is configured in `signoff/berounka_tmux16.toml`. The merger format
+does not depend on the lane count: every crossing leaves as 24 beats of 128 bits.
 
 ## Targets and results
 
@@ -66,7 +71,9 @@ stage, built from the same inputs by the first run of 1.1. The sign-off command 
 (`SIGNOFF PASS berounka_tmux: 28 passed`), and every own check passes but one: the idle-to-full
 power ratio misses, at 47.2% against 15%. The block is therefore not signed off. CI passed on
 the release commit. The previous release, 1.0, is commit `9b25eac` (run r24), and it builds
-from that commit as before.
+from that commit as before. Run r33 (`runs/r33_rebuild.rst`) then built `b99db1f` again from an
+empty build folder: its final layout is r32's, file for file, and every figure but the
+control-mutant share (95%, one proof undecided under load) equals r32's.
 
 Closed in 1.1, as in 1.0: timing in both modes at SS, TT and FF, core_clk skew and insertion,
 rx_fclk insertion, lane spread, clock and signal slew, port-register skew, area, utilisation,
@@ -92,10 +99,15 @@ Open in 1.1:
   too kind by 15 to 31 ps on high-fanout nets (records r28 to r30); the leakage stage's step
   covers it in r32;
 - the global-route stage does not repeat exactly from run to run, through OpenROAD's
-  `optimize_mirroring` (r32 record), and r32 was not run from an empty build folder.
+  `optimize_mirroring` (r32 record); r33 closed the question of an empty build folder.
 
 Every figure that touches an SRAM rests on the typical-only SRAM view and is an estimate. Later
-commits change only documents, run records and the header line of the power report.
+commits add the 16-lane level. For the 12-lane level they change the RTL and the flow only where
+the lane count and the level are chosen (the 12-lane netlist and tree stage are those of r33),
+and otherwise only documents, run records, the bench's 16-lane check and the header line of the
+power report. The four-state bench now drives 12 lanes into the 12-lane level, where it drove
+16 into its narrower ports before, and passes in 33,834 samples on r33's netlist and on the
+RTL.
 
 ## RTL freeze
 
@@ -142,6 +154,65 @@ sign-off command's own proof of it ends within its time limit, and that proof si
 limit on this netlist: it was left undecided, and counted as a survivor (95%), in the function
 check run at `ebbd8fd` and in CI at `14d6361`, both on a loaded machine.
 
+## The 16-lane derivative
+
+`berounka_tmux16` is the block as first planned: four rx groups on `rx_fclk[3:0]`, eight banks
+in two columns of four rows, in a die of 158.76 x 211.68 um (33,606 um2, against the goal of at
+most 33,607 um2). Its plan is the last section of the specification, and rows V1 to V8 of
+`doc/design_review.rst` are the faults that a fresh review found in it. Its bench, model and
+flow are those of the 12-lane level, selected by `LEVEL=berounka_tmux16` (make) and the define
+(design description). It is not signed off, and has no release yet.
+
+![layout of the 16-lane level](runs/layout16.png)
+
+The final design of run r36, drawn by `make picture LEVEL=berounka_tmux16` in the colours of
+the picture above: four receive clusters in the west band, the eight SRAMs in two columns, bank
+logic, sequencer and register file in the channel, and slot staging at the east pins.
+
+Two full passes of the level have run, both `make signoff-level LEVEL=berounka_tmux16` from an
+empty build folder at 7 threads (`runs/r35_r36_derivative_passes.rst`): r35 with an earlier
+core_clk tree and r36 with the tree of commit `31f76c5`. Neither is signed off:
+
+| target | limit | r35 | r36 |
+|---|---|---|---|
+| setup, both modes, SS, TT, FF | met | +8.4 ps (SS) | +6.0 ps (SS) |
+| hold, both modes, SS, TT, FF | met | +5.4 ps (FF) | +4.7 ps (SS) |
+| core_clk insertion at SS, skew | 350 ps, 80 ps | 362.9 ps (**miss**), 43.5 ps | 348.0 ps, 49.9 ps (52.0 ps at FF) |
+| signal slew | 320 ps | 334.9 ps on lane 12's FIFO read select (**miss**) | 346.1 ps, same net (**miss**) |
+| static IR drop | 2.5% per rail | 2.92% VDD, 2.52% VSS (**miss**) | 2.92% VDD, 2.52% VSS (**miss**) |
+| placed instances | ceiling 125,000 | 65,026 | 64,487 |
+| utilisation, outline | 54% within one point, 3:4, at most 33,607 um2 | 53.8%, 158.76 x 211.68 um | 53.7%, 158.76 x 211.68 um |
+| scan shift, four-state check | pass | pass (16,541 flops, 8 chains) | pass (16,541 flops, 8 chains), views read-back pass at SS, TT and FF |
+| idle-to-full power ratio | 15% | 48.2% (**miss**) | 48.5% (**miss**) |
+
+The misses and their causes are in `signoff/pending`. Closure of the level rests on three fixes,
+none of which has been run yet:
+
+- Static IR drop. With four SRAMs in a column and gaps of 5.5 to 7.7 um between them, the
+  SRAMs of a column reach M6 through five strap pairs for 8 mW, where at 12 lanes eight pairs
+  carried 6 mW, as review row V4 foresaw. The plan is M6 strap pairs over the macros for this
+  level, which costs about 40 of the 656 M6 tracks over a column.
+- The ECO stage's repair reads the nets that it changes without wire (review row L5), and at
+  16 lanes the gap is far larger than at 12: in both passes round 1 read +6.1 and +6.7 ps and
+  came to -87.2 and -101.7 ps once routed, round 2 ended at -96.1 and -112.9 ps, and the
+  leakage stage's threshold-voltage step then took setup back to +7.7 and +6.1 ps with seven
+  faster cells (lane 12's FIFO read pointer and its Gray decode). The failing paths are one
+  class: lane 12's FIFO read pointer, through the decode that selects one of four entries for
+  88 multiplexer bits, across the left macro column of row 3 to bank 6's entry register. The
+  ECO's slew repair put a buffer on that 93-load select net without wire, which then breaks
+  the 320 ps slew limit. The plan is to mend that net before routing (a driver sized for its
+  load and its own copy of the decode for each half of the entry), so that the ECO has nothing
+  to buffer there, and to keep the threshold-voltage step as the last mend, as at 12 lanes.
+- core_clk insertion. r35's tree missed at 362.9 ps. r36's tree, the one that the
+  specification plans (a tap buffer per macro row on a trunk up the channel), reads 348.0 ps
+  at SS, 2 ps inside the limit, which leaves no margin for the fixes above.
+
+Both passes pass DRC, LVS, routing, antenna, crossings, equivalence, gate-level simulation,
+coverage (100% and 100%) and mutants at 16 lanes. The `record` check fails because
+`runs/signoff.csv` has no row for this level yet; its first row is to come from its release run.
+The hand-off views, the per-lane skew report and the power breakdown of the derivative wait for
+that run as well.
+
 ## Documents
 
 | document | contents |
@@ -160,7 +231,10 @@ check run at `ebbd8fd` and in CI at `14d6361`, both on a loaded machine.
 ## Building
 
 The flow is the team's own Yosys and OpenROAD Tcl (`flow/`), one script and one checkpoint per
-stage, driven by make. Stages are redone when the content of their inputs changes.
+stage, driven by make. Stages are redone when the content of their inputs changes. Every target
+below builds the 12-lane level in `build/flow`; with `LEVEL=berounka_tmux16` it builds the
+derivative in `build/flow16`, and its reports and pictures carry the suffix 16. Each level has a
+pinned thread count (8 and 7), because the tools repeat exactly only at a fixed one.
 
 | target | what it does |
 |---|---|
@@ -171,7 +245,8 @@ stage, driven by make. Stages are redone when the content of their inputs change
 | `make views` | the hand-off views in `build/flow/views`: abstract LEF, Liberty timing models at SS, TT and FF (one session a corner, inputs with an ideal drive), and copies of the GDS, DEF, netlist, extracted SPEF and both modes' SDC |
 | `make views-check` | reads the views back at SS, TT and FF: the abstract, the model and the netlist placed twice in a small top, against the block's own pins and port timing on the final layout (`scripts/views_check.tcl`) |
 | `make views-faults` | shows the read-back failing on a moved pin, a dropped pin and a missing port group |
-| `make signoff` | every stage and the views, then `signoff run signoff/berounka_tmux.toml`, the project's own checks (`make checks`) on the final layout and the views read-back |
+| `make signoff` | both levels side by side, each with `make signoff-level` at its own thread count and its output in `build/signoff_LEVEL.log` |
+| `make signoff-level` | for one level, every stage and the views, then `signoff run signoff/LEVEL.toml`, the project's own checks (`make checks`) on the final layout and the views read-back |
 | `make hold-report` | hold buffers by path class, endpoint clock and stage, on the database of `HOLD_STAGE` (cts, groute or eco) |
 | `make picture` | redraws `runs/layout.png` and `runs/route.png` from the final design |
 | `make power-report` | idle and full-load power at SS by unit, kind, threshold voltage, root gate, hold buffers and clock padding, and the breakdown by budget row, rx_fclk network, register group and core_clk branch, from the activity of `scripts/power_ratio.tcl`; `make power-table` also writes `runs/power_ratio.txt` and `runs/power_breakdown.txt` |
@@ -183,7 +258,7 @@ stage, driven by make. Stages are redone when the content of their inputs change
 ## Tools
 
 The project needs, on the machine's PATH: `signoff` (the sign-off command, which judges the design
-and is configured in `signoff/berounka_tmux.toml`), Yosys with `read_slang`, OpenROAD, Verilator,
+and is configured in `signoff/berounka_tmux.toml` and `signoff/berounka_tmux16.toml`), Yosys with `read_slang`, OpenROAD, Verilator,
 Icarus Verilog, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 `make model` also needs the Debian package `rumur`, and `make formal` needs SymbiYosys (`sby`)
 with `yosys-abc` and Z3. `.ci/run` installs the Debian packages that CI uses.
@@ -194,15 +269,19 @@ with `yosys-abc` and Z3. `.ci/run` installs the Debian packages that CI uses.
 make ci
 ```
 
-It runs `signoff run signoff/berounka_tmux.toml --only lock,design,bench,coverage,mutants` (the
-target `ci-function`), the flow through placement (failing on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run
---early` on the placed database, and `scripts/check_floorplan.tcl`, which holds the placed
-design and the flow settings to the floorplan and scan targets. It ends with a line `N passed, M
-failed`. `.ci/run` in a clean clone of the release commit `b99db1f`, with an empty HOME,
-`THREADS=4` and the release run r32 beside it, gave 4 passed, 0 failed in 8 min 36 s. Coverage
-and mutants also run the fifteen extra seeds of the bench (see Status), which need a second bench build. With `-j 4` beside a layout
-run, the function step took 4 min 33 s at commit `fc9ec24` and 6 min 25 s with the extra seeds.
+For each level in turn it runs `signoff run signoff/LEVEL.toml --only` with
+`lock,design,bench,coverage,mutants` at 12 lanes and `lock,design,bench` at 16 (the target
+`ci-function`), the flow through placement (failing on an unconstrained endpoint, a constraint
+that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the
+placed database, and `scripts/check_floorplan.tcl`, which holds the placed design and the flow
+settings to the floorplan and scan targets. It ends with a line `N passed, M failed`. Coverage
+and mutants of the 16-lane level are left to `make signoff`, because with them CI would run past
+its 20 minutes; runs r35 and r36
+passed both (100% and 100%). `.ci/run` in a clean clone of commit
+`19ed6bd`, with an empty HOME and `THREADS=4`, beside two full runs of the 16-lane level, gave
+8 passed, 0 failed in 20 min 33 s. Coverage and mutants also run the fifteen extra seeds of the
+bench (see Status), which need a second bench build.
+
 `make flow-faults` shows the stage checks failing on bad inputs (an unconstrained endpoint, an
 SDC name that matches nothing, a macro off the grid, an open supply pin), and the floorplan
 check was shown to fail on a wrong aspect ratio and on a pin moved to the wrong edge.
@@ -313,3 +392,23 @@ bench check does not, because the design's list holds twelve runs at most. A fir
 these six runs over seeds 2 to 6 from random starts failed only rx_stop at seeds 2 and 5,
 through a fault of the bench in its rx reset sweep that commit `7cbc795` mends, and rx_stop
 then passed at seeds 1 to 12. The SRAM timing rests on a typical-only view.
+
+Weaknesses of the bench found while it was brought to 16 lanes, none of them fixed yet, because
+each fix changes the released stimulus at 12 lanes:
+
+- The per-lane start stagger that the main test loop intends never happens. `start_at` and
+  `edge_index` are declared in that loop without `automatic`, so their initial values are
+  taken once, every lane starts at rx edge 2, and the lanes of a group share one frame phase.
+  With the two made `automatic`, the rx_stop run fails at both lane counts ("lane 4
+  incomplete frames 15, expected one of 0..2").
+- That failure shows a fault of the RTL against the interface document (Resets, `rx_rst_n`):
+  when an rx reset reaches the core while a frame's last entry waits in the bank writer, the
+  writer drops the frame's tracking and then counts the entry as an incomplete frame, where
+  the document says that a frame cut by the reset counts nothing. Treating a lane in reset as
+  a disabled lane in the writer (`enabled` in `tmux_bank`) would mend it; it is not changed
+  yet, because the bench that shows it is not in.
+- `SECTOR_ID0` is never written, and at 12 lanes the write of `SECTOR_ID1` changes lane 10
+  alone, so a fault that ignores ID writes for lanes 0 to 9 or 11 passes. At 16 lanes the
+  errors run now writes lanes 12 to 15 as well.
+- Lanes 4 and 9 at 12 lanes (4, 8, 9, 13 and 14 at 16) are never disabled on their own, and no
+  read-back checks that writes above the last lane are ignored.
