@@ -163,9 +163,9 @@ module tmux_bank
     assign incoming = fifo_entry[ENTRY_BITS*l +: ENTRY_BITS];
     assign fifo_pop[l] = fifo_valid[l] && (!entry_valid_q[l] || entry_done[l]);
 
-    // Before the first accepted strobe and while the lane is disabled, entries are
-    // popped and dropped without being judged.
-    assign entry_load[l] = fifo_pop[l] && control.running && lane_enable[l];
+    // Before the first accepted strobe, while the lane is disabled and while its rx reset
+    // is seen, entries are popped and dropped without being judged.
+    assign entry_load[l] = fifo_pop[l] && control.running && lane_enable[l] && !lane_reset[l];
 
     always_ff @(posedge clk) begin
       if (entry_load[l]) begin
@@ -313,7 +313,9 @@ module tmux_bank
   assign head_has_candidate = entry_has_candidate_q[b_lane_q];
   assign head_last = entry_last_q[b_lane_q];
   assign head_crc_ok = entry_crc_ok_q[b_lane_q];
-  assign enabled = lane_enable[b_lane_q];
+  // An entry that was already in the writer when the lane's rx reset arrived belongs to a
+  // frame cut by that reset, so it is dropped here without a write, commit or count.
+  assign enabled = lane_enable[b_lane_q] && !lane_reset[b_lane_q];
   assign on_read_page = b_page_q == control.read_page;
 
   // A distance computed before the last advance is one too large, so the page now

@@ -163,9 +163,9 @@ if {[lindex $latest 0] > $core_insertion_limit} {
 }
 
 # rx_fclk insertion per group
-# Insertion counts from the clock's arrival at its port to the latest sink. The port's arrival
-# is the delay of its driving cell, which stands for the link PHY, so it has a column of its
-# own. The timer gives no arrival property on a port, so it is read from a reported path.
+# Insertion is the latest sink arrival with the port's driving cell included, as for core_clk.
+# The driving cell's own delay is listed beside it. The timer gives no arrival property on a
+# port, so that delay is read from a reported path.
 say [format "group     %6s %9s %9s %11s" sinks port earliest insertion]
 foreach group [lsort -integer [lmap clock [get_clocks rx_fclk*] {string range [get_name $clock] 7 end}]] {
     set sinks [all_registers -clock rx_fclk$group -clock_pins]
@@ -193,15 +193,15 @@ foreach group [lsort -integer [lmap clock [get_clocks rx_fclk*] {string range [g
         miss "rx_fclk$group: no register path shows the clock port's arrival"
         continue
     }
-    set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - $port_arrival}]
-    set latest [expr {[tcl::mathfunc::max {*}$arrivals] - $port_arrival}]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
     say [format "group %-3d %6d %9.1f %9.1f %11.1f   rx_fclk%d, limit %d ps" $group [llength $arrivals] \
         $port_arrival $earliest $latest $group $rx_insertion_limit]
     if {$latest > $rx_insertion_limit} {
         miss [format "rx_fclk%d insertion %.1f ps over %d" $group $latest $rx_insertion_limit]
     }
 }
-say "group     port is the driving cell's delay, which the insertion leaves out"
+say "group     port is the driving cell's delay, which the insertion includes"
 
 # Lanes
 # Each rx_data bit is followed through buffers to the one register that captures it. The spread

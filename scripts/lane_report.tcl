@@ -76,8 +76,8 @@ if {$lane_count == 16} {
     puts $channel "chose under the lane-count rule (Berounka-TMUX specification, Lane count), and every built lane"
     puts $channel "is listed. Spread is the spread of data-minus-clock arrival over a lane's 16 capture flops,"
 }
-puts $channel "the larger of the late and early figures, against $lane_spread_limit ps. Insertion is counted from the"
-puts $channel "clock's arrival at its port, against $rx_insertion_limit ps."
+puts $channel "the larger of the late and early figures, against $lane_spread_limit ps. Insertion is the latest"
+puts $channel "sink arrival with the port's driving cell included, as for core_clk, against $rx_insertion_limit ps."
 puts $channel ""
 set rule "====== ======= ======= ======="
 puts $channel $rule
@@ -113,7 +113,7 @@ for {set group 0} {$group < $group_count} {incr group} {
 }
 puts $channel $rule
 puts $channel ""
-puts $channel "Each group cell gives the insertion and, in parentheses, the port's driving-cell delay."
+puts $channel "Each group cell gives the insertion and, in parentheses, the driving cell's part of it."
 puts $channel ""
 puts $channel "Sources: [join [lmap corner $corners {string cat "$corner " $source($corner)}] {; }]."
 close $channel
