@@ -296,6 +296,12 @@ can cost data. An early strobe is ignored, and a late or out-of-sequence strobe
 resyncs, which sends that crossing empty and discards the stored frames. The
 first strobe after a core reset or after a pause resyncs as well.
 
+To change the orbit length, write ORBIT_LENGTH and then APPLY, and have the
+timing distribution count in the new orbit from its next strobe. The first
+strobe accepted after the APPLY applies the new length and resyncs. Until then,
+strobes whose number is not below the new length are ignored, and no crossing
+is sent for them.
+
 Latency and links
 -----------------
 

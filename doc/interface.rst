@@ -229,7 +229,9 @@ counts one loss of sync. The lane then tests the same position first.
 
 Crossing number and sector ID come from word 0 of each frame. The crossing
 number must be below the orbit length, and the sector ID must equal the lane's
-entry in SECTOR_ID0 and SECTOR_ID1, or the frame is dropped as corrupt.
+entry in SECTOR_ID0 and SECTOR_ID1, or the frame is dropped as corrupt. A
+frame's crossing number is judged against the active orbit length, also while
+an apply is pending.
 
 Delivery window
 ~~~~~~~~~~~~~~~
@@ -256,10 +258,11 @@ commit takes:
 
 So a frame whose word 13 is sampled 16 core cycles or more before n(X + L) is
 delivered, and one sampled less than 8 core cycles before is counted as late.
-In between, either can happen. A frame whose entries reach the writer before
-the strobe for X + L - 31 has been processed is counted as early. Frames are
-judged in the core domain, so their counters move a few cycles after the
-commit point.
+In between, either can happen. An accepted strobe sampled at edge n sets the
+window for the entries that the bank writer starts to judge from edge n+5 on,
+so a frame whose entries it starts to judge before edge n(X + L - 31) + 5 is
+counted as early. Frames are judged in the core domain, so their counters move
+a few cycles after the commit point.
 
 Crossing strobe
 ---------------
@@ -359,7 +362,8 @@ Reset values are in parentheses. Staged registers read back the staged value.
    * - 0x008
      - ALIGN_DEPTH
      - RW staged
-     - [4:0] L (8). Every value is accepted. L = 0 makes every frame late.
+     - [4:0] L (8). Every value is accepted. With L = 0 a crossing is read at
+       its own strobe, so a link frame, which ends after that strobe, is late.
    * - 0x00C
      - ORBIT_LENGTH
      - RW staged
@@ -369,7 +373,8 @@ Reset values are in parentheses. Staged registers read back the staged value.
      - LANE_ENABLE
      - RW
      - [11:0] (0xFFF). Takes effect at once. A disabled lane's entries are
-       dropped without being counted.
+       dropped without being counted. Frames committed before a disable are
+       still sent.
    * - 0x014
      - STATUS
      - RO, W1C
@@ -458,7 +463,9 @@ lane's next entry for another crossing arrives. A frame cut by an rx reset, a
 core reset, a resync or a lane disable is not counted, because those clear the
 frame tracking, and the rest of a frame after a resync or an enable counts as
 incomplete at its end. Loss of sync counts each fall of the synchronised
-LANE_SYNC bit, whatever the cause. Nothing is counted for a disabled lane or
+LANE_SYNC bit, whatever the cause, for a disabled lane too. Loss of sync and
+STROBE_COUNTS count from the end of core reset. The frame counters (crc_error,
+corrupt, late, early and incomplete) count nothing for a disabled lane or
 before the first accepted strobe after core reset.
 
 Resets
@@ -487,9 +494,11 @@ its minimum may leave the domains that it clears disagreeing.
        the bridge's request toggle. Slot outputs go to 0 and valid stays low.
        Strobes are not sampled. APB accesses complete at once with pslverr.
        Each FIFO is emptied through its write-side reset request, and a lane
-       whose rx clock is stopped stays empty until the clock runs again. The
-       lane front ends stay in sync. After release, lane entries are dropped
-       until the first accepted strobe, which resyncs.
+       whose rx clock is stopped stays empty until the clock runs again.
+       Entries pushed in the first seven rx cycles after the pin rises may be
+       lost. The lane front ends stay in sync. After release, the first
+       accepted strobe (sampled at edge n) resyncs, and the bank writers drop
+       every lane entry that they take before edge n+2.
    * - ``rx_rst_n[g]``
      - 40 ns, rx_fclk[g] and core_clk running
      - rx_fclk[g], core_clk at half rate
@@ -529,8 +538,9 @@ phase instead, so it is answered one or two cycles later than usual but never
 lost. After ``core_rst_n`` rises, a transfer whose setup phase is sampled
 before the fourth pclk edge may complete with pslverr and no effect. Otherwise
 the first transfer after either reset has the normal three wait states. An
-access in flight when ``core_rst_n`` falls completes with pslverr and leaves no
-effect behind the reset.
+access in flight when ``core_rst_n`` falls completes normally if the register
+file executed it and its answer reached the bridge before the reset did, and
+otherwise with pslverr. Either way nothing of it remains after the reset.
 
 Where requests meet
 -------------------
@@ -559,8 +569,9 @@ Where requests meet
    * - A page-table commit and a clear of the same page
      - Never in the same cycle. A commit reaches the page table one cycle
        after the writer decides it, and the snapshot at n+1 takes a commit
-       that is still on its way. The clear comes at edge n+2, and a later
-       frame end for that page counts as late.
+       that is still on its way. The clear comes at edge n+2. A second frame
+       for a committed crossing that is being read counts as corrupt if the
+       writer looks its page up before the clear, and as late after it.
    * - A frame still open when its crossing is read
      - The ranks that it wrote are forgotten and the frame stays open. Its
        last entry, if it comes, is judged as usual: late while its crossing
