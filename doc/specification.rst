@@ -228,12 +228,16 @@ A corrupt header therefore never overwrites a committed frame, and a frame cut
 by the window edge, a resync or a reset never commits a rank that it did not
 write. Tracking is cleared at every frame end, at a resync, while the lane is
 disabled, while the lane's rx reset is asserted and at core reset. Entries of
-a disabled lane, and all entries before the first accepted strobe after a core
-reset, are popped and dropped without being counted. Such a drop loads
-nothing. The pop is combinational (a valid FIFO head and a free entry
+a disabled lane or of a lane whose rx reset is seen in core_clk, and all
+entries before the first accepted strobe after a core reset, are popped and
+dropped without being counted. Such a drop loads nothing. An entry that is
+already in the entry register or in stages A to C when the lane is disabled
+or its rx reset arrives is dropped at stage C, with no SRAM write, commit or
+count, so the last entry of a frame cut by the reset cannot complete or count
+that frame alone. The pop is combinational (a valid FIFO head and a free entry
 register), and the read pointer advances behind the FIFO read gate, which
 opens for every entry offered. The entry registers load only for an enabled
-lane once a strobe has been accepted, behind fine gates of their own on the
+lane out of rx reset once a strobe has been accepted, behind fine gates of their own on the
 ungated clock (Clocking). For example, a lane disabled in idle traffic keeps
 its FIFO empty however long it stays off, and has nothing stale to judge after
 it is enabled again.
@@ -241,7 +245,8 @@ it is enabled again.
 The rx reset reaches the writers through the top, which synchronises each
 ``rx_rst_n`` pin into core_clk with a two-flop synchroniser
 (``g_group[g].u_sync_rx_reset``) on the half-rate ``sync_clk``. While it is
-low the writers hold the tracking of the group's four lanes closed. The reset
+low the writers hold the tracking of the group's four lanes closed and drop
+their entries. The reset
 empties those lanes' FIFOs, so without it a frame cut by the reset would leave
 its tracking open and the next frame could count the cut frame's ranks as its
 own. The reset pulse of 40 ns covers the synchroniser many times over, since

@@ -27,6 +27,13 @@ module berounka_tmux_tb;
   localparam real ENTRY_MAX_NS = 12.0;
   localparam real FIFO_SETTLE_NS = 30.0;
 
+  // The writers see an rx reset at most 6 core cycles after the pin falls, and
+  // judge an entry at least 8 core cycles after the edge that samples its last
+  // word. An entry sampled later than 2 core cycles before the fall therefore
+  // belongs to a frame cut by the reset.
+  localparam int RX_RESET_SEEN_CYCLES = 6;
+  localparam int ENTRY_JUDGED_CYCLES = 8;
+
   // Run settings
   string test_name;
   int seed;
@@ -992,9 +999,13 @@ module berounka_tmux_tb;
 
   task automatic rx_reset_start(int group);
     real at = $realtime;
+    real sampled_from = at - real'(ENTRY_JUDGED_CYCLES - RX_RESET_SEEN_CYCLES) * period_ns;
     rx_rst_n[group] = 1'b0;
+
+    // An entry is timed by the drive of its last word, which the next rx edge samples
     for (int l = 4 * group; l < 4 * group + 4; l++) begin
-      sync_gap[l] = lanes[l].add_skip(at - ENTRY_MAX_NS, at + 3.0 * rx_period_ns, NEVER_NS, NEVER_NS, 1'b1, 1'b0);
+      sync_gap[l] = lanes[l].add_skip(at - ENTRY_MAX_NS, sampled_from - rx_period_ns + DRIVE_NS, NEVER_NS, NEVER_NS,
+                                      1'b1, 1'b0);
       if (expect_sync[l]) loss_count[l] = saturate(loss_count[l] + 1);
       expect_sync[l] = 1'b0;
     end
@@ -1646,6 +1657,41 @@ module berounka_tmux_tb;
       if (fastest[l] != 0)
         fail($sformatf("lane %0d: at best the frame %0d frames after the fourth one was pushed after an rx reset",
                        l, fastest[l]));
+
+    // rx reset falling 0, 1 and 2 rx cycles after the edge that samples word 13
+    // of a frame, while the frame's last entry is still on its way to the writer.
+    // The frame is cut, so it must commit and count nothing, also with rank 2
+    // alone in its mask, where that one entry would complete it. Each step
+    // moves the fall a quarter of a nanosecond later in its rx cycle.
+    for (int step = 0; step < 6; step++) begin
+      int group = step % GROUPS;
+      int lane = 4 * group + step % 4;
+      bit rank_2_alone = step >= 3;
+      real sampled_at;
+      write_register(ADDR_COUNTER_CLEAR, 32'hF << (4 * group));
+
+      // The next frame is the one cut
+      while (lane_word[lane] != 1) @(posedge core_clk);
+      if (rank_2_alone)
+        for (int l = 4 * group; l < 4 * group + 4; l++) begin
+          forced_mask[l] = 3'b100;
+          forced_mask_frames[l] = 1;
+        end
+      while (lane_word[lane] != 0) @(posedge core_clk);
+      while (lane_word[lane] == 0) @(posedge core_clk);
+      while (lane_word[lane] != 0) @(posedge core_clk);
+      sampled_at = last_edge_ns[group] + rx_period_ns;
+
+      #(sampled_at + real'(step % 3) * rx_period_ns + 0.2 + 0.25 * real'(step) - $realtime);
+      rx_reset_start(group);
+      #(RESET_MIN_NS);
+      rx_reset_end(group);
+      wait_sync('1, 80);
+      wait_crossings(2);
+      expect_register(ADDR_LANE_ERRORS + 12'(8 * lane + 4), 32'h0000_0100,
+                      $sformatf("LANE_ERRORS1 of lane %0d after its frame was cut", lane));
+      for (int l = 4 * group; l < 4 * group + 4; l++) check_lane_counters(l);
+    end
   endtask
 
   // Drive time of word 0 of the frame that starts `count` frames after now
