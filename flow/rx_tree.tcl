@@ -3,23 +3,25 @@
 # The builder placed its root at the middle of the sinks and took three buffer levels to reach
 # the FIFO gates, so the port net and those levels cost about 130 ps at SS (r14). Here root
 # buffers sit at the pin, one branch level reaches every FIFO gate and every leaf of the free
-# flops, and each gate drives its flops itself or through one leaf for each 16 flops.
+# flops, and each gate drives at most 16 flops itself.
 #
-# Roots and branches are SLVT, since they carry every sink's latency. The gates and the leaves
-# below them are LVT: they are closed in idle, so their leakage is most of what they cost, and an
-# SLVT leaf leaks six times an LVT one. The leaves of the free flops toggle on every edge, and
-# their flops landed 30 ps before the gated ones with SLVT leaves, so they are RVT BUFx6f, with
-# under half the internal energy of an SLVT BUFx12f. A BUFx4f read up to 68 ps of slew at SS on
-# placement parasitics at 16 flops. A gate with more than 16 flops is an ICGx8DC, which took
-# 15 ps off the gate and its leaf against an ICGx4, and the branches hold at most six loads.
-set rx_root_cell BUFx24_ASAP7_75t_SL
-set rx_branch_cell BUFx12f_ASAP7_75t_SL
-set rx_buffer_cell BUFx12f_ASAP7_75t_L
-set rx_free_leaf_cell BUFx6f_ASAP7_75t_R
-set rx_gate_cell ICGx4_ASAP7_75t_L
-set rx_wide_gate_cell ICGx8DC_ASAP7_75t_L
+# Insertion counts from the clock's edge ahead of the port's driving cell, as for core_clk, so
+# the roots are BUFx12, whose input takes half the load of a BUFx24. Three BUFx24 roots put
+# 27.6 ps on the driving cell at SS and three BUFx12 roots 15.6 ps, and the roots themselves
+# were faster with the sharper edge at their input (r37 trials on placement parasitics).
+#
+# Roots and branches are SLVT, since they carry every sink's latency. The gates are SLVT too:
+# with LVT gates the gated flops landed 7 to 9 ps later, which left too little of the 150 ps
+# once routed. The leaves of the free flops toggle on every edge, so they are BUFx6f, with
+# under half the internal energy of an SLVT BUFx12f, and LVT, since RVT leaves put those
+# flops last in two of the three groups. A BUFx4f read up to 68 ps of slew at SS on placement
+# parasitics at 16 flops.
+set rx_root_cell BUFx12_ASAP7_75t_SL
+set rx_branch_cell BUFx16f_ASAP7_75t_SL
+set rx_free_leaf_cell BUFx6f_ASAP7_75t_L
+set rx_gate_cell ICGx4_ASAP7_75t_SL
 set rx_leaf_size 16
-set rx_branch_size 6
+set rx_branch_size 11
 set rx_root_size 4
 
 proc centre_of {iterms} {
@@ -96,32 +98,43 @@ foreach bterm [$block getBTerms] {
     }
 
     # FIFO gates at the centre of their flops
-    set leaves 0
-    set direct 0
+    # A gate with more than 16 flops is cloned, one gate for each part of at most 16 flops, so
+    # that every gate drives its flops itself. A leaf below one wide gate added a level of about
+    # 12 ps more than the clones cost at the branches. The branches therefore take up to 11
+    # loads, which keeps their number, and the roots' load, where it was.
+    set clones 0
+    set branch_loads {}
     foreach gate_pin $gate_pins {
         set gate [$gate_pin getInst]
         $gate swapMaster [$db findMaster $rx_gate_cell]
         set gated_net [[$gate findITerm GCLK] getNet]
         set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {[llength $loads] <= $rx_leaf_size} {
-            set taps $loads
-            incr direct
-        } else {
-            $gate swapMaster [$db findMaster $rx_wide_gate_cell]
-            set taps {}
-            foreach part [split_pins $loads $rx_leaf_size] {
-                set tap [rx_buffer $rx_buffer_cell rx${index}_gate_leaf_$leaves $part $group]
-                $tap connect $gated_net
-                lappend taps $tap
-                incr leaves
+        set parts [split_pins $loads $rx_leaf_size]
+        foreach part [lrange $parts 1 end] {
+            set clone [odb::dbInst_create $block [$db findMaster $rx_gate_cell] rx${index}_gate_clone_$clones]
+            foreach pin {CLK ENA SE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
+            set clone_net [odb::dbNet_create $block rx${index}_gate_clone_${clones}_net]
+            $clone_net setSigType CLOCK
+            foreach load $part {
+                $load disconnect
+                $load connect $clone_net
+            }
+            [$clone findITerm GCLK] connect $clone_net
+            lassign [centre_of $part] x y
+            $clone setLocation $x $y
+            $clone setPlacementStatus PLACED
+            $group addInst $clone
+            lappend branch_loads [$clone findITerm CLK]
+            incr clones
         }
-        lassign [centre_of $taps] x y
+        lassign [centre_of [lindex $parts 0]] x y
         $gate setLocation $x $y
+        lappend branch_loads $gate_pin
     }
 
     # Leaves of the free-running flops
-    set branch_loads $gate_pins
     set free_leaves 0
     foreach part [split_pins $flop_pins $rx_leaf_size] {
         lappend branch_loads [rx_buffer $rx_free_leaf_cell rx${index}_leaf_$free_leaves $part $group]
@@ -152,7 +165,7 @@ foreach bterm [$block getBTerms] {
         [$root getInst] setLocation [$core xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
         incr roots
     }
-    puts [format "%s: %d gates (%d driving their flops, %d gate leaves), %d free flops on %d leaves, %d branches, %d roots" \
-        [$bterm getName] [llength $gate_pins] $direct $leaves [llength $flop_pins] $free_leaves $branches $roots]
+    puts [format "%s: %d gates and %d clones, %d free flops on %d leaves, %d branches, %d roots" \
+        [$bterm getName] [llength $gate_pins] $clones [llength $flop_pins] $free_leaves $branches $roots]
 }
 detailed_placement -max_displacement $max_displacement
