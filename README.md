@@ -358,7 +358,7 @@ only at that entry, inside the window and off the page being read, where the ent
 `formal/mutant24` (`make formal`, not in CI) keep this: a miter of `tmux_bank` against itself
 with exactly the sign-off command's mutation shows equal outputs under that entry rule, and
 `tmux_lane_rx` with `tmux_lane_fifo` shows that the rule holds at the FIFO read side. Both pass
-with `abc pdr` at commit `4f01607` (735 s and 63 s), and `make formal-faults` shows each failing on a bad input (at `4f01607` too). The step from those
+with `abc pdr` at commit `4f01607` (735 s and 63 s) and with the RTL of `0443c3f` (604 s and 71 s), and `make formal-faults` shows each failing on a bad input (at both). The step from those
 units to the whole design is argued, not proved (`formal/mutant24/README.rst`). The front-end
 proof holds only if core_clk runs while an rx reset passes: with core_clk stopped during a
 one-cycle rx reset, the core side misses the acknowledge and keeps a stale write pointer. In
@@ -379,7 +379,7 @@ output and no test can catch it. The sign-off command left its bounded proof und
 crossbar and slot ports against the same units with exactly the sign-off command's mutation,
 around the six banks at 12 lanes, shows equal slot outputs and equal sequencer outputs from any
 equal start state, with every input (the core reset among them) free at each core_clk edge. It
-passes with `abc pdr` (217 s at `811823d`, 230 s at `4f01607`), and `make formal-faults` shows it failing on three bad inputs (at `4f01607` too),
+passes with `abc pdr` (217 s at `811823d`, 230 s at `4f01607`, 249 s with the RTL of `0443c3f`), and `make formal-faults` shows it failing on three bad inputs (at `4f01607` and `0443c3f` too),
 one of which gives the crossbar free present flags in place of the banks' own. The step from
 that unit to the whole block is argued, not proved (`formal/mutant106/README.rst`).
 
@@ -393,20 +393,29 @@ these six runs over seeds 2 to 6 from random starts failed only rx_stop at seeds
 through a fault of the bench in its rx reset sweep that commit `7cbc795` mends, and rx_stop
 then passed at seeds 1 to 12. The SRAM timing rests on a typical-only view.
 
-Weaknesses of the bench found while it was brought to 16 lanes, none of them fixed yet, because
-each fix changes the released stimulus at 12 lanes:
+The rx_stop run also cuts a frame with an rx reset: `rx_rst_n` of a group falls 0, 1 and 2 rx
+cycles after one of its lanes samples word 13 of a frame, for 40 ns, with full frames and with
+rank 2 alone in the mask. The run then expects incomplete 0 and loss of sync 1 in that lane's
+`LANE_ERRORS1` and checks the cut crossing and the ones after it against the model, which
+takes an entry sampled less than two core cycles before the fall as part of the cut frame.
+
+Weaknesses of the bench, none of them fixed yet, because each fix changes the released stimulus
+at 12 lanes:
 
 - The per-lane start stagger that the main test loop intends never happens. `start_at` and
   `edge_index` are declared in that loop without `automatic`, so their initial values are
   taken once, every lane starts at rx edge 2, and the lanes of a group share one frame phase.
-  With the two made `automatic`, the rx_stop run fails at both lane counts ("lane 4
-  incomplete frames 15, expected one of 0..2").
-- That failure shows a fault of the RTL against the interface document (Resets, `rx_rst_n`):
-  when an rx reset reaches the core while a frame's last entry waits in the bank writer, the
-  writer drops the frame's tracking and then counts the entry as an incomplete frame, where
-  the document says that a frame cut by the reset counts nothing. Treating a lane in reset as
-  a disabled lane in the writer (`enabled` in `tmux_bank`) would mend it; it is not changed
-  yet, because the bench that shows it is not in.
+  With the two made `automatic`, every run and extra seed passed at both lane counts at commit
+  `aca6e08`, in a trial that was not committed.
+- Of the two terms that drop the entries of a lane in rx reset in the bank writer, only the one
+  in stage C (`enabled`) is tested. With the term on the entry register load removed, every
+  run still passed in a trial, because every rx reset of the legal length keeps the lane's
+  reset high until such an entry has passed stage C, where `enabled` drops it. A mutant of
+  that term would therefore survive.
+- At 16 lanes, `+test=apb_reset +seed=5` from a random start (`+verilator+rand+reset+2
+  +verilator+seed+5`) fails with `STROBE_COUNTS reads 00000100, expected 00000200`, at
+  `aca6e08` and before it. Seed 5 is not among the bench's runs, and the failure has not been
+  diagnosed. The same seed passes at 12 lanes.
 - `SECTOR_ID0` is never written, and at 12 lanes the write of `SECTOR_ID1` changes lane 10
   alone, so a fault that ignores ID writes for lanes 0 to 9 or 11 passes. At 16 lanes the
   errors run now writes lanes 12 to 15 as well.
