@@ -6,9 +6,10 @@ concrete cases through it and recomputing its budgets. Every fault of the
 reviews came with a failing case and was fixed in the plan before the RTL was
 started. The first thirteen rows are from the review of the plan. Rows S1 to
 S4 are from a second review of the completed plan, which changed the
-architecture in the places they name. Rows D1 to D4 are faults found after
-the reviews, during the design work. D1 to D3 were fixed in the RTL and the
-specification, and D4 in the interface document. Rows P1 to P8 are from a
+architecture in the places they name. Rows D1 to D6 are faults found after
+the reviews, during the design work. D1 to D3 and D5 were fixed in the RTL
+and the specification, D4 in the interface document, and D6 in the clock
+report and the rx_fclk trees. Rows P1 to P8 are from a
 review of the idle-power change (register-file and half-rate synchroniser root
 gates, slot and bank gates kept shut for traffic that loads nothing), which was
 given only the requirements and the changed specification. Its eight faults
@@ -265,6 +266,32 @@ fixes depends on the lane count.
        timing distribution block never holds the strobe that long.
      - ``+test=strobes`` (a hold of 87 cycles, with the incomplete-frame
        counts of every lane at the hold's frame phase checked)
+   * - D5
+     - ``rx_rst_n[0]`` falls under one rx cycle after the edge that samples
+       word 13 of lane 3's frame. The frame's last entry is already in the
+       bank writer when the core copy of the reset arrives, 2 to 6 core
+       cycles after the pin, and stage C judges it with none of the frame's
+       earlier ranks: LANE_ERRORS1 reads incomplete 1 where a frame cut by the
+       reset counts nothing, and a frame whose mask holds rank 2 alone is
+       committed and sent.
+     - serious
+     - The entry registers do not load for a lane whose rx reset is seen in
+       core_clk, and stage C drops an entry of such a lane with no write,
+       commit or count, as for a disabled lane.
+     - ``+test=rx_stop`` (the reset falling 0, 1 and 2 rx cycles after word
+       13, with full frames and with rank 2 alone), seen to fail on the
+       writer before the fix
+   * - D6
+     - The clock report counted core_clk insertion from the edge at the
+       input of the port's ``BUFx2`` driving cell and rx_fclk insertion from
+       the port, after that cell. Three ``BUFx24`` roots loaded each rx_fclk
+       pin so that the cell took 26.5 ps at SS, and r32's 136.8 to 143.8 ps
+       were 163.3 to 170.3 ps by core_clk's measure, over the 150 ps limit.
+     - serious
+     - Both clocks are counted from the same point. Each rx_fclk pin drives
+       three ``BUFx12`` roots, each FIFO gate drives at most 16 flops (gates
+       over 16 are cloned), and the gates are SLVT (rx_fclk trees).
+     - Trial r37 and the clock report of run r38
    * - P1
      - The slot root gate opens only for a beat that loads or clears a half,
        and the plan did not say where the valid flag and crossing number are

@@ -10,10 +10,11 @@ the count that places at the planned size (Berounka-TMUX specification, Lane
 count). What is seen at the ports and registers is specified in the
 Berounka-TMUX interface document.
 
-The figures below come from run r32, the ``make signoff`` of release 1.1
-(commit ``b99db1f``) in a clean clone. Its stages from synthesis to the ECO
-stage were built by run r28 from the same inputs, so make found them up to
-date and redid the leakage stage, the final stage and everything after them.
+The figures below come from run r38, the ``make signoff-berounka_tmux`` of
+release 1.2 (commit ``c78ac05``), which is the 12-lane half of ``make
+signoff``. Its build folder held the stages up to scan stitching from run r37,
+built from the same inputs at commit ``0443c3f``, so make found them up to
+date and redid the tree stage and everything after it.
 The macro size, pins, supply straps and the strip along the top edge are read
 from the abstract that ``make views`` writes, and the scan chain lengths from
 the chain list of the tree stage (``make cts``). The clock arrivals, the scan
@@ -102,17 +103,17 @@ its last pin.
    * - ``core_rst_n``, ``xing_strobe``, ``xing_number[11:0]``
      - South
      - M5
-     - x 66.62 to 85.99
+     - x 66.82 to 86.18
      - Timing distribution
    * - ``core_clk``
      - South
      - M5
-     - x 88.99 to 89.02
+     - x 89.09 to 89.11
      - Chip clock tree
    * - ``pclk``, ``presetn``, APB
      - South
      - M5
-     - x 93.46 to 132.84
+     - x 93.55 to 132.94
      - Control processor
 
 Power grid
@@ -171,11 +172,12 @@ All five clocks are treated as asynchronous inside the block. In ``shift``
 every clock pin runs at 100 MHz.
 
 The specification limits core_clk insertion to 350 ps and rx_fclk insertion
-to 150 ps, both at SS with the 5% derate, and the trees of run r32 meet both.
+to 150 ps, both at SS with the 5% derate, and the trees of run r38 meet both.
 Its clock report (``scripts/clock_report.tcl`` in ``make checks``, with the
 derate, on the extracted final layout) gives the earliest and latest core_clk
-register arrivals, counted from the clock's edge at the driving cell, and the
-latest rx_fclk arrival counted from the clock's arrival at the port:
+register arrivals and the latest rx_fclk arrival of each group. Both clocks
+are counted from the clock's edge at the input of the ``BUFx2`` driving cell
+that the constraints put on the clock port:
 
 .. list-table:: Clock arrivals, ps
    :header-rows: 1
@@ -186,13 +188,13 @@ latest rx_fclk arrival counted from the clock's arrival at the port:
      - TT
      - FF
    * - ``core_clk``, earliest and latest
-     - 286.2, 344.7
-     - 208.2, 264.7
-     - 163.4, 223.3
+     - 284.2, 340.0
+     - 209.3, 256.0
+     - 166.7, 212.8
    * - ``rx_fclk[0]`` to ``rx_fclk[2]``, latest
-     - 136.8 to 143.8
-     - 104.3 to 110.3
-     - 87.1 to 92.6
+     - 127.1 to 132.8
+     - 97.0 to 102.4
+     - 81.6 to 86.6
 
 The insertion delay from each clock pin to the block's clocked cells is below,
 without derate, as the block session of ``make views-check``
@@ -209,30 +211,30 @@ two copies and the merger with it.
      - TT
      - FF
    * - ``core_clk``
-     - 223.6, 272.3, 299.1
-     - 166.8, 202.9, 233.2
-     - 132.0, 164.7, 199.5
+     - 220.7, 270.1, 294.2
+     - 168.3, 201.0, 224.9
+     - 136.4, 162.9, 189.4
    * - ``rx_fclk[0]``
-     - 70.4, 99.2, 118.5
-     - 53.3, 77.2, 92.2
-     - 44.4, 65.7, 78.7
+     - 76.9, 88.2, 99.7
+     - 59.2, 69.1, 78.4
+     - 49.8, 59.3, 67.9
    * - ``rx_fclk[1]``
-     - 70.4, 99.6, 120.4
-     - 53.7, 77.6, 94.5
-     - 45.0, 66.0, 81.3
+     - 77.1, 89.0, 105.2
+     - 59.7, 69.9, 83.6
+     - 50.6, 60.2, 72.6
    * - ``rx_fclk[2]``
-     - 73.8, 100.0, 125.2
-     - 57.2, 77.8, 97.9
-     - 48.0, 66.2, 83.9
+     - 76.3, 87.9, 101.5
+     - 59.0, 69.0, 81.0
+     - 49.9, 59.4, 71.0
    * - ``pclk``
-     - 110.0, 119.8, 127.3
-     - 79.8, 85.1, 89.9
-     - 62.7, 65.6, 68.8
+     - 110.6, 120.1, 127.7
+     - 80.4, 85.4, 90.4
+     - 63.1, 65.9, 69.4
 
 The clocked cells are the registers, the clock gates and the SRAMs. The
-figures count from the pin with an ideal drive, as the models do. The README's
-insertion figures include the constraints' ``BUFx2`` driving cell and the 5%
-derate, and are therefore larger.
+figures count from the pin with an ideal drive, as the models do. The clock
+arrivals above and the README's insertion figures include the constraints'
+``BUFx2`` driving cell and the 5% derate, and are therefore larger.
 
 Port budgets
 ------------
@@ -418,11 +420,11 @@ count.
    * - Per copy
      - Value
    * - Full load, standard cells and the six SRAMs as their Liberty view
-       gives them (19.94 mW)
-     - 28.31 mW
+       gives them (19.91 mW)
+     - 28.50 mW
    * - Idle (links sending idle frames), standard cells, against their
        full-load power. No SRAM is accessed.
-     - 47.2% (3.94 against 8.35 mW)
+     - 49.0% (4.19 against 8.56 mW)
    * - Static IR drop, 2.0 mW per SRAM
      - 1.88% (VDD) and 1.83% (VSS) of 0.63 V, against the block's share of
        2.5% per rail
@@ -450,7 +452,7 @@ eighth of the 8 ps hold uncertainty that the chip keeps. ``make views-faults``
 shows the check failing on a pin moved in a copy of the LEF, a pin dropped
 from it, and block figures without one port group.
 
-The read-back of run r32 passed at SS, TT and FF. The model columns below
+The read-back of run r38 passed at SS, TT and FF. The model columns below
 come from its top session (``scripts/views_check.tcl``) and the block's
 earliest clock-to-output from its block session.
 
@@ -463,47 +465,47 @@ earliest clock-to-output from its block session.
      - TT
      - FF
    * - ``rx_data`` setup, hold (against rx_fclk at the pin)
-     - -14.9, 82.7
-     - -18.0, 66.6
-     - -17.5, 57.4
+     - -14.8, 75.7
+     - -19.6, 62.6
+     - -19.6, 55.0
    * - ``xing_strobe``, ``xing_number`` setup, hold
-     - -47.4, 181.8
-     - -50.6, 145.0
-     - -53.1, 121.4
+     - -58.6, 156.1
+     - -54.2, 125.2
+     - -48.5, 106.4
    * - APB inputs setup, hold
-     - 327.1, 55.5
-     - 213.4, 44.9
-     - 148.4, 35.5
+     - 327.5, 54.8
+     - 214.2, 44.4
+     - 149.5, 35.2
    * - Slots clock-to-output, model
-     - 524.5
-     - 373.5
-     - 292.7
+     - 530.1
+     - 374.3
+     - 290.8
    * - Slots clock-to-output, block earliest
-     - 371.9
-     - 264.6
-     - 201.1
+     - 373.7
+     - 263.0
+     - 200.3
    * - APB outputs clock-to-output, model
-     - 398.5
-     - 263.6
-     - 187.2
+     - 385.5
+     - 257.2
+     - 183.9
    * - APB outputs clock-to-output, block earliest
-     - 274.4
-     - 187.6
-     - 137.8
+     - 280.1
+     - 192.8
+     - 142.1
 
 Setup and hold count from the clock edge at the block's pin, and clock-to-output
 includes the insertion delay. A negative setup means that the data may arrive
 that long after the edge at the pin. Against the model, every judged figure of
-the block agrees within 0.3 ps. Setup, hold and insertion agree within 0.01 ps
-at every corner. The model's clock-to-output is 0.26 to 0.28 ps earlier than
+the block agrees within 0.4 ps. Setup, hold and insertion agree within 0.01 ps
+at every corner. The model's clock-to-output is 0.26 to 0.36 ps earlier than
 the block's, from its load table at the 5 fF load.
 
 The model gives each output only its late clock-to-output, so the earliest
-that the chip sees is later than the block's earliest by 33.3 ps (SS), 18.0 ps
-(TT) and 12.9 ps (FF) on the slots, and by 15.7, 9.4 and 6.1 ps on the APB
+that the chip sees is later than the block's earliest by 27.6 ps (SS), 17.3 ps
+(TT) and 12.4 ps (FF) on the slots, and by 16.2, 10.4 and 6.3 ps on the APB
 outputs. Hold at the merger and at the APB master must allow that much, or be timed flat with the
 netlist and SPEF. With the port budgets and no derate, the top of two copies
-meets setup by 189.1 ps (SS) and hold by 22.1 ps (FF) at worst, with hold at
+meets setup by 202.5 ps (SS) and hold by 22.7 ps (FF) at worst, with hold at
 the outputs taken from the model's late clock-to-output.
 
 OpenSTA reports a model's insertion delay at the chip level only for clock
@@ -523,7 +525,7 @@ case, so the r14 models counted it into every arc from an input. Read back
 against the ``1c84d41`` block at TT, such a model was later by 15.9 to 25.3 ps
 in insertion, 18.2 and 23.2 ps in clock-to-output and 15.0 to 22.7 ps in hold
 requirement, and its setup requirement was 11.2 to 19.6 ps too small. These
-are the only figures here that are not from run r32. That comparison was made
+are the only figures here that are not from run r38. That comparison was made
 once, with the r14 models against the layout of run r14 rebuilt at commit
 ``1c84d41``, and no make target repeats it, so it cannot be renewed from a
 later run. The r14 models are superseded, and

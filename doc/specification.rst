@@ -1015,13 +1015,13 @@ writer and page-table gates of each bank take the target and padding of
 rx_fclk trees
 ~~~~~~~~~~~~~
 
-The rx_fclk insertion delay is the latency inside the block: the late arrival
-at a sink's clock pin less the clock's arrival at its port, at SS with the 5%
-derate. The arrival at the port is the delay of the ``BUFx2`` driving cell
-that the constraints put on every input. It stands for the link PHY's clock
-driver, so the clock report (``scripts/clock_report.tcl``) lists it in a
-column of its own and leaves it out of the insertion. The limit is the
-specification's 150 ps.
+The rx_fclk insertion delay is counted as the core_clk insertion is: the late
+arrival at a sink's clock pin, at SS with the 5% derate, from the clock's edge
+at the input of the ``BUFx2`` driving cell that the constraints put on every
+input. The driving cell stands for the link PHY's clock driver, and its delay
+depends on the load that the block puts on the pin, so it is part of the
+block's insertion. The clock report (``scripts/clock_report.tcl``) lists it
+beside the insertion. The limit is the specification's 150 ps.
 
 Each group clock has its own tree inside its cluster, 1,965 sinks. The
 capture register, the running CRC and the word count must see every word and
@@ -1035,60 +1035,68 @@ frame registers and the received CRC (1,728 flops) sit behind 52 fine gates,
 20 of which clock 16 flops and the rest 24 or 64. The tree builder reached the
 gates through the port net and three buffer levels (174 to 177 ps at SS on
 placement parasitics, r14's tree), so the trees are built by script instead
-(``flow/rx_tree.tcl``):
+(``flow/rx_tree.tcl``). Every gate drives at most 16 flops itself, so a gate
+with more is cloned, one copy for each part of 16 flops, and each group has 116
+gates:
 
 .. list-table::
    :header-rows: 1
    :widths: 55 30 15
 
-   * - Latest rx sink, SS, placement parasitics
+   * - Latest rx sink, SS, placement parasitics (r38 tree stage)
      - Cell
      - ps
-   * - Root at the pin, driving up to 12 branches
-     - ``BUFx24_ASAP7_75t_SL``
-     - 31
-   * - Branch, at most six gates or leaves
-     - ``BUFx12f_ASAP7_75t_SL``
-     - 48
-   * - FIFO gate with more than 16 flops
-     - ``ICGx8DC_ASAP7_75t_L``
-     - 32
-   * - Leaf, 16 flops
-     - ``BUFx12f_ASAP7_75t_L``
-     - 30
-   * - Insertion, from the port
+   * - Driving cell, three roots on the pin
+     - ``BUFx2_ASAP7_75t_R``
+     - 15.6
+   * - Root at the pin, driving four branches
+     - ``BUFx12_ASAP7_75t_SL``
+     - 30.9
+   * - Branch, at most 11 gates or leaves
+     - ``BUFx16f_ASAP7_75t_SL``
+     - 44.0
+   * - FIFO gate or clone, 16 flops
+     - ``ICGx4_ASAP7_75t_SL``
+     - 41.8
+   * - Wire to the flop
      -
-     - 141
+     - 3.6
+   * - Insertion (group 1)
+     -
+     - 135.9
 
-The gate and leaf rows are the SLVT stages of r15's tree scaled by 1.18, the
-ratio of the LVT to the SLVT ``BUFx12f`` delay in the SS Liberty at these
-loads. Trial r27 measured 136 to 139 ps on placement parasitics, and run r32,
-routed and extracted, 136.8 to 143.8 ps at SS. A gate with
-16 flops is an ``ICGx4_ASAP7_75t_L`` and drives them itself, one level earlier.
-The always-clocked flops hang on leaves of up to 16 flops below the same
-branches. Every gate and buffer sits at the centre of its loads, and the parts
-are cut across the wider spread of their pins, so each leaf serves flops that
-lie together. No hold buffer goes on one bit of a lane alone, to keep the lane
-within its 40 ps spread of data-minus-clock arrival.
+The roots set most of the figure. Three ``BUFx24`` roots loaded the driving
+cell with 7 fF and put 27.6 ps on it, and three ``BUFx12`` roots, which drive
+the same four branches each, put 15.6 ps, with a sharper edge at the roots'
+inputs that also makes the roots faster. Before the gates were cloned, a gate
+over 16 flops was an ``ICGx8DC`` with a leaf for each 16 flops, one level more.
+Trial r37 (``runs/r37_rx_tree_trials.rst``) measured 162.5 to 167.5 ps for that
+tree and 129.3 to 135.0 ps for this one, and run r38, routed and extracted,
+127.1 to 132.8 ps at SS, of which the driving cell takes 14.4 to 14.5 ps. The
+always-clocked flops hang on leaves of up to 16 flops below the
+same branches. Every gate and buffer sits at the centre of its loads, and the
+parts are cut across the wider spread of their pins, so each leaf serves flops
+that lie together. No hold buffer goes on one bit of a lane alone, to keep the
+lane within its 40 ps spread of data-minus-clock arrival.
 
-The threshold voltages follow what each part costs in idle. Roots and branches
-carry every sink's latency and stay SLVT. The gates and the leaves below them
-are shut almost all the time in idle, so their leakage is most of what they
-cost, and they are LVT: in r24, with every cell SLVT, the gates and gate leaves
-leaked 0.25 mW of the block's 0.47 mW of idle leakage. The leaves of the
-always-clocked flops toggle on every edge and had about 30 ps in hand against
-the gated sinks, so they are RVT ``BUFx6f``, with under half the internal
-energy of an SLVT ``BUFx12f``. A ``BUFx4f`` read up to 68 ps of slew at SS at
-16 flops, over the tree stage's mend threshold. An all-LVT tree put the latest
-sinks 20 to 28 ps later than an all-SLVT one.
+Roots, branches and gates carry every gated sink's latency, and all are SLVT.
+With LVT gates, as the gates and their leaves were in release 1.1 for their
+idle leakage, the gated flops landed 7 to 9 ps later (r37), too little margin
+once routed. The leaves of the always-clocked flops toggle on every edge, so
+they are ``BUFx6f``, with under half the internal energy of an SLVT
+``BUFx12f``, and LVT, since with RVT leaves those flops came last in two
+groups. A ``BUFx4f`` read up to 68 ps of slew at SS at 16 flops, over the tree
+stage's mend threshold.
 
-The table is for one root, as in r15 and r18. Once routed, that root's net
-spans the whole cluster and read 58 to 65 ps of slew at TT at the branch inputs,
-so the ECO stage's slew mend put a repeater ahead of part of the branches and
-the insertion came to about 155 ps at SS. Each group now has three roots at
-the pin, each driving the branches of one part of the cluster. In trial r20,
-routed and extracted before the ECO stage, the branch inputs read 41 to 44 ps
-at SS and the insertion 123.8 to 128.6 ps.
+A single root spans the whole cluster once routed: r15's read 58 to 65 ps of
+slew at TT at the branch inputs, so the ECO stage's slew mend put a repeater
+ahead of part of the branches. Each group therefore has three roots at the pin,
+each driving the branches of one part of the cluster. A ``BUFx8`` root was 2
+ps faster than a ``BUFx12`` in r37, but its output slew read 36 to 38 ps on
+placement parasitics against 21 ps for a ``BUFx24``, whose branch inputs read
+41 to 44 ps once routed (r20), so a ``BUFx8`` would come near the ECO stage's
+clock-slew threshold of 57 ps. The ``BUFx12`` roots of r38 read at most 48.2 ps at
+the branch inputs at SS once routed.
 
 The lane FIFO is four entries deep, and a shallower one would take 704 flops
 off each group. Its pushes come 8, 8 and 12 core cycles apart (words 5, 9 and
@@ -1145,10 +1153,10 @@ held within 30 ps of the mean. Delays are at SS with the 5% late derate.
      - about 5 ns
 
 The two ``rx_data`` rows were derived for the all-SLVT rx trees of release
-1.0. In release 1.1 the capture flops hang on RVT leaves and their clock comes
-6 to 16 ps later (``runs/lane_skew.rst``), so the hold slack loses that much
-and the setup slack gains it, and the flop's hold time is a few ps higher on the
-slower clock edge. Both stay far from zero, and the sign-off command times
+1.0. The capture flops now hang on LVT leaves and their clock arrives a few ps
+later (``runs/lane_skew.rst``), so the hold slack loses that much and the setup
+slack gains it, and the flop's hold time is a little higher on the slower clock
+edge. Both stay far from zero, and the sign-off command times
 them at every corner. The read-back of the views gives the figures at the pins
 (Berounka-TMUX integration notes, Views read-back).
 
@@ -1496,7 +1504,8 @@ routed wire and on glitches, which the sign-off power run does not count.
 Even 50% more full-load data energy gives 28%. The measured ratio of
 ``+test=idle`` against ``+test=sustained`` on the routed netlist decides. Run
 r18 measured 61.8%, before the measures added since, run r24, which built
-the design of release 1.0, 53.4%, and run r32, release 1.1, 47.2%. Note that the ratio would
+the design of release 1.0, 53.4%, run r32, release 1.1, 47.2%, and run r38,
+release 1.2, 49.0%. Note that the ratio would
 come out near 15% if the
 six SRAMs were counted in full load at the fakeram model's 2.69 pJ per access,
 but that model is a typical-only placeholder, so the limit is read on standard
@@ -1506,13 +1515,16 @@ Measured against the budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make power-table`` books the measured energy per crossing by the rows of the
-budget (``runs/power_breakdown.txt``). A register belongs to the row of its
+budget (``runs/power_breakdown.txt``, from run r38). A register belongs to the row of its
 unit, clock and gate, and its clock pin's internal power at the edge, with the
 data still, is clock energy. A clock cell belongs to the row whose registers it
 drives, or to the trunk row where it drives several. Logic belongs to the row
 of the register that it feeds. The table gives idle energy in pJ per crossing
 for release 1.0 (run r24, ``runs/power_breakdown_r24.txt``) and release 1.1
-(run r32), at SS on the final layout with the bench's activity.
+(run r32, ``runs/power_breakdown_r32.txt``), at SS on the final layout with the
+bench's activity. Release 1.2 (run r38) differs from 1.1 in the rx trees alone,
+whose rows rise by 0.20 mW in idle (rx_fclk trees), and the ratio reads 49.0%
+against 1.1's 47.2%.
 
 .. list-table::
    :header-rows: 1
@@ -1647,13 +1659,14 @@ a quarter over its budget has a cause that the breakdown shows:
   update and compare logic is about 220 cells a lane where the budget took
   three gate outputs a register bit. Clock: in r24, 717 registers were clocked
   on every edge against the budget's 552, with the received CRC among them,
-  on SLVT leaves. Release 1.1 gates the received CRC and puts the free
-  registers on RVT leaves (rx_fclk trees).
+  on SLVT leaves. The received CRC is now gated, and the free registers hang
+  on LVT ``BUFx6f`` leaves (rx_fclk trees).
 * Lane frame registers and FIFO storage. In r24 the capture register drove the
   D pins of the part registers and of every FIFO storage entry on every word,
   and the rx gates and the leaves below them were SLVT and leaked 0.25 mW with
-  the clock shut. Release 1.1 passes the capture word on only with a present
-  candidate (Lane front end) and makes those cells LVT.
+  the clock shut. The capture word is now passed on only with a present
+  candidate (Lane front end). The gates are SLVT, with no leaves below them,
+  for the rx insertion limit (rx_fclk trees).
 * FIFO read sides. The half-rate branch of ``u_gate_sync`` is padded to the
   common target with ten delay cells that toggle at half rate.
 * Bank writers. The bank entry registers, entry valid flags and frame tracking
@@ -2159,9 +2172,12 @@ rx_fclk trees
 
 Each group keeps the tree of the 12-lane level (rx_fclk trees), with 1,965
 sinks. Its cluster holds the same 1,160 um2 of front ends, but in the wider
-west band it is 48.8 x 48.1 um against r32's 38.7 x 55.4 um, and its farthest
-corner lies 73 um from the pin against 66 um. The 7 um of extra reach at the
-0.54 ps/um of an SLVT branch adds about 4 ps to r32's 136.8 to 143.8 ps at SS,
-which leaves only 3 to 10 ps under the 150 ps limit (estimate). A group's pins
-span the same 25 um as at 12 lanes, so the lane spread should stay near r32's
-22.0 ps, far under its 40 ps limit.
+west band it is 48.8 x 48.1 um against 38.7 x 55.4 um at 12 lanes, and its
+farthest corner lies 73 um from the pin against 66 um. The 7 um of extra reach
+at the 0.54 ps/um of an SLVT branch adds about 4 ps to the 127.1 to 132.8 ps
+that r38 measured at 12 lanes at SS, driving cell included (estimate). Runs r35
+and r36 built this level with release 1.1's tree at commit ``31f76c5`` and
+measured up to 140.4 ps without the driving cell, about 167 ps with the
+26.5 ps that it took at 12 lanes added (estimate). A
+group's pins span the same 25 um as at 12 lanes, so the lane spread should
+stay near the 12-lane level's, far under its 40 ps limit.

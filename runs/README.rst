@@ -310,6 +310,25 @@ the figure was not reached.
      - 0
      - 0 (router and DRC)
      - 11,395 (64,487 cells)
+   * - r37 (12 lanes)
+     - tree stage at ``0443c3f`` and nineteen trial rx_fclk trees on its placement; rx insertion
+       with the driving cell 162.5 to 167.5 ps at the tree stage, 129.3 to 135.0 ps with the
+       tree of ``c78ac05``
+     - -50.1 (tree stage, SS)
+     - -83.9
+     - +17.8 (tree stage, SS)
+     - --
+     - --
+     - --
+   * - r38 (12 lanes)
+     - make signoff-berounka_tmux at ``c78ac05`` with r37's stages up to scan stitching,
+       release 1.2; fails only the power ratio (49.0%)
+     - +6.5 (sign-off, SS)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0 (router and DRC)
+     - 8,660 (49,404 cells)
 
 Records
 -------
@@ -383,3 +402,9 @@ The power tables name a run's build folder as ``build/rNN`` (``build/r24``,
 - ``r35_r36_derivative_passes.rst`` gives the first two full passes of the 16-lane level: the
   ECO stage's gap on lane 12's FIFO read select, the IR drop over the SRAM columns, and the
   tree of r36 at 348.0 ps.
+- ``r37_rx_tree_trials.rst`` counts rx_fclk insertion with the port's driving cell, as for
+  core_clk, and tries nineteen rx trees on one placement: roots that load the pin less and gates
+  that drive their flops themselves take 162.5 to 167.5 ps down to 129.3 to 135.0 ps.
+- ``r38_rx_reset_and_trees.rst`` is the run of release 1.2, with the bank writer mended for
+  frames cut by an rx reset and the new rx trees: SIGNOFF PASS, rx insertion 127.1 to 132.8 ps,
+  and every own check passing except the power ratio (49.0%).

@@ -59,6 +59,10 @@ Sign-off
      - pass (8 chains, 16,541 flops; 33,834 samples)
      - pass, and the views read-back at SS, TT and FF
 
+The rx_fclk figures above leave out the port's driving cell, as the clock report did until
+commit ``0443c3f``. Counted as core_clk is, with the cell, they are about 26 ps higher
+(estimate from the 12-lane level).
+
 Both runs predate the pending rows of this level, which now list ir, the slew items of
 electrical and record with these figures, so the same result reads as open, not signed off.
 DRC, LVS, routing, antenna, crossings, equivalence, gate-level simulation, the bench, coverage

@@ -21,7 +21,8 @@ Trials
 Each trial below builds the rx trees alone (``flow/rx_tree.tcl`` with one or two settings
 changed) on r37's stitched database, at 2 or 3 threads, and reads every rx sink's late arrival
 at SS on placement parasitics. The core_clk tree does not touch the receive clusters, so it
-was left out. The first row repeats r37's tree, whose figures the trial reproduced to 0.1 ps.
+was left out. The first row is r37's tree as the tree stage built it. Nineteen trial trees were
+built, the last of them twice with the same figures, and every one is in the table.
 
 .. list-table:: Latest rx sink at SS, placement parasitics, driving cell included, ps
    :header-rows: 1
@@ -60,6 +61,46 @@ was left out. The first row repeats r37's tree, whose figures the trial reproduc
      - 136.1
      - 141.0
      - 136.3
+   * - A with BUFx12 roots, BUFx24 branches and ICGx4 SLVT gates
+     - 139.8
+     - 138.0
+     - 141.3
+   * - the same with gates of at most 12 flops and branches of up to 13 loads
+     - 139.4
+     - 141.4
+     - 141.6
+   * - A with BUFx12 roots and ICGx4 SLVT gates
+     - 136.5
+     - 135.0
+     - 137.6
+   * - A with BUFx12 roots, gates of at most 12 flops and branches of up to 13 loads
+     - 141.4
+     - 142.5
+     - 138.3
+   * - A with BUFx12 roots of at most three branches (four roots)
+     - 140.3
+     - 145.0
+     - 140.4
+   * - A with BUFx8 roots and ICGx5 LVT gates
+     - 134.7
+     - 139.5
+     - 135.6
+   * - A with BUFx8 roots and BUFx12f branches
+     - 135.3
+     - 140.3
+     - 135.3
+   * - A with BUFx8 roots and ICGx4 SLVT gates
+     - 135.2
+     - 132.9
+     - 136.1
+   * - A with BUFx8 roots and LVT free leaves
+     - 135.7
+     - 141.0
+     - 136.1
+   * - BUFx8 roots, ICGx5 LVT gates, LVT free leaves, branches of up to nine loads
+     - 135.7
+     - 138.9
+     - 133.5
    * - BUFx8 roots, ICGx5 LVT gates, LVT free leaves
      - 134.8
      - 139.5
@@ -80,9 +121,10 @@ The roots set most of it. A ``BUFx24`` and a ``BUFx12`` drive the same four bran
     BUFx24 roots:   rx_fclk[1] (in) 27.60   rx1_root_2/Y (BUFx24) 60.84   rx1_branch_10/Y 103.48
     BUFx12 roots:   rx_fclk[1] (in) 15.56   rx1_root_2/Y (BUFx12) 46.46   rx1_branch_10/Y  90.29
 
-A ``BUFx8`` root was 2 ps faster still, but its output slew at the branch inputs read 36 to 38
-ps on placement parasitics against 29 ps, and r20 saw the routed slew 13 to 16 ps above that,
-near the ECO stage's clock-slew threshold of 57 ps, where a repeater would add a stage.
+A ``BUFx8`` root was 2 ps faster still, but its output slew read 36 to 38 ps on placement
+parasitics, against 29 ps for a ``BUFx12`` and 21 ps for a ``BUFx24``. r20's ``BUFx24`` roots
+read 41 to 44 ps at the branch inputs once routed, so a ``BUFx8`` would come near the ECO
+stage's clock-slew threshold of 57 ps, where a repeater would add a stage.
 
 Cloning the gates over 16 flops took the leaf level off the FIFO storage, worth about 12 ps
 once the larger number of gate pins at the branches is paid. Smaller parts (12 flops) gave

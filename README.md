@@ -11,7 +11,7 @@ derivative).
 
 ![layout](runs/layout.png)
 
-The final design of run r32, the run of release 1.1, drawn by `make picture`
+The final design of run r38, the run of release 1.2, drawn by `make picture`
 (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py`): lane front ends and FIFOs in blue
 at the west pins, the six SRAMs in dark grey, bank logic in orange in the channel, the sequencer
 and register file in green in the south, slot staging in red at the east pins, and other cells
@@ -27,28 +27,29 @@ does not depend on the lane count: every crossing leaves as 24 beats of 128 bits
 
 ## Targets and results
 
-Run r32 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit
-`b99db1f`, the commit of release 1.1, with the stages up to the ECO stage taken from run r28,
-whose inputs were the same (`runs/r32_release_signoff.rst`). Timing is at SS, 0.63 V, 100 C and
-FF with 5% OCV on the extracted layout, as the sign-off command reads it. SRAM timing rests on
-its typical-only view with a 10% derate and is an estimate.
+Run r38 is `make signoff-berounka_tmux SIGNOFF_FLAGS=--record`, the 12-lane half of `make
+signoff`, at 8 threads in a checkout of commit `c78ac05`, the commit of release 1.2. Its build
+folder held the stages up to scan stitching from run r37, built from the same inputs at commit
+`0443c3f` (`runs/r38_rx_reset_and_trees.rst`). Timing is at SS, 0.63 V, 100 C and FF with 5%
+OCV on the extracted layout, as the sign-off command reads it. SRAM timing rests on its
+typical-only view with a 10% derate and is an estimate.
 
-| target | limit | measured (r32) | by |
+| target | limit | measured (r38) | by |
 |---|---|---|---|
 | throughput | one crossing per 28 core cycles | 28 cycles | sign-off, `bench_crossing_cycles` |
-| setup, both modes, SS, TT, FF | met | +7.2 ps (core_clk, func, SS) | sign-off, slack |
-| hold, both modes, SS, TT, FF | met | +3.7 ps (FF) | sign-off, slack |
-| core_clk skew, insertion, every corner | 80 ps, 350 ps | 58.5 and 344.7 ps at SS, 56.5 and 264.7 at TT, 59.9 and 223.3 at FF | `scripts/clock_report.tcl` |
-| per-lane capture spread | 40 ps | at most 22.0 ps | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
-| rx_fclk insertion, from the port | 150 ps | 136.8 to 143.8 ps at SS, 104.3 to 110.3 at TT, 87.1 to 92.6 at FF | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
-| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 39.8 ps, 19.8 ps (core_clk, limit 44.6) | sign-off, clocks |
-| signal slew | 320 ps | none over (301.8 ps worst at SS) | sign-off, electrical |
-| placed instances | about 48,000 (ceiling 96,000) | 49,889 | `scripts/area_report.tcl` |
-| utilisation | 54% within one point | 53.4% | `scripts/area_report.tcl` |
+| setup, both modes, SS, TT, FF | met | +6.5 ps (core_clk, func, SS) | sign-off, slack |
+| hold, both modes, SS, TT, FF | met | +4.5 ps (FF) | sign-off, slack |
+| core_clk skew, insertion, every corner | 80 ps, 350 ps | 55.8 and 340.0 ps at SS, 46.7 and 256.0 at TT, 46.1 and 212.8 at FF | `scripts/clock_report.tcl` |
+| per-lane capture spread | 40 ps | at most 7.7 ps | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
+| rx_fclk insertion, port's driving cell included as for core_clk | 150 ps | 127.1 to 132.8 ps at SS, 97.0 to 102.4 at TT, 81.6 to 86.6 at FF | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
+| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 41.6 ps, 19.4 ps (core_clk, limit 44.6) | sign-off, clocks |
+| signal slew | 320 ps | none over (293.8 ps worst at SS) | sign-off, electrical |
+| placed instances | about 48,000 (ceiling 96,000) | 49,404 | `scripts/area_report.tcl` |
+| utilisation | 54% within one point | 53.1% | `scripts/area_report.tcl` |
 | outline | 3:4, taller than wide, at most 25,881 um2 | 139.32 x 185.76 um die, 25,880 um2 | sign-off, goals |
-| SLVT share | at most 28% of cells | 0.7% | `scripts/area_report.tcl` |
-| idle-to-full power, standard cells | at most 15% | 47.2% (**miss**) | `scripts/power_ratio.tcl`, `runs/power_ratio.txt` |
-| static IR drop | 2.5% per rail, 2.0 mW per SRAM | 1.88% (power 28.3 mW) | sign-off, ir |
+| SLVT share | at most 28% of cells | 1.5% | `scripts/area_report.tcl` |
+| idle-to-full power, standard cells | at most 15% | 49.0% (**miss**) | `scripts/power_ratio.tcl`, `runs/power_ratio.txt` |
+| static IR drop | 2.5% per rail, 2.0 mW per SRAM | 1.88% (power 28.5 mW) | sign-off, ir |
 | signals on M1 to M7, power on M8 and M9 | as stated | met, no router violation | sign-off, routing |
 | DRC, LVS | clean | clean | sign-off, drc and lvs |
 | scan shift through every chain | every bit out after its chain length | 8 chains, 12,680 flops | `scripts/scan_shift_sim.tcl` |
@@ -61,53 +62,65 @@ Every miss stands in `signoff/pending` with its figure.
 
 ![routed metal](runs/route.png)
 
-M2 to M7 of the r32 GDS, drawn by `make picture` (`scripts/route_picture.py`).
+M2 to M7 of the r38 GDS, drawn by `make picture` (`scripts/route_picture.py`).
 
 ## Release
 
-Release 1.1 is commit `b99db1f`. Run r32 is one `make signoff` from a clean checkout of that
-commit (`runs/r32_release_signoff.rst`), whose build folder held run r28's stages up to the ECO
-stage, built from the same inputs by the first run of 1.1. The sign-off command passes
-(`SIGNOFF PASS berounka_tmux: 28 passed`), and every own check passes but one: the idle-to-full
-power ratio misses, at 47.2% against 15%. The block is therefore not signed off. CI passed on
-the release commit. The previous release, 1.0, is commit `9b25eac` (run r24), and it builds
-from that commit as before. Run r33 (`runs/r33_rebuild.rst`) then built `b99db1f` again from an
-empty build folder: its final layout is r32's, file for file, and every figure but the
-control-mutant share (95%, one proof undecided under load) equals r32's.
+Release 1.2 is commit `c78ac05`. It mends two faults of release 1.1 and changes nothing else:
 
-Closed in 1.1, as in 1.0: timing in both modes at SS, TT and FF, core_clk skew and insertion,
-rx_fclk insertion, lane spread, clock and signal slew, port-register skew, area, utilisation,
-outline, SLVT share, IR drop, routing, DRC and LVS as the sign-off command reads them, scan
-shift, the four-state check, the views read-back, coverage and mutants. New in 1.1:
+- A frame cut by an rx reset could be counted as incomplete, or committed from its last entry
+  alone, where the interface document (Resets) says that it commits and counts nothing. The
+  bank writer now neither loads nor judges an entry of a lane whose rx reset is seen in
+  core_clk (commit `0443c3f`), and the rx_stop run checks it (commit `aca6e08`).
+- The clock report counted rx_fclk insertion from the port, after its driving cell, and
+  core_clk insertion from the edge ahead of that cell. Counted as core_clk is, release 1.1's
+  trees reached 163.3 to 170.3 ps at SS, over the 150 ps limit, where the README reported
+  them as met. Both clocks are now counted from the same point (commit `0443c3f`), and the
+  rx_fclk trees have `BUFx12` roots, which halve the load on each pin, and SLVT gates that
+  each drive at most 16 flops (commit `c78ac05`, trials in `runs/r37_rx_tree_trials.rst`).
+
+Run r38 (`runs/r38_rx_reset_and_trees.rst`) is the sign-off of release 1.2. The sign-off command
+passes (`SIGNOFF PASS berounka_tmux: 28 passed`), and every own check passes but one: the
+idle-to-full power ratio misses, at 49.0% against 15%, 1.8 points above release 1.1's 47.2%,
+because the new rx gates cost 0.20 mW in idle. The block is therefore not signed off. CI
+passed at `c78ac05` (`.ci/run` in a clean clone with an empty HOME, 8 passed, 0 failed, 21 min
+4 s, beside run r38). The earlier releases build from their commits as before: 1.1 is
+`b99db1f` (runs r32 and r33), 1.0 is `9b25eac` (run r24). The 16-lane level carries the same
+RTL change and rx tree, but has not been built at `c78ac05`. Its figures below are from runs
+r35 and r36 at commits `ea5600f` and `31f76c5`.
+
+Closed in 1.2: timing in both modes at SS, TT and FF, core_clk skew and insertion, rx_fclk
+insertion counted with the driving cell, lane spread, clock and signal slew, port-register skew,
+area, utilisation, outline, SLVT share, IR drop, routing, DRC and LVS as the sign-off command
+reads them, scan shift, the four-state check, the views read-back, coverage and mutants. The
+same held in 1.0 and 1.1, except rx_fclk insertion, which they met only counted from the port.
+New in 1.1:
 
 - idle power 3.94 mW against 4.82 mW in 1.0, and full load 8.35 against 9.02 mW, so the ratio
   moved from 53.4% to 47.2%. The causes and the changes are in the power breakdown
-  (`runs/power_breakdown_r24.txt`, `runs/power_breakdown.txt`) and the specification (Power,
+  (`runs/power_breakdown_r24.txt`, `runs/power_breakdown_r32.txt`) and the specification (Power,
   Measured against the budget);
 - hold buffers 2,577 against 3,055, mostly from the scan reorder weighed by the hold check's
   skew (about 600 fewer in trial r27);
 - the global-route stage reads its timing on the wires that mirroring leaves;
 - setup mended by threshold voltage in the leakage stage, timed on the extracted wires.
 
-Open in 1.1:
+Open in 1.2:
 
-- the idle-to-full power ratio, 47.2% against 15%, after four attempts (`signoff/pending`).
-  The lane front ends' capture, CRC and alignment still take 1.21 mW in idle against 1.33 mW
+- the idle-to-full power ratio, 49.0% against 15%, after four attempts (`signoff/pending`).
+  The lane front ends' capture, CRC and alignment still take 1.21 mW in idle against 1.34 mW
   at full load, because idle frames carry random payload in their empty candidates and the CRC
   must run over every word;
 - the ECO stage's repair reads the nets that it changes without wire, so its setup figures are
   too kind by 15 to 31 ps on high-fanout nets (records r28 to r30); the leakage stage's step
-  covers it in r32;
+  covers it in r32 and r38;
 - the global-route stage does not repeat exactly from run to run, through OpenROAD's
   `optimize_mirroring` (r32 record); r33 closed the question of an empty build folder.
 
-Every figure that touches an SRAM rests on the typical-only SRAM view and is an estimate. Later
-commits add the 16-lane level. For the 12-lane level they change the RTL and the flow only where
-the lane count and the level are chosen (the 12-lane netlist and tree stage are those of r33),
-and otherwise only documents, run records, the bench's 16-lane check and the header line of the
-power report. The four-state bench now drives 12 lanes into the 12-lane level, where it drove
-16 into its narrower ports before, and passes in 33,834 samples on r33's netlist and on the
-RTL.
+Every figure that touches an SRAM rests on the typical-only SRAM view and is an estimate.
+Between 1.1 and 1.2 the 16-lane level was added. For the 12-lane level those commits changed
+the RTL and the flow only where the lane count and the level are chosen, and r33 showed the
+12-lane netlist and tree stage unchanged by them.
 
 ## RTL freeze
 
@@ -171,7 +184,11 @@ logic, sequencer and register file in the channel, and slot staging at the east 
 
 Two full passes of the level have run, both `make signoff-level LEVEL=berounka_tmux16` from an
 empty build folder at 7 threads (`runs/r35_r36_derivative_passes.rst`): r35 with an earlier
-core_clk tree and r36 with the tree of commit `31f76c5`. Neither is signed off:
+core_clk tree at commit `ea5600f` and r36 with the tree of commit `31f76c5`. Both predate the
+bank-writer mend and the rx trees of release 1.2, which the level shares, and neither is signed
+off. They measured rx_fclk insertion from the port, up to 140.4 ps, which with the 26.5 ps of
+driving cell seen at 12 lanes is about 167 ps (estimate), so the level's rx trees are to be
+judged again:
 
 | target | limit | r35 | r36 |
 |---|---|---|---|
@@ -223,7 +240,7 @@ that run as well.
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `runs/README.rst` | the table of runs and a record of each run that decided something |
 | `runs/power_ratio.txt` | the idle-to-full power ratio report: standard-cell power at SS in idle and at full load, by unit and by kind, written by `make power-table` |
-| `runs/power_breakdown.txt` | idle and full-load energy per crossing by row of the specification's idle budget, the rx_fclk networks and core_clk branches by place, the lane front ends by register group and clock-cell leakage by type, written by `make power-table` (release 1.0's in `runs/power_breakdown_r24.txt`) |
+| `runs/power_breakdown.txt` | idle and full-load energy per crossing by row of the specification's idle budget, the rx_fclk networks and core_clk branches by place, the lane front ends by register group and clock-cell leakage by type, written by `make power-table` (release 1.0's in `runs/power_breakdown_r24.txt`, release 1.1's in `runs/power_breakdown_r32.txt`) |
 | `formal/murphi/README.rst` | the protocol models run by `make model` |
 | `formal/mutant24/README.rst` | the proofs for the first surviving mutant, run by `make formal` |
 | `formal/mutant106/README.rst` | the proof for the second surviving mutant, run by `make formal` |
@@ -278,8 +295,8 @@ settings to the floorplan and scan targets. It ends with a line `N passed, M fai
 and mutants of the 16-lane level are left to `make signoff`, because with them CI would run past
 its 20 minutes; runs r35 and r36
 passed both (100% and 100%). `.ci/run` in a clean clone of commit
-`19ed6bd`, with an empty HOME and `THREADS=4`, beside two full runs of the 16-lane level, gave
-8 passed, 0 failed in 20 min 33 s. Coverage and mutants also run the fifteen extra seeds of the
+`c78ac05`, with an empty HOME and `THREADS=4`, beside run r38, gave 8 passed, 0 failed in
+21 min 4 s. Coverage and mutants also run the fifteen extra seeds of the
 bench (see Status), which need a second bench build.
 
 `make flow-faults` shows the stage checks failing on bad inputs (an unconstrained endpoint, an
@@ -288,15 +305,15 @@ check was shown to fail on a wrong aspect ratio and on a pin moved to the wrong 
 
 ## Status
 
-Run r32 (`runs/r32_release_signoff.rst`), from a clean clone of the release commit `b99db1f`,
-ends with `SIGNOFF PASS berounka_tmux: 28 passed` (not applicable: frozen, antenna, rebuilt,
-levels, faults, record), with setup at +7.2 ps and hold at +3.7 ps. Scan shift, the four-state
+Run r38 (`runs/r38_rx_reset_and_trees.rst`), at the release commit `c78ac05`, ends with
+`SIGNOFF PASS berounka_tmux: 28 passed` (not applicable: frozen, antenna, rebuilt, levels,
+faults, record), with setup at +6.5 ps and hold at +4.5 ps. Scan shift, the four-state
 simulation, the clock report, the area report and the views read-back pass. The block is not
 signed off, because one target that the sign-off command does not judge misses in the
 project's own checks, and it stands in `signoff/pending`:
 
-- the idle-to-full power ratio, 47.2% against 15% (`runs/power_ratio.txt`, 3.94 mW idle
-  against 8.35 mW at full load).
+- the idle-to-full power ratio, 49.0% against 15% (`runs/power_ratio.txt`, 4.19 mW idle
+  against 8.56 mW at full load).
 
 Four attempts at the power ratio have been made, each judged on its measured breakdown:
 
@@ -318,14 +335,19 @@ Four attempts at the power ratio have been made, each judged on its measured bre
   ungated branch would have taken 0.08 mW more, and was dropped for the setup it costs their
   enables.
 
+Release 1.2 gives 1.8 points of that back. Its rx trees, built to meet the rx_fclk insertion
+limit counted with the driving cell, take 0.20 mW more in idle than those of 1.1: 0.13 mW of
+clock power in 348 SLVT gates, against 156 LVT gates and 288 leaves, and 0.07 mW of leakage
+(`runs/power_breakdown.txt` against `runs/power_breakdown_r32.txt`). The ratio is 49.0%.
+
 Most of what (d) saved lies in clock networks and leakage that idle and full load share, so the
 ratio moves less than idle power. What still sets the ratio is in the specification (Power,
 Measured against the budget): the receive side, whose capture register, running CRC and word
 count must see every word, and whose CRC logic switches in idle as at full load because idle
-frames carry random payload in their empty candidates; the SLVT roots and branches of the rx
-trees; and the ungated core_clk tree across the die with the bank entry registers behind it.
+frames carry random payload in their empty candidates; the SLVT roots, branches and gates of
+the rx trees; and the ungated core_clk tree across the die with the bank entry registers behind it.
 
-The release run took three attempts. r28 built `14d6361` and its ECO stage left setup at
+The release run of 1.1 took three attempts. r28 built `14d6361` and its ECO stage left setup at
 -11.7 ps on clock gate enables, where its repair had read +3.4 ps: the ECO session times the
 nets that the repair changes without wire. r29 repaired to a 20 ps margin and crashed in the
 resizer's buffer removal, and r30 put a placement estimate under the extracted parasitics,
@@ -340,8 +362,8 @@ installed OpenROAD follows memory addresses; one different flip there moved pre-
 1.1 ps. The r32 record gives the spread that the margins must cover.
 
 The per-lane skew report (`make lane-report`, `runs/lane_skew.rst`) and the power reports
-(`make power-table`, `runs/power_ratio.txt` and `runs/power_breakdown.txt`) are from the r32
-layout.
+(`make power-table`, `runs/power_ratio.txt` and `runs/power_breakdown.txt`) are from the r38
+layout, and release 1.1's breakdown is kept in `runs/power_breakdown_r32.txt`.
 
 Clock slew is mended twice (`flow/clock_slew.tcl`), in the tree stage on placement parasitics
 and in the ECO stage on the extracted wires. Scan chains are reordered leaf by leaf once the
@@ -349,7 +371,7 @@ tree is built (`flow/scan_reorder.tcl`), weighing the skew that the hold check a
 Liberty models and the abstract LEF come from `make views`, and `make views-check` reads them
 back in a top of two copies (`doc/integration.rst`, Views read-back).
 
-One mutant survives the draws of commits `4f01607` and `b99db1f`, number 22: bit 2 of `track_written_q` stuck
+One mutant survives the draws of commits `4f01607`, `b99db1f` and `c78ac05`, number 22: bit 2 of `track_written_q` stuck
 at 1 where bank 0 reads it for lane 1, the mutation that earlier draws numbered 24. The lane
 front end makes every frame's last entry its rank-2 entry, with the
 candidate flag equal to bit 2 of the presence mask, and the writer commits or counts a frame
