@@ -1065,28 +1065,26 @@ gates:
      -
      - 135.9
 
-The roots set most of the figure. Three ``BUFx24`` roots loaded the driving
-cell with 7 fF and put 27.6 ps on it, and three ``BUFx12`` roots, which drive
-the same four branches each, put 15.6 ps, with a sharper edge at the roots'
-inputs that also makes the roots faster. Before the gates were cloned, a gate
-over 16 flops was an ``ICGx8DC`` with a leaf for each 16 flops, one level more.
-Trial r37 (``runs/r37_rx_tree_trials.rst``) measured 162.5 to 167.5 ps for that
-tree and 129.3 to 135.0 ps for this one, and run r38, routed and extracted,
-127.1 to 132.8 ps at SS, of which the driving cell takes 14.4 to 14.5 ps. The
-always-clocked flops hang on leaves of up to 16 flops below the
-same branches. Every gate and buffer sits at the centre of its loads, and the
+The roots set most of the figure. Three ``BUFx24`` roots would load the
+driving cell with 7 fF and put 27.6 ps on it, and three ``BUFx12`` roots, which
+drive the same four branches each, put 15.6 ps, with a sharper edge at the
+roots' inputs that also makes the roots faster. A single wide gate with a leaf
+for each 16 flops would add a level. Trial r37 (``runs/r37_rx_tree_trials.rst``)
+measured 162.5 to 167.5 ps for such a tree and 129.3 to 135.0 ps for this one,
+and run r38, routed and extracted, 127.1 to 132.8 ps at SS, of which the
+driving cell takes 14.4 to 14.5 ps. The always-clocked flops hang on leaves of
+up to 16 flops below the same branches. Every gate and buffer sits at the centre of its loads, and the
 parts are cut across the wider spread of their pins, so each leaf serves flops
 that lie together. No hold buffer goes on one bit of a lane alone, to keep the
 lane within its 40 ps spread of data-minus-clock arrival.
 
 Roots, branches and gates carry every gated sink's latency, and all are SLVT.
-With LVT gates, as the gates and their leaves were in release 1.1 for their
-idle leakage, the gated flops landed 7 to 9 ps later (r37), too little margin
-once routed. The leaves of the always-clocked flops toggle on every edge, so
-they are ``BUFx6f``, with under half the internal energy of an SLVT
-``BUFx12f``, and LVT, since with RVT leaves those flops came last in two
-groups. A ``BUFx4f`` read up to 68 ps of slew at SS at 16 flops, over the tree
-stage's mend threshold.
+LVT gates, which would leak a sixth as much in idle, put the gated flops 7 to 9
+ps later (r37), too little margin once routed. The leaves of the
+always-clocked flops toggle on every edge, so they are ``BUFx6f``, with under
+half the internal energy of an SLVT ``BUFx12f``, and LVT, since with RVT leaves
+those flops came last in two groups. A ``BUFx4f`` read up to 68 ps of slew at
+SS at 16 flops, over the tree stage's mend threshold.
 
 A single root spans the whole cluster once routed: r15's read 58 to 65 ps of
 slew at TT at the branch inputs, so the ECO stage's slew mend put a repeater
@@ -1095,8 +1093,8 @@ each driving the branches of one part of the cluster. A ``BUFx8`` root was 2
 ps faster than a ``BUFx12`` in r37, but its output slew read 36 to 38 ps on
 placement parasitics against 21 ps for a ``BUFx24``, whose branch inputs read
 41 to 44 ps once routed (r20), so a ``BUFx8`` would come near the ECO stage's
-clock-slew threshold of 57 ps. The ``BUFx12`` roots of r38 read at most 48.2 ps at
-the branch inputs at SS once routed.
+clock-slew threshold of 57 ps. The ``BUFx12`` roots of r38 read at most 48.2
+ps at the branch inputs at SS once routed.
 
 The lane FIFO is four entries deep, and a shallower one would take 704 flops
 off each group. Its pushes come 8, 8 and 12 core cycles apart (words 5, 9 and

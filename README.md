@@ -66,18 +66,12 @@ M2 to M7 of the r38 GDS, drawn by `make picture` (`scripts/route_picture.py`).
 
 ## Release
 
-Release 1.2 is commit `c78ac05`. It mends two faults of release 1.1 and changes nothing else:
-
-- A frame cut by an rx reset could be counted as incomplete, or committed from its last entry
-  alone, where the interface document (Resets) says that it commits and counts nothing. The
-  bank writer now neither loads nor judges an entry of a lane whose rx reset is seen in
-  core_clk (commit `0443c3f`), and the rx_stop run checks it (commit `aca6e08`).
-- The clock report counted rx_fclk insertion from the port, after its driving cell, and
-  core_clk insertion from the edge ahead of that cell. Counted as core_clk is, release 1.1's
-  trees reached 163.3 to 170.3 ps at SS, over the 150 ps limit, where the README reported
-  them as met. Both clocks are now counted from the same point (commit `0443c3f`), and the
-  rx_fclk trees have `BUFx12` roots, which halve the load on each pin, and SLVT gates that
-  each drive at most 16 flops (commit `c78ac05`, trials in `runs/r37_rx_tree_trials.rst`).
+Release 1.2 is commit `c78ac05`. Against 1.1 it changes two things. The bank writer drops the
+entries of a lane whose rx reset is seen in core_clk, so a frame cut by the reset commits and
+counts nothing (interface document, Resets). rx_fclk insertion is counted as core_clk's is,
+from the clock's edge ahead of the port's driving cell, and the rx_fclk trees meet the limit so
+counted with `BUFx12` roots and SLVT gates that each drive at most 16 flops (specification,
+rx_fclk trees, and `runs/r37_rx_tree_trials.rst`).
 
 Run r38 (`runs/r38_rx_reset_and_trees.rst`) is the sign-off of release 1.2. The sign-off command
 passes (`SIGNOFF PASS berounka_tmux: 28 passed`), and every own check passes but one: the
@@ -92,9 +86,9 @@ r35 and r36 at commits `ea5600f` and `31f76c5`.
 Closed in 1.2: timing in both modes at SS, TT and FF, core_clk skew and insertion, rx_fclk
 insertion counted with the driving cell, lane spread, clock and signal slew, port-register skew,
 area, utilisation, outline, SLVT share, IR drop, routing, DRC and LVS as the sign-off command
-reads them, scan shift, the four-state check, the views read-back, coverage and mutants. The
-same held in 1.0 and 1.1, except rx_fclk insertion, which they met only counted from the port.
-New in 1.1:
+reads them, scan shift, the four-state check, the views read-back, coverage and mutants. 1.0
+and 1.1 met rx_fclk insertion only counted from the port, 163.3 to 170.3 ps at SS with the
+driving cell in 1.1. New in 1.1:
 
 - idle power 3.94 mW against 4.82 mW in 1.0, and full load 8.35 against 9.02 mW, so the ratio
   moved from 53.4% to 47.2%. The causes and the changes are in the power breakdown
