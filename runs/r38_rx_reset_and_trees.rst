@@ -46,6 +46,11 @@ core reset synchroniser to the FIFO read gates)::
 Detailed routing ended with no violation. As in r32, the ECO stage's estimate (+1.8 ps after
 its second repair) was too kind by 9 ps once routed, and the leakage stage's step mended it.
 
+Hold buffers, by ``make hold-report`` on the ECO stage's database: 1,896 from the tree stage,
+451 from global route and 179 from the ECO stage, 2,526 in all against r32's 2,577. By class,
+1,205 are on SRAM inputs, 648 between core registers, 550 on scan shift paths and 123 on other
+inputs.
+
 Sign-off
 --------
 
@@ -132,5 +137,4 @@ What was not run
 ----------------
 
 The 16-lane level was not built at ``c78ac05``. r38 is not a run from an empty build folder: the
-stages up to scan stitching were run once, by r37, at ``0443c3f`` on the same inputs. The hold
-buffers were not counted by class (``make hold-report``).
+stages up to scan stitching were run once, by r37, at ``0443c3f`` on the same inputs.
