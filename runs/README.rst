@@ -329,6 +329,15 @@ the figure was not reached.
      - 0
      - 0 (router and DRC)
      - 8,660 (49,404 cells)
+   * - r39 (12 lanes)
+     - make signoff-berounka_tmux in a clean clone of ``989f3c4`` (release 1.2's inputs) from
+       an empty build folder; final DEF and netlist equal r38's
+     - +6.5 (leakage stage, SS)
+     - 0
+     - +4.5 (leakage stage, FF)
+     - 0
+     - 0 (router)
+     - 8,660 (49,404 cells)
 
 Records
 -------
@@ -408,3 +417,5 @@ The power tables name a run's build folder as ``build/rNN`` (``build/r24``,
 - ``r38_rx_reset_and_trees.rst`` is the run of release 1.2, with the bank writer mended for
   frames cut by an rx reset and the new rx trees: SIGNOFF PASS, rx insertion 127.1 to 132.8 ps,
   and every own check passing except the power ratio (49.0%).
+- ``r39_rebuild.rst`` builds release 1.2 again from an empty build folder: the same final DEF,
+  netlist and parasitics as r38, and a GDS that differs only in its dates.

@@ -137,4 +137,6 @@ What was not run
 ----------------
 
 The 16-lane level was not built at ``c78ac05``. r38 is not a run from an empty build folder: the
-stages up to scan stitching were run once, by r37, at ``0443c3f`` on the same inputs.
+stages up to scan stitching were run once, by r37, at ``0443c3f`` on the same inputs. Run r39
+(``runs/r39_rebuild.rst``) then built the same inputs from an empty build folder and came to
+r38's final DEF.

@@ -73,7 +73,9 @@ from the clock's edge ahead of the port's driving cell, and the rx_fclk trees me
 counted with `BUFx12` roots and SLVT gates that each drive at most 16 flops (specification,
 rx_fclk trees, and `runs/r37_rx_tree_trials.rst`).
 
-Run r38 (`runs/r38_rx_reset_and_trees.rst`) is the sign-off of release 1.2. The sign-off command
+Run r38 (`runs/r38_rx_reset_and_trees.rst`) is the sign-off of release 1.2, and run r39
+(`runs/r39_rebuild.rst`) built the same inputs again from an empty build folder, to r38's final
+DEF and netlist. The sign-off command
 passes (`SIGNOFF PASS berounka_tmux: 28 passed`), and every own check passes but one: the
 idle-to-full power ratio misses, at 49.0% against 15%, 1.8 points above release 1.1's 47.2%,
 because the new rx gates cost 0.20 mW in idle. The block is therefore not signed off. CI
