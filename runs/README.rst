@@ -331,7 +331,8 @@ the figure was not reached.
      - 8,660 (49,404 cells)
    * - r39 (12 lanes)
      - make signoff-berounka_tmux in a clean clone of ``989f3c4`` (release 1.2's inputs) from
-       an empty build folder; final DEF and netlist equal r38's
+       an empty build folder; final DEF and netlist equal r38's; SIGNOFF PASS with the record
+       compared, power ratio 49.0%
      - +6.5 (leakage stage, SS)
      - 0
      - +4.5 (leakage stage, FF)

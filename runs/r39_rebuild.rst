@@ -23,3 +23,13 @@ On the machine's clock the run started at 14:26, and its stages ended at 14:27 (
 14:35 (scan stitching), 14:41 (tree), 14:56 (global route), 15:19 (detailed route), 15:44 (ECO),
 15:54 (leakage), 15:55 (final) and 15:58 (views), so the flow takes about 1 h 32 min at 8
 threads before the sign-off command and the own checks.
+
+The sign-off command passes with the record compared this time::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS berounka_tmux: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So the figures of ``runs/signoff.csv``, written by r38, hold for a build from an empty folder.
+Scan shift, the four-state check, the clock report and the area report pass as in r38.
+The power ratio fails at 49.0%, as in r38, and the views read back at SS (the TT and FF
+read-backs were still running when this record was written).
