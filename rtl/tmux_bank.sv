@@ -44,6 +44,7 @@ module tmux_bank
   logic [1:0] entry_has_candidate_q;
   logic [1:0] entry_last_q;
   logic [1:0] entry_crc_ok_q;
+  logic [1:0] entry_gap_q;
   logic [1:0] entry_valid_q;
   logic [1:0] entry_busy_q;
   logic [1:0] entry_load;
@@ -176,6 +177,7 @@ module tmux_bank
         entry_has_candidate_q[l] <= incoming.has_candidate;
         entry_rank_q[l] <= incoming.rank;
         entry_crossing_q[l] <= incoming.crossing;
+        entry_gap_q[l] <= incoming.gap;
       end
     end
 
@@ -250,7 +252,9 @@ module tmux_bank
     assign wrapped = crossing + control.orbit_minus_read;
     assign lane_distance[l] = difference[12] ? wrapped : difference[11:0];
     assign lane_outside[l] = crossing >= control.orbit;
-    assign lane_match[l] = crossing == track_crossing_q[l];
+    // An entry written after a lost one never joins the open frame, which is then abandoned, so
+    // a frame commits only on ranks that it wrote itself.
+    assign lane_match[l] = crossing == track_crossing_q[l] && !entry_gap_q[l];
   end
 
   always_ff @(posedge writer_clk) begin

@@ -80,7 +80,10 @@ module tmux_lane_fifo (
   end
 
   // Write side and storage
+  // A push that finds the FIFO full or the pointer being cleared is lost. The next entry written
+  // carries gap, so that the bank writer never joins it to a frame that it opened before the loss.
   tmux_pkg::fifo_entry_t       entry_in;
+  logic                        lost_q;
   logic [2:0]                  write_gray_q;
   logic [1:0]                  write_index;
   logic                        full;
@@ -88,10 +91,18 @@ module tmux_lane_fifo (
   logic [CANDIDATE_BITS-1:0]   candidate_q [DEPTH];
   logic [STATUS_BITS-1:0]      status_q [DEPTH];
 
-  assign entry_in = push_entry;
+  always_comb begin
+    entry_in = push_entry;
+    entry_in.gap = lost_q;
+  end
+
   assign write_index = gray_index(write_gray_q);
   assign full = write_gray_q == {~read_gray_rx[2:1], read_gray_rx[0]};
   assign write = push && !full && !clear_pointer;
+
+  always_ff @(posedge rx_clk) begin
+    lost_q <= clear_pointer || (push && !write) || (lost_q && !write);
+  end
 
   always_ff @(posedge rx_clk) begin
     if (clear_pointer) begin

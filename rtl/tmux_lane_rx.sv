@@ -160,6 +160,7 @@ module tmux_lane_rx (
   assign push = in_sync_q && in_candidate && position == 2'd3 && (present_now || last);
 
   always_comb begin
+    entry.gap = 1'b0;
     entry.candidate = {part_q[0], part_q[1], part_q[2], candidate_word};
     entry.crossing = header_q[15:4];
     entry.sector = header_q[3:0];

@@ -8,10 +8,12 @@ package tmux_pkg;
   localparam logic [11:0] ORBIT_RESET = 12'd3564;
   localparam logic [63:0] ORDER_RESET = 64'hFEDC_BA98_7654_3210;
 
-  // Lane FIFO entry, most significant field first
-  localparam int ENTRY_BITS = 88;
+  // Lane FIFO entry, most significant field first. The lane front end leaves gap low, and the
+  // FIFO sets it on the first entry that it writes after losing a push.
+  localparam int ENTRY_BITS = 89;
 
   typedef struct packed {
+    logic gap;
     logic [2:0] mask;
     logic [3:0] sector;
     logic crc_ok;
