@@ -496,7 +496,8 @@ its minimum may leave the domains that it clears disagreeing.
        Each FIFO is emptied through its write-side reset request, and a lane
        whose rx clock is stopped stays empty until the clock runs again.
        Entries pushed in the first seven rx cycles after the pin rises may be
-       lost. The lane front ends stay in sync. After release, the first
+       lost. For a lane whose rx clock is stopped when the pin rises, they are
+       the first eleven rx cycles after the clock runs again. The lane front ends stay in sync. After release, the first
        accepted strobe (sampled at edge n) resyncs, and the bank writers drop
        every lane entry that they take before edge n+2.
    * - ``rx_rst_n[g]``
@@ -559,9 +560,10 @@ Where requests meet
        A strobe held high from then on, for example one whose number is not
        below the orbit length and so is never accepted, keeps every writer
        waiting for as long as it stays high. Five entries can wait in a lane
-       (the entry register and the four-entry FIFO), so a hold of more than
-       about two frames drops entries, and the frames that lose their last
-       entry count as incomplete.
+       (the entry register and the four-entry FIFO), so a hold that keeps the
+       writers waiting about one frame (28 cycles) can drop entries. A frame
+       that loses an entry is never committed, and one that loses its last
+       entry counts as incomplete.
    * - A frame end in the strobe cycle
      - The commit waits until after the snapshot and clear. The frame then
        commits if its crossing is still in the window. If it is the crossing

@@ -191,6 +191,7 @@ judged again:
 | setup, both modes, SS, TT, FF | met | +8.4 ps (SS) | +6.0 ps (SS) |
 | hold, both modes, SS, TT, FF | met | +5.4 ps (FF) | +4.7 ps (SS) |
 | core_clk insertion at SS, skew | 350 ps, 80 ps | 362.9 ps (**miss**), 43.5 ps | 348.0 ps, 49.9 ps (52.0 ps at FF) |
+| rx_fclk insertion at SS, port's driving cell included | 150 ps | not measured so | up to 140.4 ps from the port, about 167 ps with the driving cell (**miss**, estimate) |
 | signal slew | 320 ps | 334.9 ps on lane 12's FIFO read select (**miss**) | 346.1 ps, same net (**miss**) |
 | static IR drop | 2.5% per rail | 2.92% VDD, 2.52% VSS (**miss**) | 2.92% VDD, 2.52% VSS (**miss**) |
 | placed instances | ceiling 125,000 | 65,026 | 64,487 |
