@@ -48,7 +48,8 @@
       "+test=rx_stop",
       "+test=errors",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=lost_entries"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,6 +24,7 @@ package tmux_model_pkg;
   localparam int ORBIT_MIN = 64;
   localparam int DEPTH_RESET = 8;
   localparam int COUNTER_MAX = 255;
+  localparam int FIFO_DEPTH = 4;
 
   // Register map
   localparam bit [11:0] ADDR_ID = 12'h000;
@@ -162,7 +163,8 @@ package tmux_model_pkg;
     endfunction
   endclass
 
-  // A FIFO entry, timed by the drive time of the word that completes it
+  // A FIFO entry, timed by the drive time of the word that completes it. Its
+  // writer judges it between judge_lo and judge_hi, which a writer hold delays.
   typedef struct {
     int frame;
     int rank;
@@ -170,6 +172,8 @@ package tmux_model_pkg;
     bit last;
     bit first;
     real time_ns;
+    real judge_lo;
+    real judge_hi;
   } entry_t;
 
   // A timed change in a lane's entry stream, placed by the drive times of the
@@ -195,6 +199,30 @@ package tmux_model_pkg;
     int sector_value;
     bit clear_counts;
   } gap_t;
+
+  // A wait of the bank writers, while a strobe that cannot be accepted is held
+  // high. Its bounds are drive times of entries, except restart_ns and
+  // first_act_ns, which bound the judgement of the first waiting entry. Entries
+  // driven up to before_ns are judged before the writers stop, and entries
+  // driven from held_ns on wait. The entry register and the FIFO hold
+  // HELD_ENTRIES of the waiting ones, and a later push is lost while the FIFO
+  // looks full to its write side. After the restart the lane's writer pops one
+  // entry every pop_min_ns to pop_max_ns, with one longer pause of up to
+  // pause_ns for a resync. The write side can have seen the first pop from
+  // seen_from_ns on and has seen it from seen_by_ns on.
+  localparam int HELD_ENTRIES = FIFO_DEPTH + 1;
+
+  typedef struct {
+    real before_ns;
+    real held_ns;
+    real restart_ns;
+    real first_act_ns;
+    real seen_from_ns;
+    real seen_by_ns;
+    real pop_min_ns;
+    real pop_max_ns;
+    real pause_ns;
+  } hold_t;
 
   // An accepted strobe as the banks see it
   typedef struct {
@@ -224,6 +252,10 @@ package tmux_model_pkg;
     int total_hi;
     int next_entry;
     int next_gap;
+    int next_hold;
+    int held;
+    int seen;
+    bit lost;
     int skipping[$];
     int resumed_frame;
     int snap_strobe[$];
@@ -239,6 +271,10 @@ package tmux_model_pkg;
       track_written = '0;
       next_entry = 0;
       next_gap = 0;
+      next_hold = 0;
+      held = 0;
+      seen = 0;
+      lost = 1'b0;
       resumed_frame = -1;
     endfunction
 
@@ -256,6 +292,10 @@ package tmux_model_pkg;
       other.total_hi = total_hi;
       other.next_entry = next_entry;
       other.next_gap = next_gap;
+      other.next_hold = next_hold;
+      other.held = held;
+      other.seen = seen;
+      other.lost = lost;
       other.skipping = skipping;
       other.resumed_frame = resumed_frame;
       other.snap_strobe = snap_strobe;
@@ -268,6 +308,7 @@ package tmux_model_pkg;
       value = mix(value, {enabled, 3'(0), 28'(expected_sector), 32'(next_entry)});
       value = mix(value, {32'(next_gap), track_active, 3'(track_written), 28'(track_crossing)});
       value = mix(value, 64'(resumed_frame));
+      value = mix(value, {lost, 15'(held), 16'(seen), 32'(next_hold)});
       foreach (skipping[g]) value = mix(value, 64'(skipping[g]));
       foreach (page_frame[p]) value = mix(value, 64'(page_frame[p]));
       foreach (snap_frame[s]) value = mix(value, {32'(snap_strobe[s]), 32'(snap_frame[s])});
@@ -277,6 +318,8 @@ package tmux_model_pkg;
     function bit same(lane_state other);
       return enabled == other.enabled && expected_sector == other.expected_sector
              && next_entry == other.next_entry && next_gap == other.next_gap
+             && next_hold == other.next_hold && held == other.held && seen == other.seen
+             && lost == other.lost
              && track_active == other.track_active && track_crossing == other.track_crossing
              && track_written == other.track_written
              && skipping == other.skipping && resumed_frame == other.resumed_frame && page_frame == other.page_frame
@@ -321,13 +364,15 @@ package tmux_model_pkg;
 
   // Bank writer of one lane, with every state that the timing allows.
   // An entry reaches the writer between entry_min_ns and entry_max_ns after
-  // its last word is driven, so an entry close to a strobe is taken on both
-  // sides of it. The outputs and the counters prune the states that differ.
+  // its last word is driven, or later when a hold keeps it waiting, so an
+  // entry close to a strobe is taken on both sides of it. The outputs and the
+  // counters prune the states that differ.
   class lane_model;
     int lane;
     frame_t frames[$];
     entry_t entries[$];
     gap_t gaps[$];
+    hold_t holds[$];
     lane_state states[$];
     real entry_min_ns;
     real entry_max_ns;
@@ -366,7 +411,61 @@ package tmux_model_pkg;
       entry.last = rank == RANKS - 1;
       entry.first = entries.size() == 0 || entries[entries.size() - 1].frame != id;
       entry.time_ns = time_ns;
-      if (entry.has_candidate || entry.last) entries.push_back(entry);
+      if (entry.has_candidate || entry.last) begin
+        entries.push_back(entry);
+        time_entry(entries.size() - 1);
+      end
+    endfunction
+
+    // Judgement window of an entry. An entry that can wait in a hold is judged
+    // after the restart, in turn with the entries that waited before it.
+    function void time_entry(int index);
+      real time_ns = entries[index].time_ns;
+      real lo = time_ns + entry_min_ns;
+      real hi = time_ns + entry_max_ns;
+      foreach (holds[h])
+        if (time_ns > holds[h].before_ns && time_ns < holds[h].seen_by_ns) begin
+          hold_t hold = holds[h];
+          int waiting = 0;
+          int certain = 0;
+          real latest;
+          for (int e = index - 1; e >= 0 && entries[e].time_ns > hold.before_ns; e--) begin
+            waiting++;
+            if (entries[e].time_ns >= hold.held_ns) certain++;
+          end
+          if (certain > HELD_ENTRIES - 1) certain = HELD_ENTRIES - 1;
+          if (time_ns >= hold.held_ns && lo < hold.restart_ns + real'(certain) * hold.pop_min_ns)
+            lo = hold.restart_ns + real'(certain) * hold.pop_min_ns;
+          latest = hold.first_act_ns + (waiting > 0 ? hold.pause_ns + real'(waiting) * hold.pop_max_ns : 0.0);
+          if (hi < latest) hi = latest;
+        end
+      if (index > 0) begin
+        entry_t previous = entries[index - 1];
+        if (lo < previous.judge_lo) lo = previous.judge_lo;
+        foreach (holds[h])
+          if (previous.judge_hi > previous.time_ns + entry_max_ns && hi < previous.judge_hi + holds[h].pop_max_ns)
+            hi = previous.judge_hi + holds[h].pop_max_ns;
+      end
+      entries[index].judge_lo = lo;
+      entries[index].judge_hi = hi;
+    endfunction
+
+    // Drive times that stand for the judgement window, so that a setting,
+    // which is placed by judgement, also orders the entries of a hold
+    function real judged_from(entry_t entry);
+      return entry.judge_lo - entry_min_ns;
+    endfunction
+
+    function real judged_until(entry_t entry);
+      return entry.judge_hi - entry_max_ns;
+    endfunction
+
+    // A hold planned before its entries are judged. Entries already listed
+    // are timed again.
+    function void add_hold(hold_t hold);
+      holds.push_back(hold);
+      foreach (entries[e])
+        if (entries[e].time_ns > hold.before_ns) time_entry(e);
     endfunction
 
     function int add_skip(real activate_lo, real activate_hi, real resume_lo, real resume_hi,
@@ -478,7 +577,7 @@ package tmux_model_pkg;
       end
     endfunction
 
-    function void take_entry(lane_state state, entry_t entry, ref lane_state result[$]);
+    function void take_entry(lane_state state, entry_t entry, bit after_loss, ref lane_state result[$]);
       frame_t frame = frames[entry.frame];
       int distance;
       bit in_window;
@@ -509,8 +608,8 @@ package tmux_model_pkg;
         return;
       end
 
-      // Frame tracking
-      if (state.track_active && state.track_crossing != frame.crossing) begin
+      // Frame tracking. An entry written after a lost push never joins the open frame.
+      if (state.track_active && (state.track_crossing != frame.crossing || after_loss)) begin
         state.bump(COUNT_INCOMPLETE);
         state.track_written = '0;
       end
@@ -557,8 +656,9 @@ package tmux_model_pkg;
       entry_t entry = entries[index];
       while (state.next_gap < gaps.size()) begin
         gap_t gap = gaps[state.next_gap];
-        if (entry.time_ns < gap.activate_lo) break;
-        if (entry.time_ns >= gap.activate_hi) begin
+        bit setting = gap.kind == GAP_SETTING;
+        if ((setting ? judged_until(entry) : entry.time_ns) < gap.activate_lo) break;
+        if ((setting ? judged_from(entry) : entry.time_ns) >= gap.activate_hi) begin
           activate(state);
           continue;
         end
@@ -570,16 +670,86 @@ package tmux_model_pkg;
         break;
       end
       state.next_entry = index + 1;
-      resume(state, entry, 0, result);
+      hold_entry(state, entry, result);
+    endfunction
+
+    // Pops since the restart that the write side can have seen, and has seen,
+    // when the entry driven at time_ns is pushed
+    function int pops_seen_max(hold_t hold, real time_ns);
+      int count = 0;
+      while (time_ns > hold.seen_from_ns + real'(count) * hold.pop_min_ns) count++;
+      return count;
+    endfunction
+
+    function int pops_seen_min(hold_t hold, real time_ns);
+      int count = 0;
+      while (time_ns >= hold.seen_by_ns + real'(count) * hold.pop_max_ns + (count > 0 ? hold.pause_ns : 0.0)) count++;
+      return count;
+    endfunction
+
+    // The FIFO side of the holds
+    function void hold_entry(lane_state state, entry_t entry, ref lane_state result[$]);
+      while (state.next_hold < holds.size()) begin
+        hold_t hold = holds[state.next_hold];
+        int needed;
+        int least;
+
+        // A lane with no entry in the hold
+        if (state.held == 0 && entry.time_ns >= hold.seen_by_ns) begin
+          state.next_hold++;
+          continue;
+        end
+        if (entry.time_ns <= hold.before_ns) break;
+
+        // Judged before the writers stop, or the first to wait
+        if (state.held == 0 && entry.time_ns < hold.held_ns) begin
+          lane_state other = state.copy();
+          write_entry(other, entry, result);
+        end
+
+        // Written once the write side has seen enough pops
+        needed = state.held - HELD_ENTRIES + 1;
+        least = pops_seen_min(hold, entry.time_ns);
+        if (least < state.seen) least = state.seen;
+        if (needed <= least) begin
+          state.held++;
+
+          // Pushes come at least four rx cycles apart, slower than the pops, so
+          // once a push is sure to be written after the pause, so are the rest.
+          if (entry.time_ns >= hold.seen_by_ns + hold.pause_ns) begin
+            state.next_hold++;
+            state.held = 0;
+            state.seen = 0;
+          end
+          break;
+        end
+        if (needed <= pops_seen_max(hold, entry.time_ns)) begin
+          lane_state other = state.copy();
+          other.held++;
+          other.seen = needed;
+          write_entry(other, entry, result);
+        end
+        state.lost = 1'b1;
+        result.push_back(state);
+        return;
+      end
+      write_entry(state, entry, result);
+    endfunction
+
+    // The first entry written after a lost push carries gap
+    function void write_entry(lane_state state, entry_t entry, ref lane_state result[$]);
+      bit after_loss = state.lost;
+      state.lost = 1'b0;
+      resume(state, entry, 0, after_loss, result);
     endfunction
 
     // Each active skip either holds the entry back or lets it through
-    function void resume(lane_state state, entry_t entry, int position, ref lane_state result[$]);
+    function void resume(lane_state state, entry_t entry, int position, bit after_loss, ref lane_state result[$]);
       gap_t gap;
       bit allowed;
       bit forced;
       if (position >= state.skipping.size()) begin
-        if (state.skipping.size() == 0) take_entry(state, entry, result);
+        if (state.skipping.size() == 0) take_entry(state, entry, after_loss, result);
         else result.push_back(state);
         return;
       end
@@ -587,24 +757,27 @@ package tmux_model_pkg;
       allowed = entry.time_ns >= gap.resume_lo && (entry.first || !gap.frame_start_only);
       forced = allowed && entry.time_ns >= gap.resume_hi;
       if (!allowed) begin
-        resume(state, entry, position + 1, result);
+        resume(state, entry, position + 1, after_loss, result);
       end else if (forced) begin
         state.skipping.delete(position);
         state.resumed_frame = entry.frame;
-        resume(state, entry, position, result);
+        resume(state, entry, position, after_loss, result);
       end else begin
         lane_state other = state.copy();
         other.skipping.delete(position);
         other.resumed_frame = entry.frame;
-        resume(other, entry, position, result);
-        resume(state, entry, position + 1, result);
+        resume(other, entry, position, after_loss, result);
+        resume(state, entry, position + 1, after_loss, result);
       end
     endfunction
 
     function void activate_gaps_before(lane_state state, real time_ns);
       while (state.next_gap < gaps.size() && gaps[state.next_gap].activate_hi <= time_ns) begin
-        if (state.next_entry < entries.size() && entries[state.next_entry].time_ns < gaps[state.next_gap].activate_hi)
-          break;
+        if (state.next_entry < entries.size()) begin
+          entry_t entry = entries[state.next_entry];
+          real from_ns = gaps[state.next_gap].kind == GAP_SETTING ? judged_from(entry) : entry.time_ns;
+          if (from_ns < gaps[state.next_gap].activate_hi) break;
+        end
         activate(state);
       end
     endfunction
@@ -641,8 +814,8 @@ package tmux_model_pkg;
         int forced = 0;
         int allowed = 0;
         for (int e = first; e < entries.size(); e++) begin
-          if (entries[e].time_ns + entry_max_ns <= time_ns) forced = e - first + 1;
-          if (entries[e].time_ns + entry_min_ns < time_ns) allowed = e - first + 1;
+          if (entries[e].judge_hi <= time_ns) forced = e - first + 1;
+          if (entries[e].judge_lo < time_ns) allowed = e - first + 1;
           else break;
         end
         if (!with_strobe) allowed = forced;
@@ -790,6 +963,13 @@ package tmux_model_pkg;
       int frame = states[0].resumed_frame;
       foreach (states[i]) if (states[i].resumed_frame != frame) return -1.0;
       return frame >= 0 ? frames[frame].start_ns : -1.0;
+    endfunction
+
+    // States that differ only in where the lane resumed become one, once no
+    // run asks for it
+    function void forget_resumed();
+      foreach (states[i]) states[i].resumed_frame = -1;
+      dedupe(states);
     endfunction
 
     function void clear_counts();

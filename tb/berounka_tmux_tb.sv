@@ -18,6 +18,7 @@ module berounka_tmux_tb;
   localparam real RESET_MIN_NS = 40.0;
   localparam real NEVER_NS = 1.0e15;
   localparam longint TICK_BASE = 60;
+  localparam int HOLD_NUMBER = 4095;
 
   // Bounds of the delay from the last word of an entry to the moment its bank
   // writer judges it against the read crossing, and of the FIFO reset
@@ -234,6 +235,8 @@ module berounka_tmux_tb;
   int strobe_hold_once;
   bit strobe_hold_same;
   int plan [longint];
+  longint hold_first;
+  longint hold_last;
   real quiet_from_ns;
   real quiet_to_ns;
   longint strobe_edge;
@@ -277,7 +280,12 @@ module berounka_tmux_tb;
   endfunction
 
   function automatic void drive_strobe(longint edge_index);
-    if (plan.exists(edge_index) && !quiet(edge_index)) begin
+    if (edge_index >= hold_first && edge_index <= hold_last) begin
+      xing_strobe = 1'b1;
+      xing_number = 12'(HOLD_NUMBER);
+      strobe_edge = edge_index;
+      strobe_value = HOLD_NUMBER;
+    end else if (plan.exists(edge_index) && !quiet(edge_index)) begin
       xing_strobe = 1'b1;
       xing_number = 12'(plan[edge_index]);
       strobe_edge = edge_index;
@@ -532,6 +540,8 @@ module berounka_tmux_tb;
   int offset_once [LANES];
   int repeat_label [LANES];
   bit bad_crc_word_once [LANES];
+  int twin_frames [LANES];
+  bit twin_good_crc;
   int forced_mask_frames [LANES];
   bit [2:0] forced_mask [LANES];
   int last_label [LANES];
@@ -570,6 +580,13 @@ module berounka_tmux_tb;
       forced_mask_frames[lane]--;
     end
     for (int r = 0; r < RANKS; r++) candidates[r] = present[r] ? random_candidate() : empty_candidate();
+
+    // Each crossing sent twice, the first copy with a bad CRC word unless both are to be good
+    if (twin_frames[lane] > 0) begin
+      if (twin_frames[lane] % 2 == 0) bad_crc_word_once[lane] = !twin_good_crc;
+      else repeat_label[lane] = 1;
+      twin_frames[lane]--;
+    end
     label = wrap(bx + link_shift + lane_shift[lane] + offset_once[lane], link_orbit);
     offset_once[lane] = 0;
     if (label_once[lane] >= 0) begin
@@ -1440,8 +1457,8 @@ module berounka_tmux_tb;
   // frame's last entry. The hold ends before rank 1 of the third frame after
   // that is pushed, so the lane's next entry is for another crossing and the
   // open frame counts as incomplete, as does the new frame if its rank 0 was
-  // lost. The model does not drop entries, so the counters are cleared before
-  // the strobes return, and their resync clears the page tables.
+  // lost. Every lane's counters are held to the model as well, once the
+  // strobes are back and frames are no longer counted early.
   localparam real HOLD_START_NS = 9.5;
   localparam real HOLD_END_NS = 86.0;
   localparam real HOLD_SPREAD_NS = 2.0;
@@ -1467,7 +1484,9 @@ module berounka_tmux_tb;
     anchor = frame_start_after(LANES / 2, 2);
     first = edge_at(anchor + HOLD_START_NS);
     last = edge_at(anchor + HOLD_END_NS);
-    for (longint e = first; e <= last; e++) plan[e] = 4095;
+
+    // No strobe has been accepted for two crossings, so the writers wait from the first held edge
+    plan_writer_hold(first - CROSSING_CYCLES, first, last);
 
     // Lanes at the frame phase of the middle lane
     for (int l = 0; l < LANES; l++) begin
@@ -1486,9 +1505,76 @@ module berounka_tmux_tb;
         if (data[7:0] != 8'd1 && data[7:0] != 8'd2)
           fail($sformatf("lane %0d incomplete frames %0d after the held strobe, expected 1 or 2", l, data[7:0]));
       end
-    write_register(ADDR_COUNTER_CLEAR, LANE_BITS);
     strobes_on = 1'b1;
     wait_crossings(4);
+    for (int l = 0; l < LANES; l++) check_lane_counters(l);
+  endtask
+
+  // Strobe held high on edges first to last with a number beyond the orbit,
+  // after the strobe accepted at edge `accepted`. Stage C waits from the first
+  // held edge that is 28 cycles or more after that strobe.
+  function automatic void plan_writer_hold(longint accepted, longint first, longint last);
+    hold_t hold;
+    longint stall = first > accepted + CROSSING_CYCLES ? first : accepted + CROSSING_CYCLES;
+    real stop_ns = edge_time(stall + 1);
+    real end_ns = edge_time(last + 1);
+    hold_first = first;
+    hold_last = last;
+    if (strobes_on)
+      for (longint tick = next_tick; tick <= last + 4; tick += CROSSING_CYCLES)
+        if (tick > last) fail($sformatf("strobe at edge %0d too close to the end of a writer hold", tick));
+
+    // Entries that wait
+    hold.before_ns = stop_ns - ENTRY_MAX_NS;
+    hold.held_ns = stop_ns - (rx_period_ns - DRIVE_NS) - real'(ENTRY_JUDGED_CYCLES) * period_ns;
+
+    // The writers of a bank judge their lanes' first waiting entries 2 and 3
+    // cycles after the last held edge. The window opens half a cycle early, so
+    // that a judgement on a strobe's own edge counts before it, and closes one
+    // cycle late. Each judgement pops the next entry. A lane's next judgements
+    // follow every 3 cycles, or up to 6 with strobe stalls, and the resync that
+    // follows a hold cancels stages A and B and stops issue for up to 8 more.
+    // A push is written two rx cycles after the drive of its last word, and
+    // its write side sees a pop 2 to 3 rx cycles late.
+    hold.restart_ns = end_ns + 0.5 * period_ns;
+    hold.first_act_ns = end_ns + 3.0 * period_ns;
+    hold.seen_from_ns = end_ns + period_ns + DRIVE_NS;
+    hold.seen_by_ns = hold.first_act_ns + rx_period_ns + DRIVE_NS;
+    hold.pop_min_ns = 3.0 * period_ns;
+    hold.pop_max_ns = 6.0 * period_ns;
+    hold.pause_ns = 8.0 * period_ns;
+    foreach (lanes[l]) lanes[l].add_hold(hold);
+  endfunction
+
+  // Each crossing sent twice while a held strobe makes the lane FIFOs drop
+  // entries, so that the first entry kept after a loss can belong to the
+  // same crossing as the frame left open. The lanes run one word apart, and
+  // every step moves the strobes 5 cycles later against the frames, so the
+  // losses fall on every rank. The writers wait for the cycles listed here,
+  // and the last step sends both copies with a good CRC.
+  int lost_stalls [6] = '{52, 52, 46, 40, 58, 52};
+
+  task automatic run_lost_entries();
+    foreach (lane_word[l]) lane_word[l] = wrap(lane_word[l] - l, FRAME_WORDS);
+    bring_up(DEPTH_RESET, ORBIT_RESET, 1'b0);
+    set_modes(MODE_COMPLETE);
+    wait_crossings(3);
+    foreach (lanes[l]) lanes[l].forget_resumed();
+    foreach (lost_stalls[step]) begin
+      longint accepted;
+      tick_delay_once = 5;
+      wait_crossings(2);
+      wait_tick();
+      repeat (2) @(posedge core_clk);
+      accepted = next_tick;
+      twin_good_crc = step == $size(lost_stalls) - 1;
+      foreach (twin_frames[l]) twin_frames[l] = 8;
+      plan_writer_hold(accepted, accepted + 18, accepted + CROSSING_CYCLES + lost_stalls[step] - 1);
+      $display("step %0d: strobe held on edges %0d to %0d", step, hold_first, hold_last);
+      while (cycle <= hold_last) @(posedge core_clk);
+      wait_crossings(12);
+      for (int l = 0; l < LANES; l++) check_lane_counters(l);
+    end
   endtask
 
   // Core reset released at every rx cycle of a frame
@@ -1959,6 +2045,9 @@ module berounka_tmux_tb;
     extra_strobe_always = 1'b0;
     strobe_hold_once = 0;
     strobe_hold_same = 1'b0;
+    hold_first = -1;
+    hold_last = -2;
+    twin_good_crc = 1'b0;
     strobe_value = 0;
     strobe_count = 0;
     accepted_count = 0;
@@ -1988,6 +2077,7 @@ module berounka_tmux_tb;
       crc_burst[l] = 0;
       repeat_label[l] = 0;
       bad_crc_word_once[l] = 1'b0;
+      twin_frames[l] = 0;
       forced_mask_frames[l] = 0;
       forced_mask[l] = 3'b000;
       last_label[l] = 0;
@@ -2070,6 +2160,7 @@ module berounka_tmux_tb;
       "errors": run_errors();
       "resets": run_resets();
       "registers": run_registers();
+      "lost_entries": run_lost_entries();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     final_check();
