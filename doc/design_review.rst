@@ -6,8 +6,8 @@ concrete cases through it and recomputing its budgets. Every fault of the
 reviews came with a failing case and was fixed in the plan before the RTL was
 started. The first thirteen rows are from the review of the plan. Rows S1 to
 S4 are from a second review of the completed plan, which changed the
-architecture in the places they name. Rows D1 to D6 are faults found after
-the reviews, during the design work. D1 to D3 and D5 were fixed in the RTL
+architecture in the places they name. Rows D1 to D7 are faults found after
+the reviews, during the design work. D1 to D3, D5 and D7 were fixed in the RTL
 and the specification, D4 in the interface document, and D6 in the clock
 report and the rx_fclk trees. Rows P1 to P8 are from a
 review of the idle-power change (register-file and half-rate synchroniser root
@@ -292,6 +292,22 @@ fixes depends on the lane count.
        three ``BUFx12`` roots, each FIFO gate drives at most 16 flops (gates
        over 16 are cloned), and the gates are SLVT (rx_fclk trees).
      - Trial r37 and the clock report of run r38
+   * - D7
+     - A strobe held high with a number beyond the orbit keeps the writers
+       waiting, and a lane FIFO drops the pushes that find it full without a
+       trace. Lane 9 sends crossing 481 twice, the first copy with a bad CRC.
+       The first copy's rank 2 and the second copy's rank 0 are lost, and the
+       writer takes the second copy's ranks 1 and 2 as part of the frame left
+       open, so the second copy commits on the first copy's rank 0, and the
+       first copy is never counted.
+     - serious
+     - The FIFO sets ``gap`` on the first entry that it writes after a lost
+       push, and the writer never joins such an entry to the open frame,
+       which is abandoned and counted as incomplete (Bank writers and page
+       tables).
+     - ``+test=lost_entries`` (each crossing sent twice during six holds of
+       40 to 58 cycles, every slot beat and every lane's counters checked),
+       seen to fail on the writer before the fix
    * - P1
      - The slot root gate opens only for a beat that loads or clears a half,
        and the plan did not say where the valid flag and crossing number are
@@ -445,9 +461,9 @@ fixes depends on the lane count.
        head valid flag and the pop do. The track table still gave 390 wires,
        70% of the M6 tracks.
      - minor
-     - The table counts 4 lanes x (88 head entry, head valid, pop, read
+     - The table counts 4 lanes x (89 head entry, head valid, pop, read
        active, sync level), two read-side clocks, the alive toggle and the
-       rx reset, 372 wires on 560 tracks (66%).
+       rx reset, 376 wires on 560 tracks (67%).
      - Global route of the next layout run over the macro columns
    * - C6
      - The core_clk root buffer now drives 37 root gates instead of 31, about
@@ -585,7 +601,7 @@ fixes depends on the lane count.
      - The specification names the gap and the plan. Not fixed in the flow.
        If the grid check of the first full pass shows the drop over the
        limit, the grid draws M6 strap pairs over the macros, which leaves
-       about 560 of the 656 M6 tracks over a macro for the left column's 372
+       about 560 of the 656 M6 tracks over a macro for the left column's 376
        crossings.
      - Static IR drop in the sign-off of runs r35 and r36, which have the
        same grid: 2.92% on VDD and 2.52% on VSS, at the SRAMs of banks 2

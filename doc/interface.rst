@@ -459,7 +459,11 @@ early and incomplete, the first that applies in that order:
      - A candidate named in the presence mask was not written for this frame
 
 A frame whose entries stop before its last one counts as incomplete when the
-lane's next entry for another crossing arrives. A frame cut by an rx reset, a
+lane's next entry arrives, if that entry is for another crossing or follows
+entries that the lane's full FIFO lost. An entry after such a loss always
+starts a new frame, so no frame commits on ranks that another frame wrote. The
+writer cannot tell whether that entry belongs to the frame left open, so a
+frame that loses entries in its middle counts as incomplete twice. A frame cut by an rx reset, a
 core reset, a resync or a lane disable is not counted, because those clear the
 frame tracking, and the rest of a frame after a resync or an enable counts as
 incomplete at its end. Loss of sync counts each fall of the synchronised
@@ -563,7 +567,8 @@ Where requests meet
        (the entry register and the four-entry FIFO), so a hold that keeps the
        writers waiting about one frame (28 cycles) can drop entries. A frame
        that loses an entry is never committed, and one that loses its last
-       entry counts as incomplete.
+       entry counts as incomplete unless the resync that ends the hold clears
+       the frame tracking first (Counters).
    * - A frame end in the strobe cycle
      - The commit waits until after the snapshot and clear. The frame then
        commits if its crossing is still in the window. If it is the crossing

@@ -32,7 +32,7 @@ cells (r01) and placed as 62,548 instances before the clock tree and hold
 repair (r03). The same RTL at 12 lanes synthesises to 44,294 cells, and with
 the 8% that taps and placement repair added at 16 lanes it places at about
 48,000 (derived). The lane front ends and FIFOs are 45% of the cell area,
-because each FIFO holds four 88-bit entries in flops. The same RTL is also
+because each FIFO holds four 89-bit entries in flops. The same RTL is also
 built at 16 lanes, as the level ``berounka_tmux16`` in an outline of its own
 (The 16-lane derivative).
 
@@ -117,7 +117,7 @@ Candidates of a frame with a bad CRC have already been pushed when the CRC is
 known, so its last entry carries ``crc_ok = 0`` and the bank writer drops the
 whole frame.
 
-The 88-bit FIFO entry is laid out as follows (``tmux_pkg::fifo_entry_t``).
+The 89-bit FIFO entry is laid out as follows (``tmux_pkg::fifo_entry_t``).
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +141,9 @@ The 88-bit FIFO entry is laid out as follows (``tmux_pkg::fifo_entry_t``).
      - Sector ID from word 0
    * - [87:85]
      - Presence mask, bit r for rank r
+   * - [88]
+     - ``gap``, set by the FIFO on the first entry that it writes after a lost
+       push
 
 The payload words of empty candidates still change on every rx cycle, because
 idle frames may carry any bits there. The front end therefore passes a word on
@@ -159,6 +162,14 @@ read multiplexer are on the rx clock and sit in the receive cluster, so only
 the selected head entry crosses the macro column to the bank writer. A
 status-only entry leaves the 64-bit candidate field of its storage slot
 unclocked.
+
+A push that finds the FIFO full, or arrives while the write-side reset clears
+the pointer, is lost. The FIFO then sets ``gap`` on the next entry that it
+writes, which tells the bank writer that the lane's stream has a hole before
+that entry. Nothing fills a FIFO in normal operation, since the writer takes an
+entry every few cycles, but a strobe held high keeps the writers waiting
+(Berounka-TMUX interface document, Where requests meet), and a lane then loses
+entries once its five places are taken.
 
 The read pointer and the reset request run on a gated copy of core_clk. The
 top's ``g_bank[b].u_gate_fifo_read`` passes it to the read sides of lanes 2b
@@ -215,8 +226,11 @@ three-stage pipeline:
 A candidate is written only if it is in the window, its page is not the page
 being read and (page, lane) is not yet committed. The writer tracks the frame
 in progress of each lane (its crossing and the ranks written). An entry with a
-different crossing starts a new frame, and the open one is counted as
-incomplete. The last entry commits the page only if the CRC is good, the sector
+different crossing, or with ``gap`` set, starts a new frame, and the open one
+is counted as incomplete. Without the ``gap`` rule a link that sends a crossing
+again after the FIFO lost the first frame's last entry would join the two, and
+the second frame could commit on ranks that the first wrote, whatever the first
+frame's CRC. The last entry commits the page only if the CRC is good, the sector
 ID matches the lane's expected ID, the frame is in the window and not on the
 page being read, the page is not committed, and every rank in the presence
 mask was written for this frame. Otherwise the frame is dropped and exactly one
@@ -225,8 +239,8 @@ document (Counters). A frame that lands on the page being read, because its
 distance was computed before the strobe advanced R, counts as late.
 
 A corrupt header therefore never overwrites a committed frame, and a frame cut
-by the window edge, a resync or a reset never commits a rank that it did not
-write. Tracking is cleared at every frame end, at a resync, while the lane is
+by the window edge, a resync, a reset or a lost entry never commits a rank that
+it did not write. Tracking is cleared at every frame end, at a resync, while the lane is
 disabled, while the lane's rx reset is asserted and at core reset. Entries of
 a disabled lane or of a lane whose rx reset is seen in core_clk, and all
 entries before the first accepted strobe after a core reset, are popped and
@@ -605,9 +619,9 @@ all of them are free for signals.
      - Wires
      - Tracks free
      - Use
-   * - Left column: 4 lanes x (88 head entry + head valid + pop + read
+   * - Left column: 4 lanes x (89 head entry + head valid + pop + read
        active + sync level), 2 read-side clocks, alive toggle, rx reset
-     - 372
+     - 376
      - 656
      - 57%
    * - Right column: 128 beat data, 2 present flags, 4 slot selects, beat
@@ -1877,7 +1891,7 @@ and 164.16 um, on the 2.16 um step that suits both the rows and the M4 pin
 tracks. That leaves 7.68, 5.52 and 5.52 um between the macros of a column,
 about half of the 14.16 and 12.00 um at 12 lanes, so the gaps give little room
 on the lower layers. Each row carries the crossings of a 12-lane row over its
-own 42 um macro (Tracks over the macro columns), 372 wires over the left column
+own 42 um macro (Tracks over the macro columns), 376 wires over the left column
 and 150 over the right. The grid draws no M6 strap across a macro, so they use
 57% and 23% of its 656 M6 tracks.
 
@@ -1930,7 +1944,7 @@ current per pair the drop there may grow by more than the table says. The grid
 check of the first full passes decided against the estimate: r35 and r36 read
 2.92% on VDD and 2.52% on VSS, at the SRAMs of banks 2 and 7. The grid will
 therefore draw M6 strap pairs over the macros of this level too, which leaves
-about 560 tracks (12 in every 84 taken) for the left column's 372 crossings.
+about 560 tracks (12 in every 84 taken) for the left column's 376 crossings.
 
 Crossbar cycle
 ~~~~~~~~~~~~~~
