@@ -48,8 +48,7 @@
       "+test=rx_stop",
       "+test=errors",
       "+test=resets",
-      "+test=registers",
-      "+test=lost_entries"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

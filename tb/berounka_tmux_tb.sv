@@ -1439,6 +1439,7 @@ module berounka_tmux_tb;
     for (int l = 0; l < LANES; l++) check_lane_counters(l);
     check_sequencer_field(ADDR_STROBE_COUNTS, "STROBE_COUNTS after held strobes", 6);
     hold_writers();
+    lost_entries();
 
     // A shorter orbit applied while the numbers are above it: strobes above
     // the pending orbit are ignored until the numbers wrap
@@ -1554,9 +1555,7 @@ module berounka_tmux_tb;
   // and the last step sends both copies with a good CRC.
   int lost_stalls [6] = '{52, 52, 46, 40, 58, 52};
 
-  task automatic run_lost_entries();
-    foreach (lane_word[l]) lane_word[l] = wrap(lane_word[l] - l, FRAME_WORDS);
-    bring_up(DEPTH_RESET, ORBIT_RESET, 1'b0);
+  task automatic lost_entries();
     set_modes(MODE_COMPLETE);
     wait_crossings(3);
     foreach (lanes[l]) lanes[l].forget_resumed();
@@ -1575,6 +1574,7 @@ module berounka_tmux_tb;
       wait_crossings(12);
       for (int l = 0; l < LANES; l++) check_lane_counters(l);
     end
+    set_modes(MODE_FULL);
   endtask
 
   // Core reset released at every rx cycle of a frame
@@ -2160,7 +2160,6 @@ module berounka_tmux_tb;
       "errors": run_errors();
       "resets": run_resets();
       "registers": run_registers();
-      "lost_entries": run_lost_entries();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     final_check();
