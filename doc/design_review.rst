@@ -305,7 +305,7 @@ fixes depends on the lane count.
        push, and the writer never joins such an entry to the open frame,
        which is abandoned and counted as incomplete (Bank writers and page
        tables).
-     - ``+test=lost_entries`` (each crossing sent twice during six holds of
+     - ``+test=strobes`` (each crossing sent twice during six holds of
        40 to 58 cycles, every slot beat and every lane's counters checked),
        seen to fail on the writer before the fix
    * - P1
