@@ -70,7 +70,7 @@ module readout_miter (
   input wire [11:0]   lane_reset_in,
   input wire [47:0]   expected_sector_in,
   input wire [11:0]   fifo_valid_in,
-  input wire [1055:0] fifo_entry_in,
+  input wire [1067:0] fifo_entry_in,
   input wire [383:0]  read_data
 );
 
@@ -95,7 +95,7 @@ module readout_miter (
   reg [11:0]   lane_reset;
   reg [47:0]   expected_sector;
   reg [11:0]   fifo_valid;
-  reg [1055:0] fifo_entry;
+  reg [1067:0] fifo_entry;
 
   always @(posedge clk) begin
     reset <= reset_in;
@@ -207,7 +207,7 @@ module readout_miter (
         .reset                  (reset),
         .test_enable            (scan_enable),
         .fifo_valid             (fifo_valid[2*b +: 2]),
-        .fifo_entry             (fifo_entry[176*b +: 176]),
+        .fifo_entry             (fifo_entry[178*b +: 178]),
         .fifo_pop               (),
         .lane_enable            (lane_enable[2*b +: 2]),
         .lane_reset             (lane_reset[2*b +: 2]),

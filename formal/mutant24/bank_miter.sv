@@ -3,7 +3,7 @@
 module bank_miter (
   input wire         reset_in,
   input wire [1:0]   fifo_valid_in,
-  input wire [175:0] fifo_entry_in,
+  input wire [177:0] fifo_entry_in,
   input wire [1:0]   lane_enable_in,
   input wire [1:0]   lane_reset_in,
   input wire [7:0]   expected_sector_in,
@@ -22,7 +22,7 @@ module bank_miter (
   // design. The first edge resets the bank.
   reg         reset = 1'b1;
   reg [1:0]   fifo_valid;
-  reg [175:0] fifo_entry;
+  reg [177:0] fifo_entry;
   reg [1:0]   lane_enable;
   reg [1:0]   lane_reset;
   reg [7:0]   expected_sector;
@@ -39,13 +39,13 @@ module bank_miter (
   end
 
   // Entry rule of the lane front end, on every entry that the bank can take out of reset:
-  // entry fields mask [87:85], last [79], has_candidate [78], rank [77:76]
+  // entry fields gap [88], mask [87:85], last [79], has_candidate [78], rank [77:76], 89 bits a lane
 `ifndef FREE_ENTRY
   always @* begin
     if (!reset && fifo_valid[0] && fifo_entry[79])
       assume (fifo_entry[77:76] == 2'd2 && fifo_entry[78] == fifo_entry[87]);
-    if (!reset && fifo_valid[1] && fifo_entry[88 + 79])
-      assume (fifo_entry[88 + 77:88 + 76] == 2'd2 && fifo_entry[88 + 78] == fifo_entry[88 + 87]);
+    if (!reset && fifo_valid[1] && fifo_entry[89 + 79])
+      assume (fifo_entry[89 + 77:89 + 76] == 2'd2 && fifo_entry[89 + 78] == fifo_entry[89 + 87]);
   end
 `endif
 

@@ -96,9 +96,9 @@ module frontend_check (
 
   // Lane
   wire        push;
-  wire [87:0] push_entry;
+  wire [88:0] push_entry;
   wire        fifo_valid;
-  wire [87:0] fifo_entry;
+  wire [88:0] fifo_entry;
 
   tmux_lane_rx u_lane_rx (
     .rx_clk       (rx_clk),
@@ -125,7 +125,7 @@ module frontend_check (
   );
 
   // Entry rule at the read side, in every global step after the start:
-  // entry fields mask [87:85], last [79], has_candidate [78], rank [77:76]
+  // entry fields gap [88], mask [87:85], last [79], has_candidate [78], rank [77:76]
   always @* begin
     if (!core_start && fifo_valid && fifo_entry[79])
       assert (fifo_entry[77:76] == 2'd2 && fifo_entry[78] == fifo_entry[87]);
