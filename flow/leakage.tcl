@@ -286,8 +286,8 @@ timing_summary "setup fixed" $report_file
 
 # Clock network
 # Cells that pass core_clk or pclk on, each with the register, SRAM and gate instances below
-# it. The rx_fclk trees keep the threshold voltages that flow/rx_tree.tcl gives them, which
-# are chosen there against the insertion limit.
+# it. The rx_fclk trees keep the threshold voltages that flow/rx_tree.tcl gives them, but for
+# their gates, which have a step of their own after the clock cells.
 proc below_clock {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -484,6 +484,72 @@ foreach entry $clock_order {
 }
 say [format "clock cells: %d tried, %d swapped, %d left as they were, %d s" $clock_tried [expr {[dict size $swapped] - $data_swapped}] \
     $clock_rejected [expr {[clock seconds] - $stage_start}]]
+
+# rx_fclk gates
+# flow/rx_tree.tcl builds the FIFO gates in SLVT, so that the trees meet the insertion limit
+# with room on placement parasitics. On the routed wires each gate is tried at LVT, which leaks
+# about a sixth as much, and kept when its group's latest sink stays 10 ps inside the
+# specification's 150 ps at SS and its pins and driver keep the slack and slew rules above.
+# A swap only makes the gate's own sinks later, so the group's latest sink is updated from them.
+set rx_insertion_limit [expr {150.0 - 10.0}]
+set rx_gates {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^rx_fclk\[([0-9]+)\]$} [$bterm getName] -> group]} continue
+    set rx_latest($group) 0.0
+    foreach pin [all_registers -clock rx_fclk$group -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            error "no arrival at [get_full_name $pin] on rx_fclk$group"
+        }
+        set rx_sink([get_full_name $pin]) 1
+        set rx_latest($group) [expr {max($rx_latest($group), $arrival)}]
+    }
+    foreach net [nets_below [$bterm getNet]] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match ICG* $master_name] && [lindex [vt_of $master_name] 1] eq "SL"} {
+            lappend rx_gates [list $group [$inst getName] $inst]
+        }
+    }
+}
+set rx_groups [lsort -integer [array names rx_latest]]
+set rx_latest_before [lmap group $rx_groups {format %.1f $rx_latest($group)}]
+set rx_kept 0
+foreach entry [lsort -index 1 $rx_gates] {
+    lassign $entry group name inst
+    set original [$inst getMaster]
+    set target [$db findMaster "[lindex [vt_of [$original getName]] 0]L"]
+    if {$target eq "NULL" || ![same_footprint $original $target]} continue
+    set pins {}
+    set sinks {}
+    foreach cell [lsort -unique [below_clock [[$inst getFirstOutput] getNet]]] {
+        foreach pin [signal_pins $cell] {
+            lappend pins $pin
+            if {[info exists rx_sink([get_full_name $pin])]} {
+                lappend sinks $pin
+            }
+        }
+    }
+    set pins [concat $pins [driver_pins $inst]]
+    set before [slacks_of $pins]
+    set slew_pins [load_pins $inst]
+    set slews [slews_of $slew_pins]
+    $inst swapMaster $target
+    set latest [tcl::mathfunc::max $rx_latest($group) {*}[lmap pin $sinks {slack_value $pin arrival_max_rise}]]
+    if {$latest <= $rx_insertion_limit && [slacks_kept $before [slacks_of $pins]] \
+            && [slews_kept $slews [slews_of $slew_pins] $clock_slew_limit]} {
+        set rx_latest($group) $latest
+        dict set swapped $inst [list [$original getName] rx_gate]
+        incr rx_kept
+    } else {
+        $inst swapMaster $original
+    }
+}
+say [format "rx_fclk gates: %d tried, %d to LVT; latest sink at SS %s ps before, %s ps after, limit %.0f ps; %d s" \
+    [llength $rx_gates] $rx_kept [join $rx_latest_before /] [join [lmap group $rx_groups {format %.1f $rx_latest($group)}] /] \
+    $rx_insertion_limit [expr {[clock seconds] - $stage_start}]]
 
 # Design check
 # Each trial timed only the pins around its cell. A path that no trial looked at can still
