@@ -497,12 +497,12 @@ foreach bterm [$block getBTerms] {
     if {![regexp {^rx_fclk\[([0-9]+)\]$} [$bterm getName] -> group]} continue
     set rx_latest($group) 0.0
     foreach pin [all_registers -clock rx_fclk$group -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival]} {
+        set rx_arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $rx_arrival]} {
             error "no arrival at [get_full_name $pin] on rx_fclk$group"
         }
         set rx_sink([get_full_name $pin]) 1
-        set rx_latest($group) [expr {max($rx_latest($group), $arrival)}]
+        set rx_latest($group) [expr {max($rx_latest($group), $rx_arrival)}]
     }
     foreach net [nets_below [$bterm getNet]] {
         set driver [$net getFirstOutput]
