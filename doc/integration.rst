@@ -368,20 +368,20 @@ chain length.
      - Contents
    * - 0 to 3
      - ``core_clk``
-     - 1,674 or 1,675 each
+     - 1,677 or 1,678 each
      - FIFO read sides, banks, sequencer, crossbar, slots, register file
    * - 4 to 6
      - ``rx_fclk[0]`` to ``rx_fclk[2]``
-     - 1,965 each
+     - 1,985 each
      - Lane front ends and FIFO write sides of groups 0 to 2
    * - 7
      - ``pclk``
      - 86
      - APB bridge and its held request
 
-That is 12,680 flops. Each SDFH flop drives the next from its inverted output,
+That is 12,752 flops. Each SDFH flop drives the next from its inverted output,
 so a bit comes out inverted once per flop passed. Shift runs at 100 MHz on
-every clock pin, so the longest chain loads in 1,965 cycles (19.7 us).
+every clock pin, so the longest chain loads in 1,985 cycles (19.9 us).
 
 .. list-table::
    :header-rows: 1

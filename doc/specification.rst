@@ -1037,16 +1037,16 @@ depends on the load that the block puts on the pin, so it is part of the
 block's insertion. The clock report (``scripts/clock_report.tcl``) lists it
 beside the insertion. The limit is the specification's 150 ps.
 
-Each group clock has its own tree inside its cluster, 1,965 sinks. The
+Each group clock has its own tree inside its cluster, 1,985 sinks. The
 capture register, the running CRC and the word count must see every word and
 have no gate ahead of them. The alignment state and the presence flags change
 only at given words, but their enables cover one to three flops each, under
 the four flops that a gate needs (Clocking, core_clk tree), so they are
 clocked on every edge as well, with the alive divider, the FIFO write control
-and the rx-reset synchroniser: 237 flops a group. The received CRC loads on
+and the rx-reset synchroniser: 241 flops a group. The received CRC loads on
 word 1 alone and sits behind a fine gate of its own. The FIFO storage, the
-frame registers and the received CRC (1,728 flops) sit behind 52 fine gates,
-20 of which clock 16 flops and the rest 24 or 64. The tree builder reached the
+frame registers and the received CRC (1,744 flops) sit behind 52 fine gates,
+20 of which clock 16 flops and the rest 25 or 64. The tree builder reached the
 gates through the port net and three buffer levels (174 to 177 ps at SS on
 placement parasitics, r14's tree), so the trees are built by script instead
 (``flow/rx_tree.tcl``). Every gate drives at most 16 flops itself, so a gate
@@ -1092,9 +1092,13 @@ parts are cut across the wider spread of their pins, so each leaf serves flops
 that lie together. No hold buffer goes on one bit of a lane alone, to keep the
 lane within its 40 ps spread of data-minus-clock arrival.
 
-Roots, branches and gates carry every gated sink's latency, and all are SLVT.
-LVT gates, which would leak a sixth as much in idle, put the gated flops 7 to 9
-ps later (r37), too little margin once routed. The leaves of the
+Roots, branches and gates carry every gated sink's latency. The tree stage
+builds them all in SLVT, since LVT gates put the gated flops 7 to 9 ps later on
+placement parasitics (r37), too little room before routing. Once routed, the
+leakage stage tries each gate at LVT, which leaks a sixth as much, and keeps it
+while the group's latest sink stays under 140 ps at SS. In r41 every gate went
+to LVT, and the latest sinks moved from 126.2 to 129.7 ps to 133.6 to 137.9 ps
+on the stage's parasitics. The leaves of the
 always-clocked flops toggle on every edge, so they are ``BUFx6f``, with under
 half the internal energy of an SLVT ``BUFx12f``, and LVT, since with RVT leaves
 those flops came last in two groups. A ``BUFx4f`` read up to 68 ps of slew at
@@ -1677,8 +1681,8 @@ a quarter over its budget has a cause that the breakdown shows:
   D pins of the part registers and of every FIFO storage entry on every word,
   and the rx gates and the leaves below them were SLVT and leaked 0.25 mW with
   the clock shut. The capture word is now passed on only with a present
-  candidate (Lane front end). The gates are SLVT, with no leaves below them,
-  for the rx insertion limit (rx_fclk trees).
+  candidate (Lane front end). The gates have no leaves below them, for the rx
+  insertion limit, and are LVT once routed (rx_fclk trees).
 * FIFO read sides. The half-rate branch of ``u_gate_sync`` is padded to the
   common target with ten delay cells that toggle at half rate.
 * Bank writers. The bank entry registers, entry valid flags and frame tracking
@@ -2182,7 +2186,7 @@ SRAM figure.
 rx_fclk trees
 ~~~~~~~~~~~~~
 
-Each group keeps the tree of the 12-lane level (rx_fclk trees), with 1,965
+Each group keeps the tree of the 12-lane level (rx_fclk trees), with 1,985
 sinks. Its cluster holds the same 1,160 um2 of front ends, but in the wider
 west band it is 48.8 x 48.1 um against 38.7 x 55.4 um at 12 lanes, and its
 farthest corner lies 73 um from the pin against 66 um. The 7 um of extra reach
