@@ -10,11 +10,11 @@ the count that places at the planned size (Berounka-TMUX specification, Lane
 count). What is seen at the ports and registers is specified in the
 Berounka-TMUX interface document.
 
-The figures below come from run r38, the ``make signoff-berounka_tmux`` of
-release 1.2 (commit ``c78ac05``), which is the 12-lane half of ``make
-signoff``. Its build folder held the stages up to scan stitching from run r37,
-built from the same inputs at commit ``0443c3f``, so make found them up to
-date and redid the tree stage and everything after it.
+The figures below come from run r41, the ``make signoff-berounka_tmux`` of
+release 1.3 (commit ``128f225``), which is the 12-lane half of ``make
+signoff``. Its build folder held the stages up to the ECO stage from run r40,
+built from an empty folder on the same inputs at commit ``ca9a164``, so make
+redid the leakage stage and everything after it.
 The macro size, pins, supply straps and the strip along the top edge are read
 from the abstract that ``make views`` writes, and the scan chain lengths from
 the chain list of the tree stage (``make cts``). The clock arrivals, the scan
@@ -172,7 +172,7 @@ All five clocks are treated as asynchronous inside the block. In ``shift``
 every clock pin runs at 100 MHz.
 
 The specification limits core_clk insertion to 350 ps and rx_fclk insertion
-to 150 ps, both at SS with the 5% derate, and the trees of run r38 meet both.
+to 150 ps, both at SS with the 5% derate, and the trees of run r41 meet both.
 Its clock report (``scripts/clock_report.tcl`` in ``make checks``, with the
 derate, on the extracted final layout) gives the earliest and latest core_clk
 register arrivals and the latest rx_fclk arrival of each group. Both clocks
@@ -188,13 +188,13 @@ that the constraints put on the clock port:
      - TT
      - FF
    * - ``core_clk``, earliest and latest
-     - 284.2, 340.0
-     - 209.3, 256.0
-     - 166.7, 212.8
+     - 290.9, 344.6
+     - 212.4, 264.8
+     - 166.0, 223.2
    * - ``rx_fclk[0]`` to ``rx_fclk[2]``, latest
-     - 127.1 to 132.8
-     - 97.0 to 102.4
-     - 81.6 to 86.6
+     - 133.4 to 137.6
+     - 101.5 to 104.5
+     - 84.8 to 87.5
 
 The insertion delay from each clock pin to the block's clocked cells is below,
 without derate, as the block session of ``make views-check``
@@ -211,25 +211,25 @@ two copies and the merger with it.
      - TT
      - FF
    * - ``core_clk``
-     - 220.7, 270.1, 294.2
-     - 168.3, 201.0, 224.9
-     - 136.4, 162.9, 189.4
+     - 223.1, 271.6, 298.9
+     - 167.6, 202.8, 233.2
+     - 135.0, 165.1, 199.2
    * - ``rx_fclk[0]``
-     - 76.9, 88.2, 99.7
-     - 59.2, 69.1, 78.4
-     - 49.8, 59.3, 67.9
+     - 74.6, 93.0, 105.7
+     - 57.3, 72.1, 82.7
+     - 48.2, 61.1, 70.8
    * - ``rx_fclk[1]``
-     - 77.1, 89.0, 105.2
-     - 59.7, 69.9, 83.6
-     - 50.6, 60.2, 72.6
+     - 75.9, 94.8, 109.6
+     - 58.6, 73.6, 85.6
+     - 49.3, 62.5, 73.4
    * - ``rx_fclk[2]``
-     - 76.3, 87.9, 101.5
-     - 59.0, 69.0, 81.0
-     - 49.9, 59.4, 71.0
+     - 75.0, 94.8, 108.8
+     - 57.6, 73.5, 85.1
+     - 48.3, 62.4, 73.0
    * - ``pclk``
-     - 110.6, 120.1, 127.7
-     - 80.4, 85.4, 90.4
-     - 63.1, 65.9, 69.4
+     - 114.1, 119.8, 126.7
+     - 81.0, 84.9, 89.4
+     - 62.4, 65.3, 68.5
 
 The clocked cells are the registers, the clock gates and the SRAMs. The
 figures count from the pin with an ideal drive, as the models do. The clock
@@ -420,13 +420,13 @@ count.
    * - Per copy
      - Value
    * - Full load, standard cells and the six SRAMs as their Liberty view
-       gives them (19.91 mW)
-     - 28.50 mW
+       gives them (19.93 mW)
+     - 28.44 mW
    * - Idle (links sending idle frames), standard cells, against their
        full-load power. No SRAM is accessed.
-     - 49.0% (4.19 against 8.56 mW)
+     - 48.2% (4.09 against 8.48 mW)
    * - Static IR drop, 2.0 mW per SRAM
-     - 1.88% (VDD) and 1.83% (VSS) of 0.63 V, against the block's share of
+     - 1.88% (VDD) and 1.82% (VSS) of 0.63 V, against the block's share of
        2.5% per rail
 
 The idle ratio misses the specification's 15%, because the tree
@@ -452,7 +452,7 @@ eighth of the 8 ps hold uncertainty that the chip keeps. ``make views-faults``
 shows the check failing on a pin moved in a copy of the LEF, a pin dropped
 from it, and block figures without one port group.
 
-The read-back of run r38 passed at SS, TT and FF. The model columns below
+The read-back of run r41 passed at SS, TT and FF. The model columns below
 come from its top session (``scripts/views_check.tcl``) and the block's
 earliest clock-to-output from its block session.
 
@@ -465,47 +465,47 @@ earliest clock-to-output from its block session.
      - TT
      - FF
    * - ``rx_data`` setup, hold (against rx_fclk at the pin)
-     - -14.8, 75.7
-     - -19.6, 62.6
-     - -19.6, 55.0
+     - -11.4, 78.7
+     - -17.3, 65.6
+     - -17.3, 59.0
    * - ``xing_strobe``, ``xing_number`` setup, hold
-     - -58.6, 156.1
-     - -54.2, 125.2
-     - -48.5, 106.4
+     - -67.7, 173.8
+     - -65.1, 137.5
+     - -62.5, 121.0
    * - APB inputs setup, hold
-     - 327.5, 54.8
-     - 214.2, 44.4
-     - 149.5, 35.2
+     - 383.6, 54.5
+     - 247.7, 44.1
+     - 172.4, 35.0
    * - Slots clock-to-output, model
-     - 530.1
-     - 374.3
-     - 290.8
+     - 555.5
+     - 389.5
+     - 298.9
    * - Slots clock-to-output, block earliest
-     - 373.7
-     - 263.0
-     - 200.3
+     - 366.8
+     - 262.4
+     - 199.5
    * - APB outputs clock-to-output, model
-     - 385.5
-     - 257.2
-     - 183.9
+     - 368.3
+     - 247.0
+     - 179.4
    * - APB outputs clock-to-output, block earliest
-     - 280.1
-     - 192.8
-     - 142.1
+     - 272.5
+     - 187.0
+     - 138.2
 
 Setup and hold count from the clock edge at the block's pin, and clock-to-output
 includes the insertion delay. A negative setup means that the data may arrive
 that long after the edge at the pin. Against the model, every judged figure of
 the block agrees within 0.4 ps. Setup, hold and insertion agree within 0.01 ps
-at every corner. The model's clock-to-output is 0.26 to 0.36 ps earlier than
+at every corner. The model's clock-to-output is 0.31 to 0.36 ps earlier than
 the block's, from its load table at the 5 fF load.
 
 The model gives each output only its late clock-to-output, so the earliest
-that the chip sees is later than the block's earliest by 27.6 ps (SS), 17.3 ps
-(TT) and 12.4 ps (FF) on the slots, and by 16.2, 10.4 and 6.3 ps on the APB
+that the chip sees is later than the block's earliest by 34.4 ps (SS), 17.1 ps
+(TT) and 11.9 ps (FF) on the slots, and by 15.3, 9.7 and 6.2 ps on the APB
 outputs. Hold at the merger and at the APB master must allow that much, or be timed flat with the
 netlist and SPEF. With the port budgets and no derate, the top of two copies
-meets setup by 202.5 ps (SS) and hold by 22.7 ps (FF) at worst, with hold at
+meets setup by 180.1 ps (SS) and hold by 22.3 ps (FF) at worst, with hold at
 the outputs taken from the model's late clock-to-output.
 
 OpenSTA reports a model's insertion delay at the chip level only for clock
@@ -525,7 +525,7 @@ case, so the r14 models counted it into every arc from an input. Read back
 against the ``1c84d41`` block at TT, such a model was later by 15.9 to 25.3 ps
 in insertion, 18.2 and 23.2 ps in clock-to-output and 15.0 to 22.7 ps in hold
 requirement, and its setup requirement was 11.2 to 19.6 ps too small. These
-are the only figures here that are not from run r38. That comparison was made
+are the only figures here that are not from run r41. That comparison was made
 once, with the r14 models against the layout of run r14 rebuilt at commit
 ``1c84d41``, and no make target repeats it, so it cannot be renewed from a
 later run. The r14 models are superseded, and

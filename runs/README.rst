@@ -339,6 +339,24 @@ the figure was not reached.
      - 0
      - 0 (router)
      - 8,660 (49,404 cells)
+   * - r40 (12 lanes)
+     - make gds views at ``ca9a164`` from an empty build folder, then make signoff-berounka_tmux
+       at ``80dd9d5``; SIGNOFF PASS, fails only the power ratio (49.2%)
+     - +6.8 (sign-off, SS)
+     - 0
+     - +4.8 (sign-off, SS)
+     - 0
+     - 0 (router and DRC)
+     - 8,741 (49,953 cells)
+   * - r41 (12 lanes)
+     - r40's build folder from the leakage stage on, with rx gates to LVT (``128f225``), release
+       1.3; SIGNOFF PASS, fails only the power ratio (48.2%)
+     - +6.8 (sign-off, SS)
+     - 0
+     - +4.8 (sign-off, SS)
+     - 0
+     - 0 (router and DRC)
+     - 8,741 (49,953 cells)
 
 Records
 -------
@@ -420,3 +438,7 @@ The power tables name a run's build folder as ``build/rNN`` (``build/r24``,
   and every own check passing except the power ratio (49.0%).
 - ``r39_rebuild.rst`` builds release 1.2 again from an empty build folder: the same final DEF,
   netlist and parasitics as r38, and a GDS that differs only in its dates.
+- ``r40_r41_lost_entries.rst`` is the run of release 1.3, with the bank writer mended for frames
+  joined around a lost FIFO entry: r40 passed sign-off but read the power ratio at 49.2%, and r41
+  took the rx_fclk gates to LVT in the leakage stage, SIGNOFF PASS again, rx insertion 133.4
+  to 137.6 ps and the power ratio at 48.2%.
