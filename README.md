@@ -11,7 +11,7 @@ derivative).
 
 ![layout](runs/layout.png)
 
-The final design of run r38, the run of release 1.2, drawn by `make picture`
+The final design of run r41, the run of release 1.3, drawn by `make picture`
 (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py`): lane front ends and FIFOs in blue
 at the west pins, the six SRAMs in dark grey, bank logic in orange in the channel, the sequencer
 and register file in green in the south, slot staging in red at the east pins, and other cells
@@ -27,32 +27,33 @@ does not depend on the lane count: every crossing leaves as 24 beats of 128 bits
 
 ## Targets and results
 
-Run r38 is `make signoff-berounka_tmux SIGNOFF_FLAGS=--record`, the 12-lane half of `make
-signoff`, at 8 threads in a checkout of commit `c78ac05`, the commit of release 1.2. Its build
-folder held the stages up to scan stitching from run r37, built from the same inputs at commit
-`0443c3f` (`runs/r38_rx_reset_and_trees.rst`). Timing is at SS, 0.63 V, 100 C and FF with 5%
+Run r41 is `make signoff-berounka_tmux SIGNOFF_FLAGS=--record`, the 12-lane half of `make
+signoff`, at 8 threads in a checkout of commit `128f225`, the commit of release 1.3. Its build
+folder held the stages up to the ECO stage from run r40, built from an empty folder at commit
+`ca9a164` on the same inputs, and make redid the leakage stage and everything after it
+(`runs/r40_r41_lost_entries.rst`). Timing is at SS, 0.63 V, 100 C and FF with 5%
 OCV on the extracted layout, as the sign-off command reads it. SRAM timing rests on its
 typical-only view with a 10% derate and is an estimate.
 
-| target | limit | measured (r38) | by |
+| target | limit | measured (r41) | by |
 |---|---|---|---|
 | throughput | one crossing per 28 core cycles | 28 cycles | sign-off, `bench_crossing_cycles` |
-| setup, both modes, SS, TT, FF | met | +6.5 ps (core_clk, func, SS) | sign-off, slack |
-| hold, both modes, SS, TT, FF | met | +4.5 ps (FF) | sign-off, slack |
-| core_clk skew, insertion, every corner | 80 ps, 350 ps | 55.8 and 340.0 ps at SS, 46.7 and 256.0 at TT, 46.1 and 212.8 at FF | `scripts/clock_report.tcl` |
-| per-lane capture spread | 40 ps | at most 7.7 ps | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
-| rx_fclk insertion, port's driving cell included as for core_clk | 150 ps | 127.1 to 132.8 ps at SS, 97.0 to 102.4 at TT, 81.6 to 86.6 at FF | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
-| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 41.6 ps, 19.4 ps (core_clk, limit 44.6) | sign-off, clocks |
-| signal slew | 320 ps | none over (293.8 ps worst at SS) | sign-off, electrical |
-| placed instances | about 48,000 (ceiling 96,000) | 49,404 | `scripts/area_report.tcl` |
-| utilisation | 54% within one point | 53.1% | `scripts/area_report.tcl` |
+| setup, both modes, SS, TT, FF | met | +6.8 ps (core_clk, func, SS) | sign-off, slack |
+| hold, both modes, SS, TT, FF | met | +4.8 ps (SS), +4.9 ps (FF) | sign-off, slack |
+| core_clk skew, insertion, every corner | 80 ps, 350 ps | 53.7 and 344.6 ps at SS, 52.4 and 264.8 at TT, 57.2 and 223.2 at FF | `scripts/clock_report.tcl` |
+| per-lane capture spread | 40 ps | at most 10.9 ps | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
+| rx_fclk insertion, port's driving cell included as for core_clk | 150 ps | 133.4 to 137.6 ps at SS, 101.5 to 104.5 at TT, 84.8 to 87.5 at FF | `scripts/clock_report.tcl`, `runs/lane_skew.rst` |
+| clock pin slew at TT, port registers near the mean | 60 ps, 5% of the period | 50.0 ps, 24.2 ps (core_clk, limit 44.6) | sign-off, clocks |
+| signal slew | 320 ps | none over (302.4 ps worst, at FF) | sign-off, electrical |
+| placed instances | about 48,000 (ceiling 96,000) | 49,953 | `scripts/area_report.tcl` |
+| utilisation | 54% within one point | 53.4% | `scripts/area_report.tcl` |
 | outline | 3:4, taller than wide, at most 25,881 um2 | 139.32 x 185.76 um die, 25,880 um2 | sign-off, goals |
-| SLVT share | at most 28% of cells | 1.5% | `scripts/area_report.tcl` |
-| idle-to-full power, standard cells | at most 15% | 49.0% (**miss**) | `scripts/power_ratio.tcl`, `runs/power_ratio.txt` |
-| static IR drop | 2.5% per rail, 2.0 mW per SRAM | 1.88% (power 28.5 mW) | sign-off, ir |
+| SLVT share | at most 28% of cells | 0.8% | `scripts/area_report.tcl` |
+| idle-to-full power, standard cells | at most 15% | 48.2% (**miss**) | `scripts/power_ratio.tcl`, `runs/power_ratio.txt` |
+| static IR drop | 2.5% per rail, 2.0 mW per SRAM | 1.88% (power 28.4 mW) | sign-off, ir |
 | signals on M1 to M7, power on M8 and M9 | as stated | met, no router violation | sign-off, routing |
 | DRC, LVS | clean | clean | sign-off, drc and lvs |
-| scan shift through every chain | every bit out after its chain length | 8 chains, 12,680 flops | `scripts/scan_shift_sim.tcl` |
+| scan shift through every chain | every bit out after its chain length | 8 chains, 12,752 flops | `scripts/scan_shift_sim.tcl` |
 | no control output unknown after reset | none | none in 33,834 checks | `scripts/xprop_sim.tcl` |
 | views read back in a two-copy top | match the block | pass at SS, TT and FF | `make views-check` |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off, coverage |
@@ -62,56 +63,61 @@ Every miss stands in `signoff/pending` with its figure.
 
 ![routed metal](runs/route.png)
 
-M2 to M7 of the r38 GDS, drawn by `make picture` (`scripts/route_picture.py`).
+M2 to M7 of the r41 GDS, drawn by `make picture` (`scripts/route_picture.py`).
 
 ## Release
 
-Release 1.2 is commit `c78ac05`. Against 1.1 it changes two things. The bank writer drops the
-entries of a lane whose rx reset is seen in core_clk, so a frame cut by the reset commits and
-counts nothing (interface document, Resets). rx_fclk insertion is counted as core_clk's is,
-from the clock's edge ahead of the port's driving cell, and the rx_fclk trees meet the limit so
-counted with `BUFx12` roots and SLVT gates that each drive at most 16 flops (specification,
-rx_fclk trees, and `runs/r37_rx_tree_trials.rst`).
+Release 1.3 is commit `128f225`. Against 1.2 it changes two things. The lane FIFO sets `gap` on
+the first entry that it writes after a lost push, and the bank writer never joins such an entry
+to the lane's open frame, so no frame commits on ranks that another frame wrote (review row D7,
+interface document, Counters). The leakage stage takes each rx_fclk gate from SLVT to LVT while
+its group's latest sink stays under 140 ps at SS, and in r41 all 348 moved (specification,
+rx_fclk trees).
 
-Run r38 (`runs/r38_rx_reset_and_trees.rst`) is the sign-off of release 1.2, and run r39
-(`runs/r39_rebuild.rst`) built the same inputs again from an empty build folder, to r38's final
-DEF and netlist. The sign-off command
+Run r41 (`runs/r40_r41_lost_entries.rst`) is the sign-off of release 1.3. The sign-off command
 passes (`SIGNOFF PASS berounka_tmux: 28 passed`), and every own check passes but one: the
-idle-to-full power ratio misses, at 49.0% against 15%, 1.8 points above release 1.1's 47.2%,
-because the new rx gates cost 0.20 mW in idle. The block is therefore not signed off. CI
-passed at `c78ac05` (`.ci/run` in a clean clone with an empty HOME, 8 passed, 0 failed, 21 min
-4 s, beside run r38). The earlier releases build from their commits as before: 1.1 is
-`b99db1f` (runs r32 and r33), 1.0 is `9b25eac` (run r24). The 16-lane level carries the same
-RTL change and rx tree, but has not been built at `c78ac05`. Its figures below are from runs
-r35 and r36 at commits `ea5600f` and `31f76c5`.
+idle-to-full power ratio misses, at 48.2% against 15%, 0.8 points below release 1.2's 49.0%.
+The block is therefore not signed off. Run r40, the first pass of the same RTL with the rx gates
+left in SLVT, also passed sign-off, but read the ratio at 49.2%, over 1.2's figure, because its
+core_clk tree came out 8 ps longer and the leakage stage could raise fewer of its cells. CI
+passed at `a9f51ec`, which changes only documents after `128f225` (`.ci/run` in a clean clone
+with an empty HOME and `THREADS=4`, 8 passed, 0 failed, in 31 min 14 s on an idle machine, over
+the 20 minutes that CI aims at). r41 was not run from an empty build folder: its stages up to the
+ECO stage are r40's, built from an empty folder on the same inputs. No ECO script or metal patch
+was made outside the flow for this release.
 
-Closed in 1.2: timing in both modes at SS, TT and FF, core_clk skew and insertion, rx_fclk
+The earlier releases build from their commits as before: 1.2 is `c78ac05` (runs r38 and r39),
+1.1 is `b99db1f` (runs r32 and r33), 1.0 is `9b25eac` (run r24). The 16-lane level carries the
+RTL changes of 1.2 and 1.3 and the new rx trees, but has not been built with them. Its figures
+below are from runs r35 and r36 at commits `ea5600f` and `31f76c5`.
+
+Closed in 1.3: timing in both modes at SS, TT and FF, core_clk skew and insertion, rx_fclk
 insertion counted with the driving cell, lane spread, clock and signal slew, port-register skew,
 area, utilisation, outline, SLVT share, IR drop, routing, DRC and LVS as the sign-off command
-reads them, scan shift, the four-state check, the views read-back, coverage and mutants. 1.0
-and 1.1 met rx_fclk insertion only counted from the port, 163.3 to 170.3 ps at SS with the
-driving cell in 1.1. New in 1.1:
+reads them, scan shift, the four-state check, the views read-back, coverage and mutants.
 
-- idle power 3.94 mW against 4.82 mW in 1.0, and full load 8.35 against 9.02 mW, so the ratio
-  moved from 53.4% to 47.2%. The causes and the changes are in the power breakdown
-  (`runs/power_breakdown_r24.txt`, `runs/power_breakdown_r32.txt`) and the specification (Power,
-  Measured against the budget);
-- hold buffers 2,577 against 3,055, mostly from the scan reorder weighed by the hold check's
-  skew (about 600 fewer in trial r27);
-- the global-route stage reads its timing on the wires that mirroring leaves;
-- setup mended by threshold voltage in the leakage stage, timed on the extracted wires.
+| figure | r32 (1.1) | r38 (1.2) | r41 (1.3) |
+|---|---|---|---|
+| setup, hold | +7.2, +3.7 ps | +6.5, +4.5 ps | +6.8, +4.8 ps |
+| rx_fclk insertion at SS, driving cell included | 163.3 to 170.3 ps | 127.1 to 132.8 ps | 133.4 to 137.6 ps |
+| core_clk insertion and skew at SS | 344.7, 58.5 ps | 340.0, 55.8 ps | 344.6, 53.7 ps |
+| idle, full load, ratio | 3.94, 8.35 mW, 47.2% | 4.19, 8.56 mW, 49.0% | 4.09, 8.48 mW, 48.2% |
+| placed cells, SLVT share | 49,889, 0.7% | 49,404, 1.5% | 49,953, 0.8% |
+| hold buffers | 2,577 | 2,526 | 2,398 |
 
-Open in 1.2:
+Open in 1.3:
 
-- the idle-to-full power ratio, 49.0% against 15%, after four attempts (`signoff/pending`).
-  The lane front ends' capture, CRC and alignment still take 1.21 mW in idle against 1.34 mW
-  at full load, because idle frames carry random payload in their empty candidates and the CRC
-  must run over every word;
+- the idle-to-full power ratio, 48.2% against 15%, after five attempts (`signoff/pending`).
+  The lane front ends' capture, CRC and alignment still take most of their full-load power in
+  idle, because idle frames carry random payload in their empty candidates and the CRC must run
+  over every word;
 - the ECO stage's repair reads the nets that it changes without wire, so its setup figures are
-  too kind by 15 to 31 ps on high-fanout nets (records r28 to r30); the leakage stage's step
-  covers it in r32 and r38;
+  too kind on high-fanout nets (records r28 to r30); the leakage stage's step covers it in r32,
+  r38 and r41;
 - the global-route stage does not repeat exactly from run to run, through OpenROAD's
-  `optimize_mirroring` (r32 record); r33 closed the question of an empty build folder.
+  `optimize_mirroring` (r32 record); r33 and r39 closed the question of an empty build folder
+  for releases 1.1 and 1.2.
+- CI takes 31 minutes at `a9f51ec`, over its 20-minute aim (Test command).
 
 Every figure that touches an SRAM rests on the typical-only SRAM view and is an estimate.
 Between 1.1 and 1.2 the 16-lane level was added. For the 12-lane level those commits changed
@@ -163,6 +169,19 @@ sign-off command's own proof of it ends within its time limit, and that proof si
 limit on this netlist: it was left undecided, and counted as a survivor (95%), in the function
 check run at `ebbd8fd` and in CI at `14d6361`, both on a loaded machine.
 
+Release 1.3 changes the RTL for a fault found by reasoning about the held strobe, which is
+review row D7. A lane FIFO drops a push that finds it full, and the bank writer joined the
+entries of two frames of one crossing around such a loss, so a frame could commit on ranks that
+an earlier frame with a bad CRC had written. Commit `ca9a164` adds the `gap` field to the FIFO
+entry (89 bits), which the FIFO sets on the first entry that it writes after a lost push, and
+the writer never joins such an entry to the open frame. The bench's strobes run (`d0cd5ca`)
+sends each crossing twice during six held strobes and fails on the writer before the change.
+The bench passes on it at both lane counts, coverage (100% and 100%) and the mutant draw
+(96.7% and 100%) at 12 lanes in run r41, and `make formal` passes (`bank.prove` in 695 s,
+`frontend.prove` in 85 s, `readout.prove` in 394 s), with `make formal-faults` failing on all
+six bad inputs. The formal harnesses had to follow the wider entry, and a harness port that
+Yosys resizes now fails the proof.
+
 ## The 16-lane derivative
 
 `berounka_tmux16` is the block as first planned: four rx groups on `rx_fclk[3:0]`, eight banks
@@ -182,7 +201,8 @@ Two full passes of the level have run, both `make signoff-level LEVEL=berounka_t
 empty build folder at 7 threads (`runs/r35_r36_derivative_passes.rst`): r35 with an earlier
 core_clk tree at commit `ea5600f` and r36 with the tree of commit `31f76c5`. Both predate the
 bank-writer mend and the rx trees of release 1.2, which the level shares, and neither is signed
-off. They measured rx_fclk insertion from the port, up to 140.4 ps, which with the 26.5 ps of
+off. Neither carries the lost-entry mend of release 1.3 either. They measured rx_fclk
+insertion from the port, up to 140.4 ps, which with the 26.5 ps of
 driving cell seen at 12 lanes is about 167 ps (estimate), so the level's rx trees are to be
 judged again:
 
@@ -237,7 +257,7 @@ that run as well.
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `runs/README.rst` | the table of runs and a record of each run that decided something |
 | `runs/power_ratio.txt` | the idle-to-full power ratio report: standard-cell power at SS in idle and at full load, by unit and by kind, written by `make power-table` |
-| `runs/power_breakdown.txt` | idle and full-load energy per crossing by row of the specification's idle budget, the rx_fclk networks and core_clk branches by place, the lane front ends by register group and clock-cell leakage by type, written by `make power-table` (release 1.0's in `runs/power_breakdown_r24.txt`, release 1.1's in `runs/power_breakdown_r32.txt`) |
+| `runs/power_breakdown.txt` | idle and full-load energy per crossing by row of the specification's idle budget, the rx_fclk networks and core_clk branches by place, the lane front ends by register group and clock-cell leakage by type, written by `make power-table` (release 1.0's in `runs/power_breakdown_r24.txt`, release 1.1's in `runs/power_breakdown_r32.txt`, release 1.2's in `runs/power_breakdown_r38.txt`) |
 | `formal/murphi/README.rst` | the protocol models run by `make model` |
 | `formal/mutant24/README.rst` | the proofs for the first surviving mutant, run by `make formal` |
 | `formal/mutant106/README.rst` | the proof for the second surviving mutant, run by `make formal` |
@@ -292,8 +312,11 @@ settings to the floorplan and scan targets. It ends with a line `N passed, M fai
 and mutants of the 16-lane level are left to `make signoff`, because with them CI would run past
 its 20 minutes; runs r35 and r36
 passed both (100% and 100%). `.ci/run` in a clean clone of commit
-`c78ac05`, with an empty HOME and `THREADS=4`, beside run r38, gave 8 passed, 0 failed in
-21 min 4 s. Coverage and mutants also run the fifteen extra seeds of the
+`a9f51ec` (release 1.3's inputs), with an empty HOME and `THREADS=4`, gave 8 passed, 0 failed
+in 31 min 14 s on an otherwise idle machine, over the 20 minutes that CI aims at. Of that, the
+16-lane flow through placement took about 14 minutes and the 12-lane one about 10. The same
+command at `c78ac05` had taken 21 min 4 s beside run r38, and the cause of the difference has
+not been found. Coverage and mutants also run the fifteen extra seeds of the
 bench (see Status), which need a second bench build.
 
 `make flow-faults` shows the stage checks failing on bad inputs (an unconstrained endpoint, an
@@ -302,17 +325,17 @@ check was shown to fail on a wrong aspect ratio and on a pin moved to the wrong 
 
 ## Status
 
-Run r38 (`runs/r38_rx_reset_and_trees.rst`), at the release commit `c78ac05`, ends with
+Run r41 (`runs/r40_r41_lost_entries.rst`), at the release commit `128f225`, ends with
 `SIGNOFF PASS berounka_tmux: 28 passed` (not applicable: frozen, antenna, rebuilt, levels,
-faults, record), with setup at +6.5 ps and hold at +4.5 ps. Scan shift, the four-state
+faults, record), with setup at +6.8 ps and hold at +4.8 ps. Scan shift, the four-state
 simulation, the clock report, the area report and the views read-back pass. The block is not
 signed off, because one target that the sign-off command does not judge misses in the
 project's own checks, and it stands in `signoff/pending`:
 
-- the idle-to-full power ratio, 49.0% against 15% (`runs/power_ratio.txt`, 4.19 mW idle
-  against 8.56 mW at full load).
+- the idle-to-full power ratio, 48.2% against 15% (`runs/power_ratio.txt`, 4.09 mW idle
+  against 8.48 mW at full load).
 
-Four attempts at the power ratio have been made, each judged on its measured breakdown:
+Five attempts at the power ratio have been made, each judged on its measured breakdown:
 
 - (a) in the flow, the leakage stage (`flow/leakage.tcl`), which raises cells to a higher
   threshold voltage wherever timing and the clock limits allow. In r22 it took idle leakage
@@ -331,18 +354,19 @@ Four attempts at the power ratio have been made, each judged on its measured bre
   idle 4.82 to 3.94 mW, full load 9.02 to 8.35 mW, 47.2%. Padding after the fine gates of the
   ungated branch would have taken 0.08 mW more, and was dropped for the setup it costs their
   enables.
-
-Release 1.2 gives 1.8 points of that back. Its rx trees, built to meet the rx_fclk insertion
-limit counted with the driving cell, take 0.20 mW more in idle than those of 1.1: 0.13 mW of
-clock power in 348 SLVT gates, against 156 LVT gates and 288 leaves, and 0.07 mW of leakage
-(`runs/power_breakdown.txt` against `runs/power_breakdown_r32.txt`). The ratio is 49.0%.
+- (e) release 1.3, the rx_fclk gates at LVT once routed (commit `f5ccaf4`). Release 1.2's rx
+  trees, built to meet the rx_fclk insertion limit counted with the driving cell, had taken
+  0.20 mW more in idle than those of 1.1, in 348 SLVT gates (r38, 49.0%). At LVT the gates take
+  0.09 mW of clock power in idle against 0.17 mW, and leak 16 uW against 101 uW, so r41 reads
+  4.09 mW in idle and 8.48 mW at full load, 48.2%, where r40 read 49.2% with SLVT gates
+  (`runs/r40_r41_lost_entries.rst`).
 
 Most of what (d) saved lies in clock networks and leakage that idle and full load share, so the
 ratio moves less than idle power. What still sets the ratio is in the specification (Power,
 Measured against the budget): the receive side, whose capture register, running CRC and word
 count must see every word, and whose CRC logic switches in idle as at full load because idle
-frames carry random payload in their empty candidates; the SLVT roots, branches and gates of
-the rx trees; and the ungated core_clk tree across the die with the bank entry registers behind it.
+frames carry random payload in their empty candidates; the SLVT roots and branches of the rx
+trees; and the ungated core_clk tree across the die with the bank entry registers behind it.
 
 The release run of 1.1 took three attempts. r28 built `14d6361` and its ECO stage left setup at
 -11.7 ps on clock gate enables, where its repair had read +3.4 ps: the ECO session times the
@@ -359,8 +383,9 @@ installed OpenROAD follows memory addresses; one different flip there moved pre-
 1.1 ps. The r32 record gives the spread that the margins must cover.
 
 The per-lane skew report (`make lane-report`, `runs/lane_skew.rst`) and the power reports
-(`make power-table`, `runs/power_ratio.txt` and `runs/power_breakdown.txt`) are from the r38
-layout, and release 1.1's breakdown is kept in `runs/power_breakdown_r32.txt`.
+(`make power-table`, `runs/power_ratio.txt` and `runs/power_breakdown.txt`) are from the r41
+layout, and the breakdowns of releases 1.1 and 1.2 are kept in `runs/power_breakdown_r32.txt`
+and `runs/power_breakdown_r38.txt`.
 
 Clock slew is mended twice (`flow/clock_slew.tcl`), in the tree stage on placement parasitics
 and in the ECO stage on the extracted wires. Scan chains are reordered leaf by leaf once the
@@ -368,7 +393,7 @@ tree is built (`flow/scan_reorder.tcl`), weighing the skew that the hold check a
 Liberty models and the abstract LEF come from `make views`, and `make views-check` reads them
 back in a top of two copies (`doc/integration.rst`, Views read-back).
 
-One mutant survives the draws of commits `4f01607`, `b99db1f` and `c78ac05`, number 22: bit 2 of `track_written_q` stuck
+One mutant survives the draws of commits `4f01607`, `b99db1f`, `c78ac05` and `128f225`, number 22: bit 2 of `track_written_q` stuck
 at 1 where bank 0 reads it for lane 1, the mutation that earlier draws numbered 24. The lane
 front end makes every frame's last entry its rank-2 entry, with the
 candidate flag equal to bit 2 of the presence mask, and the writer commits or counts a frame
@@ -377,7 +402,9 @@ only at that entry, inside the window and off the page being read, where the ent
 `formal/mutant24` (`make formal`, not in CI) keep this: a miter of `tmux_bank` against itself
 with exactly the sign-off command's mutation shows equal outputs under that entry rule, and
 `tmux_lane_rx` with `tmux_lane_fifo` shows that the rule holds at the FIFO read side. Both pass
-with `abc pdr` at commit `4f01607` (735 s and 63 s) and with the RTL of `0443c3f` (604 s and 71 s), and `make formal-faults` shows each failing on a bad input (at both). The step from those
+with `abc pdr` at commit `4f01607` (735 s and 63 s), with the RTL of `0443c3f` (604 s and 71 s)
+and with that of `ca9a164` (695 s and 85 s), and `make formal-faults` shows each failing on a bad
+input (at all three). The step from those
 units to the whole design is argued, not proved (`formal/mutant24/README.rst`). The front-end
 proof holds only if core_clk runs while an rx reset passes: with core_clk stopped during a
 one-cycle rx reset, the core side misses the acknowledge and keeps a stale write pointer. In
@@ -398,7 +425,9 @@ output and no test can catch it. The sign-off command left its bounded proof und
 crossbar and slot ports against the same units with exactly the sign-off command's mutation,
 around the six banks at 12 lanes, shows equal slot outputs and equal sequencer outputs from any
 equal start state, with every input (the core reset among them) free at each core_clk edge. It
-passes with `abc pdr` (217 s at `811823d`, 230 s at `4f01607`, 249 s with the RTL of `0443c3f`), and `make formal-faults` shows it failing on three bad inputs (at `4f01607` and `0443c3f` too),
+passes with `abc pdr` (217 s at `811823d`, 230 s at `4f01607`, 249 s with the RTL of `0443c3f`,
+394 s with that of `ca9a164`), and `make formal-faults` shows it failing on three bad inputs (at
+`4f01607`, `0443c3f` and `ca9a164` too),
 one of which gives the crossbar free present flags in place of the banks' own. The step from
 that unit to the whole block is argued, not proved (`formal/mutant106/README.rst`).
 
@@ -440,3 +469,13 @@ at 12 lanes:
   errors run now writes lanes 12 to 15 as well.
 - Lanes 4 and 9 at 12 lanes (4, 8, 9, 13 and 14 at 16) are never disabled on their own, and no
   read-back checks that writes above the last lane are ignored.
+- The bench's timing bounds are in ns and fit only the 891 ps period. At `+period_ns=1.3` the
+  strobes run fails, with and without its lost-entry steps.
+- In the strobes run's lost-entry steps every lane of a group meets each hold at one frame
+  phase, because the per-lane stagger above never happens, and the six steps move the strobes
+  against the frames instead. A run with the lanes one word apart passed at 12 and 16 lanes, but
+  it is not among the bench's runs, which the sign-off command limits to twelve.
+- A frame that loses an entry in its middle counts as incomplete twice, once when the entry
+  after the loss abandons it and once at its own last entry, and a frame whose last entry was
+  lost is not counted at all when the resync that ends the hold comes first. The interface
+  document states both, and the model predicts both, so the bench accepts them.
