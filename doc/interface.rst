@@ -463,12 +463,14 @@ lane's next entry arrives, if that entry is for another crossing or follows
 entries that the lane's full FIFO lost. An entry after such a loss always
 starts a new frame, so no frame commits on ranks that another frame wrote. The
 writer cannot tell whether that entry belongs to the frame left open, so a
-frame that loses entries in its middle counts as incomplete twice. A frame cut by an rx reset, a
-core reset, a resync or a lane disable is not counted, because those clear the
-frame tracking, and the rest of a frame after a resync or an enable counts as
-incomplete at its end. Loss of sync counts each fall of the synchronised
-LANE_SYNC bit, whatever the cause, for a disabled lane too. Loss of sync and
-STROBE_COUNTS count from the end of core reset. The frame counters (crc_error,
+frame that loses entries in its middle counts twice, as incomplete when the
+entry after the loss arrives and again at its end as a frame of its own, in the
+order above. A frame cut by an rx reset, a core reset, a resync or a lane
+disable is not counted, because those clear the frame tracking, and the rest of
+a frame after a resync or an enable counts as incomplete at its end. Loss of
+sync counts each fall of the synchronised LANE_SYNC bit, whatever the cause, for
+a disabled lane too. Loss of sync and STROBE_COUNTS count from the end of core
+reset. The frame counters (crc_error,
 corrupt, late, early and incomplete) count nothing for a disabled lane or
 before the first accepted strobe after core reset.
 

@@ -475,7 +475,8 @@ at 12 lanes:
   phase, because the per-lane stagger above never happens, and the six steps move the strobes
   against the frames instead. A run with the lanes one word apart passed at 12 and 16 lanes, but
   it is not among the bench's runs, which the sign-off command limits to twelve.
-- A frame that loses an entry in its middle counts as incomplete twice, once when the entry
-  after the loss abandons it and once at its own last entry, and a frame whose last entry was
-  lost is not counted at all when the resync that ends the hold comes first. The interface
-  document states both, and the model predicts both, so the bench accepts them.
+- A frame that loses an entry in its middle counts twice, as incomplete when the entry after
+  the loss abandons it and again at its own last entry, in the order of the counter table, and
+  a frame whose last entry was lost is not counted at all when the resync that ends the hold
+  comes first. The interface document states both, and the model predicts both, so the bench
+  accepts them.
